@@ -414,11 +414,11 @@ top registers, and every slice output comes from a slice register.
      - 1
      - west
      - synchronous reset from the top's reset pipeline, active low
-   * - ``test_mode``, ``scan_en``
+   * - ``scan_en``
      - in
      - 1
      - west
-     -
+     - scan shift enable, also the clock gates' test enable
    * - ``scan_in``, ``scan_out``
      - in, out
      - 8

@@ -1,0 +1,182 @@
+Depth merge unit design review
+==============================
+
+The plan was reviewed against the specification before any design work, by
+working concrete cases through it and recomputing its budgets. This table
+keeps the result. Every row is a fault that was shown with a failing case,
+and the plan was corrected for each. Rows R1 to R11 come from the first
+reading of the plan, and rows R12 to R16 from a second reading. A later
+change to the architecture gets the same review, and its rows are added
+here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - row
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A tile is opened cleared (0xFFFFFF, ``LESS``) over a word that still
+       holds 0x100000 from the previous tile. A quad writes sample 0 of the
+       word and marks it valid. A later quad on sample 1 at 0x800000 is then
+       compared with the stale 0x100000 and fails, where it should pass
+       against the clear value.
+     - serious
+     - A valid bit per sample (512 per slice). A sample whose bit is clear is
+       compared and written back as the clear value latched at
+       ``TILE_OPEN``.
+     - partial_cover, with the flush compared sample by sample with the model
+   * - R2
+     - Port 0 had fixed priority and a slice took one transfer per cycle. An
+       older quad on port 1 for slice 3 was held while the next quad on port
+       0 for slice 3 went first, so on one pixel under ``LESS`` the port 1
+       mask came out wrong. A configuration packet held on port 1 could be
+       overtaken in the same way.
+     - serious
+     - The two transfers of a cycle leave the ingress as a pair on a
+       broadcast trunk. Each slice enqueues up to two entries per cycle in
+       port order, and no transfer is held while a younger one passes.
+     - same_pixel (both ports on one pixel in one cycle), config_order
+   * - R3
+     - ``TILE_CLOSE(A, flush)`` is followed by ``SET_CLEAR`` and
+       ``TILE_OPEN(B)``. Applied at once, they gave A's unwritten samples
+       B's clear value in the writeback, or cleared valid bits under the
+       flush. The summary was also saved before the last minimum update,
+       and a later reload under ``GREATER`` rejected a sample that passes.
+     - serious
+     - ``TILE_CLOSE`` drains the pipeline and pending summary updates.
+       Nothing behind it in a slice is applied until the writeback has read
+       every word. The clear value is latched at the open.
+     - flush_reload, with the next tile's packets right behind the close,
+       ``writeback_ready`` held low for a while and the reload under another
+       compare function
+   * - R4
+     - Early reload beats for tile B and the flushed words of tile A used
+       one lane buffer. B's beats filled it before A's first read. A's flush
+       then had no room, and B could not merge before A's flush ended, so
+       neither went on.
+     - serious
+     - Separate reload and writeback buffers in each slice. A waiting reload
+       back-pressures the reload port and never blocks a writeback.
+     - flush_reload, with B's beats sent right after ``TILE_CLOSE(A, flush)``
+   * - R5
+     - The latency table counted one issue cycle, but a fully covered quad
+       at ``LANES = 8`` needs two. The plan's own stages gave 9 cycles, 11
+       with the transport registers it reserved, and 11 at ``LANES = 4``
+       with none.
+     - serious
+     - Latency is 5 + 16/LANES (7 at ``LANES = 8``). The compare result
+       register is the result register of the slice. Transport registers
+       only in what is left, and ``LANES`` only among values that keep both
+       latency and throughput.
+     - latency, ``FIGURE pass_latency_cycles`` at most 10
+   * - R6
+     - The workload only required the two quads of a cycle to go to
+       different slices. Port 0 always to slice 0 and port 1 always to slice
+       1 satisfies that and measures 1.0 quads per cycle, and a latency read
+       from that loaded run is 17.
+     - serious
+     - The workload rotates quads over all eight slices so that no slice is
+       offered more than ``LANES`` samples per cycle on average. Latency
+       comes from a separate uncontended run.
+     - workload, ``FIGURE quads_per_cycle`` at least 2.0
+   * - R7
+     - After a short ``rst_n`` pulse the top left reset two edges before the
+       slices behind their three-stage pipeline. The top took a stale credit
+       and pass mask from slice 4 and raised ``quad0_ready`` while slice 4
+       was still in reset. The next quad was lost, and port 0 waited for its
+       reorder entry for good.
+     - serious
+     - Every register of both levels takes its reset at the same depth,
+       counting the internal stages of the slice. Ready rises only with
+       empty slice buffers and full credit counters.
+     - reset_short, reset_long, each in mid-traffic and with a transfer on
+       the first cycle after reset
+   * - R8
+     - With 100 x 104 um slices the bands were 12 um across and 33 um high.
+       Feeding slices 0 to 5 through the wall strip and north band needed
+       about 2,660 vertical wires where 719 tracks exist, and 1,780
+       horizontal wires where M4 and M6 give 838.
+     - serious
+     - One broadcast trunk of about 860 wires. Bands sized from their wire
+       counts at 60% track use, and the outline derived again, about 575 x
+       261 um.
+     - placement and global route of the top without overflow, CI floorplan
+       check of band widths and pin sides
+   * - R9
+     - The final slice, placed again, gets a new clock tree. An insertion
+       delay 40 ps off the one that the top was balanced to would cost
+       about 27 ps of hold at FF on the south band lane registers, which sit 10 to 20
+       um from the lower slices.
+     - serious
+     - The insertion delay of the final slice is held within 10 ps of the
+       base. A scripted top ECO repairs hold on the final views.
+     - flat timing of the final revision at FF
+   * - R10
+     - The loop budget left out the write-mask fan-out. Each pass signal
+       drives 32 mask pins (about 160 fF), about 110 ps at SS. With a 200 ps
+       compare the loop is about 800 ps with derate, so the slack is 140 ps
+       and not 280 ps.
+     - minor
+     - Fan-out added to the budget, pass split per bank, LVT and SLVT cells
+       in the lanes, 95 ps reserve for the final revision kept.
+     - placement, slow-corner timing of the loop paths
+   * - R11
+     - Counting the macros in the utilization, the final revision gives
+       (2,900 x 1.08 + 2,492) / 10,400 = 54%, not the specification's 56%.
+     - minor
+     - Utilization is the standard-cell area over the core area outside the
+       macros, which takes 52% to 56% with 8% more logic. Slice core
+       estimated again at about 8,100 um2.
+     - utilization script on the placed base and final slices
+   * - R12
+     - A reload word went through the depth test. A tile reloaded under
+       ``EQUAL`` with depth writes off compared its saved depths with the
+       clear value, failed, and wrote nothing, so the saved depths were lost.
+     - serious
+     - Reload words write depth, tag and both valid bits unconditionally,
+       whatever the compare function, write enable, bounds and depth mode.
+     - flush_reload, with the reload under ``EQUAL`` and depth writes off
+   * - R13
+     - ``TILE_OPEN(B, reload)`` followed at once by ``TILE_CLOSE(B,
+       flush)``. The close ran ahead of the merge and wrote back words whose
+       reload was still in the buffer.
+     - serious
+     - Nothing behind a ``TILE_OPEN`` with reload, configuration packets
+       included, is applied in a slice until all 256 words are merged and
+       their summary updates are complete.
+     - flush_reload, with the close directly behind the open, random seeds
+   * - R14
+     - With a ready per port, port 1 could accept a ``TILE_CLOSE`` while an
+       older quad waited on port 0. The quad then landed in the next tile,
+       and a younger quad could likewise pass an older one.
+     - serious
+     - One common ready drives ``quad0_ready`` and ``quad1_ready``, so the
+       transfers offered in one cycle are accepted on the same edge or not
+       at all.
+     - config_order, random seeds with the two valid inputs raised
+       independently
+   * - R15
+     - In the final revision the reversed floating-point compare was left
+       out of coarse reject and of the drain rule. Coarse reject read the
+       bound of the unreversed order and rejected quads that pass, and a
+       depth-mode change missed pending summary updates.
+     - serious
+     - A depth-mode change drains like a compare-function change. Coarse
+       reject takes its bound and comparison from the effective order. Both
+       rules belong to the specification and test plan of the final
+       revision.
+     - compare_functions in the final revision, with depth-mode changes
+       between quads on one subblock
+   * - R16
+     - The tag of a sample never written since the open was undefined in
+       the writeback, and with depth writes off a passing sample could get
+       the new tag over its old depth.
+     - serious
+     - Write enable gates depth, tag and valid bit together. An unwritten
+       sample is written back as the tile clear value with tag 0.
+     - partial_cover, with depth writes off and the flush compared sample by
+       sample, tags included

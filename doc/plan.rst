@@ -1,0 +1,655 @@
+Depth merge unit plan
+=====================
+
+The depth merge unit (``depth_merge``) tests the samples of rasterized quads
+against the depth of the open 32x32 tile (4x MSAA). It writes the depth and
+tag of every passing sample and returns a 16-bit pass mask for each quad in
+acceptance order. After an early bin flush it reloads a saved tile and merges
+it, so that samples resolved in an earlier pass go on rejecting new geometry.
+We build it in ASAP7 for 943 ps (1.06 GHz) at SS, 0.63 V, 100 C, as eight
+identical hardened slices under one top.
+
+The ports, packet formats, storage map, ordering rules and reset behaviour are
+specified in *Depth merge unit interface* and are not repeated here. This
+document is the specification of how the unit is built, with its floorplan
+and clocking.
+
+Partition
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - name
+   * - top module and its sign-off configuration
+     - ``depth_merge``
+   * - slice module and its sign-off configuration
+     - ``depth_slice``, instances ``slice0`` to ``slice7``
+   * - revisions
+     - ``base`` and ``final`` (``-D revision=final``)
+   * - clock
+     - ``clk``, the only clock at both levels
+   * - reset
+     - ``rst_n``, active low
+   * - timing modes
+     - ``func`` and ``scan``
+   * - compare lanes per slice
+     - parameter ``LANES``, even, 4 to 8, planned 8
+
+The top decodes only the class bit of a transfer and, for a quad, the slice
+that owns its 8x8 block. Every configuration packet is broadcast to all eight
+slices and decoded there. The final revision adds opcodes but no top logic.
+
+Top units:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+     - placed in
+   * - ``quad_ingress``
+     - the two input registers, which advance as a pair, and a command credit
+       counter per slice
+     - wall strip, north end
+   * - ``quad_router``
+     - owner slice from the 8x8 block, a one-hot select per port, the
+       broadcast trunk
+     - wall strip and bands
+   * - ``pass_reorder``
+     - one reorder buffer of 16 entries per port, allocated at acceptance,
+       and the pass mask output registers
+     - north band, east end
+   * - ``reload_fanout``
+     - one register stage and a reload credit counter per slice
+     - south band
+   * - ``writeback_collect``
+     - a lane buffer of 3 entries per slice and one register stage
+     - south band
+   * - ``reset_sync``
+     - two-stage reset synchronizer, bypassed in test mode
+     - wall strip, beside ``rst_n``
+   * - ``reset_pipeline``
+     - registered reset stages to the slices and the top registers
+     - wall strip and bands
+
+Slice units:
+
+- ``skid_buffer``: the slice input register and 6 skid entries, written up to
+  twice per cycle
+- ``config_decode``: compare function, depth write enable and clear value
+- ``quad_range``: 16-bit minimum and maximum of the covered samples
+- ``coarse_reject``, ``hazard_track`` and ``issue``: the subblock test, the
+  same-word check against the compare stage, word selection and bank address
+- ``compare_lane`` (``LANES`` copies): compare, pass decision and write mask
+- ``depth_bank`` (4 copies): wrapper around ``fakeregfile_64x64``
+- ``summary_store``: wrapper around ``fakeram7_64x256``, with the 256-bit
+  summary register of the open tile beside it
+- ``result_return``: the result register at the north edge
+- a reload buffer of 4 words and a separate writeback buffer
+
+A slice owns two of the tile's sixteen 8x8 blocks, which is 512 samples in
+256 words, a quarter of them in each bank. Six skid entries cover a credit
+round trip of about three cycles at two entries per cycle. They make up about
+half of the flops of a slice.
+
+Pipeline
+--------
+
+A quad issues in ``n`` cycles in its slice. ``n`` is ``16/LANES`` for a fully
+covered quad (2 at ``LANES = 8``), less when a half-quad has no coverage, and
+1 when the quad is coarse-rejected. Edges are counted from the edge that
+accepts the quad at the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+     - unit
+   * - 0
+     - pair captured in the input registers
+     - ``quad_ingress``
+   * - 1
+     - slice input register, skid buffer write
+     - ``skid_buffer``
+   * - 2
+     - covered-sample minimum and maximum
+     - ``quad_range``
+   * - 3 to 2+n
+     - coarse test, hazard check, word selection and bank address, one cycle
+       per issue
+     - ``coarse_reject``, ``hazard_track``, ``issue``
+   * - 4 to 3+n
+     - read-compare-write, one word per bank per cycle, ending in the result
+       register at the north edge of the slice
+     - ``compare_lane``, ``depth_bank``, ``result_return``
+   * - 4+n
+     - reorder buffer write
+     - ``pass_reorder``
+   * - 5+n
+     - pass mask output register
+     - ``pass_reorder``
+
+The latency of a fully covered quad is therefore 5 + 16/LANES cycles: 7 at
+``LANES = 8``, 8 at ``LANES = 6`` and 9 at ``LANES = 4``. At ``LANES = 6`` a
+quad takes 3 issue cycles, so 16/6 is rounded up. The specification's limit
+is 10 cycles. A transport register added after placement must fit in what is
+left, which is three at ``LANES = 8`` and one at ``LANES = 4``.
+
+The trunk from the input registers reaches every slice input register in one
+cycle, and the result wires from every slice reach ``pass_reorder`` in one
+cycle. These are the longest top paths and are checked at placement.
+
+The one-cycle loop
+------------------
+
+Bank data or the forward register feeds a 24-bit compare and the pass
+decision. The pass decision drives two destinations: the write mask of the
+bank, and the forward register that the next operation on the same word
+compares against. The write data are the quad's own depth and tag, registered
+a cycle earlier, so they are not in the loop. The hazard check in the issue
+stage compares the word address with the operation in the compare stage and
+registers the forward select. The sample valid bits are read there too. The
+loop therefore carries one 2:1 mux and the clear-value select.
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - ps
+   * - bank clock-to-output (218 ps plus 10%, typical-only model)
+     - 240
+   * - forward and clear-value select
+     - 25
+   * - 24-bit compare
+     - 200
+   * - pass decision
+     - 40
+   * - write-mask fan-out (32 pins, about 160 fF)
+     - 110
+   * - bank write setup
+     - 55
+   * - wire
+     - 60
+   * - setup uncertainty
+     - 30
+   * - total
+     - 760
+
+With 5% OCV the loop comes to about 800 ps, which leaves about 140 ps of the
+943 ps period. The bank figure is an estimate because ``fakeregfile_64x64``
+has a single typical-only timing view. Each pass signal is split per bank and
+buffered to drive its mask pins. The lanes use LVT and SLVT cells where the
+loop needs them, within the specification's SLVT limit.
+
+The base revision keeps at least 95 ps (10% of the period) of slack on these
+paths at placement. The final revision's bounds and floating-point terms go
+into that reserve.
+
+Coarse reject and the summary
+-----------------------------
+
+Coarse reject reads the subblock maximum under ``LESS`` and ``LEQUAL`` and
+the minimum under ``GREATER`` and ``GEQUAL``. Summary updates from writes and
+reload words can land a few cycles after the write. Under ``LESS`` and
+``LEQUAL`` a write never raises the maximum that the test reads, and under
+``GREATER`` and ``GEQUAL`` it never lowers the minimum, so a late update can
+only make the test reject less. A late update of the other bound would be
+missed after a change of direction. To avoid this, the slice drains its
+compare pipeline, including pending summary updates, before it applies a
+compare-function change. Every ``TILE_CLOSE`` drains the same way, so the
+saved summary holds every update.
+
+Reload and writeback
+--------------------
+
+Reload words pass through the same read-compare-write path as quads, one word
+per cycle, and are written unconditionally. A slice merges a tile in 256
+cycles. Early beats wait in the reload buffer and back-pressure the reload
+port through the credits of ``reload_fanout``. The writeback buffer is
+separate, so a waiting reload never blocks a flush. ``writeback_collect``
+sends beat ``i`` when all eight lane buffers hold word ``i``.
+
+Sizing
+------
+
+Cells are counted at the first synthesis of the base revision. ``LANES`` is
+then set to come nearest the planned 22,000 base cells per slice (24,000 in
+the final revision), among the values that keep both the throughput and the
+latency limits. For throughput the eight slices must test more than 32
+samples per cycle, the rate of two fully covered quads, with room for
+imbalance. ``LANES = 4`` gives exactly 32, so in practice the choice is
+between 6 and 8. If no allowed value comes near the planned size, the planned
+size is corrected in this document. The design is neither padded nor cut to
+reach it.
+
+Clocks
+------
+
+``clk`` is the only clock. The setup uncertainty is 30 ps and the hold
+uncertainty 10 ps in both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``clk`` period
+     - ``test_mode``
+     - ``scan_en``
+   * - ``func``
+     - 943 ps
+     - 0
+     - 0
+   * - ``scan``
+     - 10 ns (100 MHz shift)
+     - 1
+     - free, covering shift and capture
+
+Setup is closed at SS (0.63 V, 100 C) and hold at SS and FF. The top clock
+tree starts at the ``clk`` pin on the notch's west wall, near the inner
+corner of the L. It drives the clock pins on the west edges of the eight
+slices and the top registers in the bands. The top tree is balanced against
+the insertion delay in the slice timing model.
+
+Clock gates are instances of the ``clock_gate`` wrapper around
+``ICGx1_ASAP7_75t_R``. Its test enable is ``scan_en``, so gated registers
+shift. Gates are placed on register groups that load under an enable, such
+as the skid, reorder and lane buffer entries and the summary register.
+
+Reset
+-----
+
+``rst_n`` is released through a two-stage synchronizer in ``reset_sync`` and
+then passes through the registered stages of ``reset_pipeline``. ``test_mode`` bypasses the
+synchronizer. Every register of both levels takes its synchronous reset at the
+same depth, so the top and all slices enter and leave reset on one edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - depth after the synchronizer
+     - top
+     - slice
+   * - 1
+     - ``reset_pipeline`` stage 1, driving the ``rst_n`` pins of the slices
+     -
+   * - 2
+     - stage 2
+     - stage 1, at the west edge
+   * - 3
+     - stage 3, driving the top registers
+     - stage 2, driving the slice registers
+
+The synchronizer output is cleared asynchronously and also gates the ready
+outputs and the valid outputs of the unit. These fall in the same cycle as
+``rst_n``, three edges before the registers behind them enter reset. After
+the release, the registers leave reset with empty buffers and full credit
+counters, and the ready outputs rise on the next edge. That is 6 edges after
+``rst_n`` rises, or 7 when the first synchronizer stage misses the release,
+within the 12 cycles of *Depth merge unit interface*, section Reset. The
+reset stages are ordinary scan flops and may be duplicated by synthesis and
+placement, as long as every copy keeps its depth.
+
+Scan
+----
+
+Every register except the two synchronizer flops is a scan flop. ASAP7 scan
+flops have no asynchronous reset, which is why every reset in the design is
+synchronous. Scan flops are swapped in and the chains are stitched by location
+after placement, at each level separately.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chains
+     - ports
+     - planned flops
+     - flops per chain
+   * - top
+     - 0 to 7
+     - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - about 3,900
+     - about 490
+   * - slice ``s``
+     - ``8 + 8s`` to ``15 + 8s``
+     - slice ``scan_in[k]``, ``scan_out[k]`` on its west edge
+     - about 4,800
+     - about 600
+
+Chain ``8 + 8s + k`` of the top is chain ``k`` of slice ``s``. The
+specification's limit is 700 flops per chain. The top count is taken from the
+buffer depths: the input pair (836 flops), the reorder buffers (544), the
+reload register stage (513), and the writeback lane buffers with their
+register stage (2,049).
+
+Floorplan
+---------
+
+The top outline is a 2.2:1 rectangle of width W and height H minus a
+northeast notch 0.4W wide and 0.45H high, which the rasterizer holds. The
+slices stand in a grid of five columns and two rows without the two positions
+under the notch. The lower row has five slices along the south edge, and the
+upper row has three in the west arm. Every slice is placed R0, with channels
+of 10 um between slices. No top logic sits in the channels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice
+     - row, column
+     - origin (um, estimate)
+     - reload and writeback lane
+   * - ``slice0``
+     - lower, 0
+     - (5, 10)
+     - bits 63:0
+   * - ``slice1``
+     - upper, 0
+     - (5, 105)
+     - bits 127:64
+   * - ``slice2``
+     - lower, 1
+     - (110, 10)
+     - bits 191:128
+   * - ``slice3``
+     - upper, 1
+     - (110, 105)
+     - bits 255:192
+   * - ``slice4``
+     - lower, 2
+     - (215, 10)
+     - bits 319:256
+   * - ``slice5``
+     - upper, 2
+     - (215, 105)
+     - bits 383:320
+   * - ``slice6``
+     - lower, 3
+     - (320, 10)
+     - bits 447:384
+   * - ``slice7``
+     - lower, 4
+     - (425, 10)
+     - bits 511:448
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - top pins
+     - edge
+   * - ``quad0_*``, ``quad1_*``
+     - notch's west wall, north end
+   * - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``
+     - notch's west wall, south of the quad pins
+   * - ``pass0_*``, ``pass1_*``
+     - north edge of the west arm, east end
+   * - ``reload_*``, ``writeback_*``
+     - south edge, each lane under its slice column, in bit order
+   * - ``scan_in``, ``scan_out``
+     - west edge
+
+A slice has its command and result pins on the north edge, its reload and
+writeback lane pins on the south edge, and its clock, reset and scan pins on
+the west edge, as listed in *Depth merge unit interface*, section Slice ports.
+
+Layers
+~~~~~~
+
+The slices route on M1 to M6 and the top on M1 to M7. M7 is therefore the
+only top layer over a slice, and it runs vertically. Every horizontal top bus
+runs in a band outside the slice grid, and only vertical crossings use M7
+over a slice and the row channel. M8 and M9 carry only the supply mesh.
+
+Bands
+~~~~~
+
+The quad distribution is one broadcast trunk carrying both ports' transfers,
+the per-slice selects and the pass mask indices, about 860 wires. Each slice
+returns about 22 result wires point to point. A band's width follows from the
+wires that cross it at 60% use of its routing layers, plus the area of the
+logic placed in it.
+
+- Horizontal: M4 (48 nm pitch) and M6 (64 nm) give 36.4 tracks per um, so
+  21.8 wires per um at 60%.
+- Vertical: M3 (36 nm), M5 (48 nm) and M7 (64 nm) give 64.2 tracks per um, so
+  38.5 wires per um at 60%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - wires
+     - from wires
+     - logic
+     - width (estimate)
+   * - wall strip, between ``slice5`` and the notch's west wall
+     - 900 vertical
+     - 23 um
+     - ``quad_ingress``, ``reset_sync``
+     - 35 um
+   * - north band of the west arm
+     - 1,000 horizontal
+     - 46 um
+     - ``pass_reorder``
+     - 48 um
+   * - notch band, along the notch floor
+     - 900 horizontal
+     - 41 um
+     - none
+     - 42 um
+   * - south band
+     - 1,026 lane pins, vertical only
+     -
+     - ``reload_fanout``, ``writeback_collect``
+     - 10 um
+
+The trunk runs from ``quad_ingress`` down the wall strip. In the north band
+it runs west over slices 1, 3 and 5 and drops into their north edges, and it
+crosses each upper slice on M7 and the row channel to reach slices 0, 2 and
+4. In the notch band it runs east to slices 6 and 7. The lanes of slices 1, 3
+and 5 cross the lower slices on M7 to reach the south band.
+
+An upper slice 95 um wide has 1,484 M7 tracks, about 1,300 of them free of
+top straps. The drops to the slice below and its result wires take about 890
+of them, which is 68% and more than the 60% that the bands are sized for. The
+global route of the top must show this without overflow.
+
+Slice outline
+~~~~~~~~~~~~~
+
+Utilization is the standard-cell area (after scan insertion, with taps) over
+the core area outside the macros, measured at placement before the clock tree
+and repair. The placement figure of sign-off counts the macros as well, so
+the project's utilization script computes this one. The base netlist is
+placed at 52%, which fixes the outline at RTL freeze. The final revision's 8%
+more logic then comes near 56% in the same outline.
+
+The figures below are estimates made before synthesis. They will be replaced
+by those of the first synthesis of the base revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - base cells per slice (estimate)
+     - about 22,000, 2,900 um2
+   * - core outside the macros at 52%
+     - 2,900 / 0.52 = 5,580 um2
+   * - four banks, 8.36 x 28 um each
+     - 936 um2
+   * - summary store, 33.25 x 46.8 um
+     - 1,556 um2
+   * - slice core
+     - about 8,100 um2
+   * - slice outline (estimate)
+     - 95 x 85 um
+   * - final revision in the same outline
+     - 2,900 x 1.08 / 5,580 = 56%
+
+The four banks stand in two facing columns with their M4 pin edges toward the
+compare lanes between them, and each bank serves two lanes. The pins of a
+bank are on its west edge, so the west column is mirrored (MY) and the east
+column is placed R0. A column of two
+banks is 56 um tall, and with 14 um to the core edge at both ends it needs 84
+um, which sets the height of 85 um. Macros are flush with the core edge or at
+least 14 um from it. The summary store sits in the south-east corner with its
+pins toward the summary register. Halos are kept narrow on the pin edges so
+that about five hold buffers per bank input pin can be placed next to the
+pins. The skid buffer and issue logic are near the north edge, and the lane
+buffers near the south edge.
+
+Top outline
+~~~~~~~~~~~
+
+The west arm is 0.6W wide and holds a west margin of 5 um, three slice
+widths, two channels and the wall strip:
+
+.. math::
+
+   W = (5 + 3 \times 95 + 2 \times 10 + 35) / 0.6 = 575 \text{ um}, \quad
+   H = W / 2.2 = 261 \text{ um}
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - need (um)
+     - available (um)
+   * - lower row, 5 + 5 x 95 + 4 x 10
+     - 520
+     - 575, leaving 55 east of ``slice7``
+   * - south band, lower row and notch band, 10 + 85 + 42
+     - 137
+     - 144 (notch floor at 0.55H)
+   * - west arm height, 10 + 85 + 10 + 85 + 48
+     - 238
+     - 261
+   * - wall strip, 0.6W minus ``slice5`` east edge at 310
+     - 35
+     - 35
+
+The notch is 230 x 118 um, and the L encloses about 123,000 um2. The width
+is set by the west arm, so a change of the slice width or of the wall strip
+moves W and H together.
+
+Power
+-----
+
+The slice grid has M1 and M2 rails, M5 and M6 straps and supply pins on M6.
+Macro supply pins on M4 are joined to the M5 straps. The top adds M7 straps
+connected to the slices' M6 straps, and an M8 and M9 mesh above. M7 runs
+vertically and M6 horizontally, so every top strap crosses every slice strap
+under it and the two levels need no common strap pitch. The top straps take
+about 180 of the 1,484 M7 tracks over a slice, which leaves about 1,300 for
+the trunk drops.
+
+We assume that the chip grid feeds the unit's M9 straps every 40 um in both
+directions over the whole outline. Only these points are given to the IR
+analysis as sources, never the whole of the top straps, so the drop in the
+top mesh is counted.
+
+The static drop limit of 2% per rail is divided between the levels,
+because their drops add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share
+     - at TT, 0.7 V
+     - measured from
+   * - slice
+     - 0.5%
+     - 3.5 mV
+     - its M6 supply pins
+   * - top
+     - 1.5%
+     - 10.5 mV
+     - the feed points
+
+The macro powers are the specification's estimates: 2.0 mW per bank and 3.5
+mW per summary store, so 11.5 mW per slice and 92 mW for the unit. IR results
+that rest on them are estimates too.
+
+Budgets against the specification
+---------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - plan
+   * - 943 ps at SS, hold also at FF, 30 and 10 ps uncertainty
+     - loop about 800 ps with 5% OCV, at least 95 ps kept for the final
+       revision
+   * - port delays of 375 ps (quad), 425 ps (pass) and 520 ps (reload and
+       writeback)
+     - every port registered in the band beside its pins
+   * - quad accept to pass mask at most 10 cycles
+     - 5 + 16/LANES, 7 at ``LANES = 8``
+   * - two quads per cycle
+     - input pair, 64 samples per cycle over eight slices at ``LANES = 8``,
+       16 reorder entries per port
+   * - reload of a tile in 256 cycles
+     - one word per slice per cycle
+   * - 4 to 8 compare lanes, 8 planned
+     - ``LANES = 8``, set from the first synthesis by the sizing rule
+   * - slice 24,000 cells and 5 SRAMs, top 15,000 cells
+     - counted at the first synthesis
+   * - slice utilization 52% at RTL freeze, final near 56%
+     - outline 95 x 85 um (estimate)
+   * - channels at most 10 um
+     - 10 um, top logic only in the bands
+   * - SLVT at most 35% of cells
+     - SLVT in the compare lanes where the loop needs it, counted by the
+       project's own script
+   * - static IR drop at most 2% per rail
+     - 0.5% slice plus 1.5% top
+   * - 8 chains per slice and 8 at the top, at most 700 flops each
+     - about 600 per slice chain and 490 per top chain
+   * - scan shift at 100 MHz
+     - mode ``scan`` at 10 ns
+   * - layers: slice M1 to M6, top M1 to M7
+     - horizontal top buses in bands, M7 crossings over slices
+   * - L outline and pin edges
+     - 575 x 261 um (estimate), edges as in Pins
+   * - final revision in the base outline and pins
+     - frozen comparison of pins and outline against the base
+
+Final revision
+--------------
+
+The final revision adds a depth-bounds test and a reversed floating-point
+compare to every compare lane, inside the one-cycle loop. Their settings
+arrive as configuration packets (``SET_BOUNDS`` and ``SET_DEPTH_MODE``), so
+no port and no top logic changes. A change of depth mode drains the compare
+pipeline like a change of compare function. Coarse reject takes its bound and
+its comparison from the effective order, that is from the compare function
+with the reversal applied.
+
+The outlines, slice placements and every pin stay as in the base. Sign-off's
+frozen comparison of pins and outline against the base database proves it.
+The added slice logic is placed incrementally on the base placement, or the
+slice is placed again in the frozen floorplan, whichever closes. The clock
+insertion delay of the final slice is held within 10 ps of the base slice,
+because the top tree was balanced to the base. The top layout is reused with
+the final slice views, followed by a scripted top ECO that repairs hold on
+those views and is judged by flat timing.
+
+The RTL and test changes of the final revision are a patch in ``eco/`` that
+make applies to a copy, so the base still builds unchanged.
+
+RTL freeze
+----------
+
+RTL freeze of the base revision has not been declared. At freeze the base
+netlist is placed at 52% utilization, and the slice and top outlines derived
+from it are fixed and join the sign-off limits. The final revision must then
+fit them near 56%.

@@ -1,0 +1,43 @@
+include = "signoff/depth_merge.limits.toml"
+name = "depth_merge-$revision"
+design = "design.json"
+patience = 4
+
+[vars]
+revision = "base"
+
+[files]
+synth = "build/depth_merge/$revision/results/asap7/depth_merge/base/1_synth.v"
+odb = "build/depth_merge/$revision/results/asap7/depth_merge/base/6_final.odb"
+gds = "build/depth_merge/$revision/results/asap7/depth_merge/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/depth_merge/func.sdc"]
+
+[[mode]]
+name = "scan"
+sdc = ["constraints/depth_merge/scan.sdc"]
+
+# HARDENED SLICE
+[[macro]]
+name = "depth_slice"
+lef = "build/depth_slice/$revision/views/depth_slice.lef"
+gds = "build/depth_slice/$revision/views/depth_slice.gds"
+lib = { slow = "build/depth_slice/$revision/views/depth_slice_slow.lib", fast = "build/depth_slice/$revision/views/depth_slice_fast.lib", typical = "build/depth_slice/$revision/views/depth_slice_typ.lib" }
+
+# MEMORIES INSIDE THE SLICE
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["sim/fakeram7_64x256.sv"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched by location after placement"
