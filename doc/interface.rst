@@ -486,3 +486,30 @@ quad only to its own.
 
 A slice that returns a result never waits. Its entry was allocated when the
 quad was accepted.
+
+Final revision
+--------------
+
+The final revision adds two pass terms to every compare lane. Their settings
+arrive as configuration packets, so no port changes. The base revision
+ignores both opcodes.
+
+``SET_BOUNDS`` enables the depth-bounds test. A covered sample then passes
+only when the compare function holds and its stored depth lies within the
+lower and upper bound, both included. The stored depth is the one that the
+compare reads, so an unwritten sample is tested as the tile clear value.
+
+``SET_DEPTH_MODE`` with bit 5 set selects the reversed floating-point
+compare. Depths are then read as unsigned floating-point values (8-bit
+exponent, 16-bit mantissa), whose order is the order of the 24-bit codes, and
+every compare function is evaluated in the reversed order: ``LESS`` passes
+when the new depth is above the stored one, ``GEQUAL`` when it is at or below
+it, and so on. ``EQUAL``, ``NOTEQUAL``, ``NEVER`` and ``ALWAYS`` do not
+change.
+
+A change of depth mode drains the slice's pipeline and its summary updates
+first, like a change of compare function. Coarse reject takes its bound and
+its comparison from the effective order: in reversed mode ``LESS`` and
+``LEQUAL`` use the subblock minimum and reject a quad whose maximum is below
+it, and ``GREATER`` and ``GEQUAL`` use the maximum. The bounds test never
+rejects coarsely. Reload words ignore both settings.
