@@ -1,16 +1,91 @@
 {
   "top": "depth_merge",
-  "files": [],
+  "files": [
+    "rtl/clock_gate.sv",
+    "rtl/reset_sync.sv",
+    "rtl/reset_pipeline.sv",
+    "rtl/quad_router.sv",
+    "rtl/quad_ingress.sv",
+    "rtl/pass_reorder.sv",
+    "rtl/reload_fanout.sv",
+    "rtl/writeback_collect.sv",
+    "rtl/quad_range.sv",
+    "rtl/coarse_reject.sv",
+    "rtl/hazard_track.sv",
+    "rtl/compare_lane.sv",
+    "rtl/depth_bank.sv",
+    "rtl/summary_store.sv",
+    "rtl/skid_buffer.sv",
+    "rtl/issue.sv",
+    "rtl/config_decode.sv",
+    "rtl/tile_control.sv",
+    "rtl/summary_update.sv",
+    "rtl/reload_buffer.sv",
+    "rtl/reload_merge.sv",
+    "rtl/writeback_buffer.sv",
+    "rtl/result_return.sv",
+    "rtl/depth_slice.sv",
+    "rtl/depth_merge.sv"
+  ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.943, "target_ns": 0.943}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "bench": {"top": "depth_merge_tb", "files": ["tb/depth_merge_tb.sv"], "inc": [], "data": ["tests/cases"], "seconds": 40,
-            "plusargs": ["+test=workload"]},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "depth_merge_tb",
+    "files": [
+      "tb/depth_merge_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 10,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=partial_cover +seed=3",
+      "+test=same_pixel +seed=4",
+      "+test=config_order +seed=11",
+      "+test=flush_reload +seed=5",
+      "+test=early_reload +seed=6",
+      "+test=reset_short +seed=7",
+      "+test=reset_long +seed=10",
+      "+test=compare_functions +seed=8",
+      "+test=random_a +seed=1",
+      "+test=random_b +seed=2"
+    ]
+  },
   "spec": "doc/interface.rst",
   "model": "model/depth_merge_model.py",
-  "macros": ["fakeregfile_64x64", "fakeram7_64x256"],
+  "macros": [
+    "depth_slice",
+    "fakeregfile_64x64",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/depth_merge/config.mk", "sdc": ["constraints/depth_merge/func.sdc"]},
-  "goal": {"figure": "quads_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/depth_merge/config.mk",
+    "sdc": [
+      "constraints/depth_merge/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "quads_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,92 @@
+// Command queue of six entries that takes up to two transfers per edge in port order.
+module skid_buffer #(
+  parameter int WIDTH   = 422,
+  parameter int ENTRIES = 6
+) (
+  input  logic             clk,
+  input  logic             reset_n,
+  input  logic             scan_en,
+  input  logic [1:0]       take,
+  input  logic [WIDTH-1:0] data0,
+  input  logic [WIDTH-1:0] data1,
+  input  logic             pop,
+  output logic             head_valid,
+  output logic [WIDTH-1:0] head,
+  output logic [1:0]       credit
+);
+
+  localparam int POINTER_BITS = 3;
+
+  logic [POINTER_BITS-1:0] write_pointer;
+  logic [POINTER_BITS-1:0] second_pointer;
+  logic [POINTER_BITS-1:0] read_pointer;
+  logic [POINTER_BITS:0]   count;
+  logic [1:0]              take_count;
+  logic [WIDTH-1:0]        entry [ENTRIES];
+  logic [ENTRIES-1:0]      entry_clk;
+
+  function automatic logic [POINTER_BITS-1:0] advance(input logic [POINTER_BITS-1:0] pointer);
+    return (pointer == POINTER_BITS'(ENTRIES - 1)) ? '0 : pointer + 1'b1;
+  endfunction
+
+  assign take_count     = {1'b0, take[0]} + {1'b0, take[1]};
+  assign second_pointer = advance(write_pointer);
+  assign head_valid     = count != '0;
+  assign head           = entry[read_pointer];
+
+  // ENTRIES
+  // Port 0 goes to the write pointer, port 1 behind it when both are taken.
+  for (genvar i = 0; i < ENTRIES; i++) begin : entries
+    logic write_first;
+    logic write_second;
+    logic from_port1;
+
+    assign write_first  = take != 2'b00 && write_pointer == POINTER_BITS'(i);
+    assign write_second = take == 2'b11 && second_pointer == POINTER_BITS'(i);
+    assign from_port1   = write_second || !take[0];
+
+    clock_gate entry_gate (
+      .clk         (clk),
+      .enable      (write_first || write_second),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[i])
+    );
+
+    logic [WIDTH-1:0] stored;
+
+    always_ff @(posedge entry_clk[i]) begin
+      stored <= from_port1 ? data1 : data0;
+    end
+
+    assign entry[i] = stored;
+  end
+
+  // POINTERS
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      count         <= '0;
+    end else begin
+      if (take_count == 2'd1) begin
+        write_pointer <= second_pointer;
+      end else if (take_count == 2'd2) begin
+        write_pointer <= advance(second_pointer);
+      end
+      if (pop) begin
+        read_pointer <= advance(read_pointer);
+      end
+      count <= count + (POINTER_BITS + 1)'(take_count) - (POINTER_BITS + 1)'(pop);
+    end
+  end
+
+  // CREDIT RETURN
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      credit <= '0;
+    end else begin
+      credit <= {1'b0, pop};
+    end
+  end
+
+endmodule
