@@ -295,12 +295,15 @@ Other functions never reject. A rejected quad returns an empty mask, which is
 the mask that the full test would give, so coarse reject is seen at the ports
 only in timing. Every write and every merged reload word lowers the
 subblock's minimum or raises its maximum where the written depth lies outside
-them. The bounds are never tightened within a tile.
+them. The bounds are never tightened within a tile. Before a
+``SET_COMPARE`` takes effect, every quad ahead of it has completed, including
+its summary update, since the new function may read the other bound.
 
 Two quads on one pixel. The later quad, in acceptance order, compares against
 the result of the earlier one. This holds for back-to-back quads on one port,
 for quads on both ports accepted on the same edge (port 0 first), and for any
-spacing between them.
+spacing between them, including the case where the earlier quad set the
+sample's valid bit in the cycle before the later one reads it.
 
 A configuration packet beside a quad. The packet takes effect for every
 transfer after it in acceptance order. A ``SET_COMPARE`` on port 0 applies to
@@ -311,7 +314,9 @@ to the quad on port 0. ``SET_CLEAR`` changes only the value that the next
 Tiles
 -----
 
-``TILE_OPEN(slot, reload)`` starts a tile in every slice. It copies the clear
+``TILE_OPEN(slot, reload)`` starts a tile in every slice. With or without
+reload, it first completes every quad ahead of it, including its summary
+update, so that no write of the old tile lands in the new one. It copies the clear
 value into the tile clear value and clears all valid bits. Without reload it
 sets every subblock's minimum and maximum to the clear value's bits 23:8, and
 the slot is ignored.
@@ -346,6 +351,9 @@ acceptance order. Beats may arrive before their ``TILE_OPEN``. They wait in
 the slices' reload buffers, and ``reload_ready`` falls when a buffer is full.
 A waiting reload never blocks a writeback.
 
+The unit takes a reload beat only when every slice has a free reload buffer
+entry. The transfer source must not wait for reload beats to be accepted
+before it offers the ``TILE_OPEN`` with reload that they belong to.
 The source of reload beats must not wait for quads to be accepted, and the
 receiver of writeback beats must not wait for reload beats to be accepted.
 The unit can stop taking quads while it waits for either.
