@@ -60,7 +60,7 @@
       "+test=flush_reload +seed=5",
       "+test=early_reload +seed=6",
       "+test=reset_short +seed=7",
-      "+test=reset_long +seed=10",
+      "+test=reset_long +seed=10 +test_mode=1",
       "+test=compare_functions +seed=8",
       "+test=random_a +seed=1",
       "+test=random_b +seed=2"

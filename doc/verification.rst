@@ -1,0 +1,293 @@
+Depth merge unit verification
+=============================
+
+We check the unit at its top-level ports against a reference model. Both the
+model and the testbench were written from the interface specification (Depth
+merge unit interface), and neither was built from the RTL. The model
+(``model/depth_merge_model.py``) takes transfers one at a time in acceptance
+order and gives the pass masks of each port and the writeback beats.
+``model/make_cases.py`` turns each test into a case under ``tests/cases/``:
+the steps to offer, the reload beats, and the expected masks and beats. The
+testbench (``tb/depth_merge_tb.sv``) drives a case into ``depth_merge`` and
+compares everything that comes out.
+
+Outcomes depend only on order, never on timing, so the bench is free to
+insert idle cycles and back-pressure. A run with ``+seed`` does so at random.
+A run without it keeps every output ready and offers steps back to back.
+
+Reference model
+---------------
+
+The model holds, for each slice, the 256 words with their valid bits, the
+subblock summary and the summary store, and in common the compare function,
+depth write enable, clear value and tile clear value. It follows the
+specification for:
+
+- acceptance order, with port 0 ahead of port 1 on one edge
+- the eight compare functions on unsigned D24 depths
+- depth write enable gating depth, tag and valid bit together
+- the clear value latched at ``TILE_OPEN`` and invalid samples compared as it
+- reload words written unconditionally, with both valid bits set
+- flush of invalid samples as the tile clear value with tag 0
+- summary saved at a flush and restored at a reload
+- the reset state, a tile opened cleared with 0xFFFFFF
+
+Coarse reject is computed as well. It cannot change a mask, so the model
+raises an error if a rejected quad would have passed the full test. The
+model also refuses a reload of a slot that no flush has written since reset.
+
+Its own tests run with ``python3 -m pytest model``. One of them,
+``test_partial_cover_wrong_expectation``, expects the stale-contents outcome
+of review row R1 and is marked as a strict expected failure, so the suite
+fails if that expectation ever passes.
+
+Testbench
+---------
+
+Each run reads ``tests/cases/NAME/`` for ``+test=NAME``. A missing file, or a
+steps file without its end record, fails the run. The formats are given in
+the README of that folder.
+
+The bench offers one step at a time on both quad ports and holds it until the
+shared ready takes it. Reload beats are offered in order, independently of
+the quad ports, except that a beat may be held until a given step has been
+accepted (never a step behind its own ``TILE_OPEN``, because the unit may
+stop taking transfers while it waits for beats). With a seed, 25% of cycles
+drop each output ready, 20% leave a gap in the reload beats and a quarter of
+the steps get up to three extra idle cycles. Data inputs carry random values
+while their valid is low.
+
+Checks made on every edge:
+
+- every pass mask against the next expected one of its port
+- every writeback beat against the next expected one, sample by sample
+- no pass mask without an outstanding quad on that port, and no mask or beat
+  after the last expected one
+- ``quad0_ready`` equal to ``quad1_ready``
+- at most 16 quads between acceptance and pass mask transfer on each port
+- a valid output that was not taken stays valid with the same data
+- while ``rst_n`` is low, every ready output and every output valid is low
+- after ``rst_n`` rises, no output valid before quad ready is high, and quad
+  ready and ``reload_ready`` high within 12 cycles
+- where a case marks a window with a lowest rate, at least that many quads
+  accepted per cycle in it
+
+The power-up reset (16 cycles) is not judged, since registers may start at
+any value. Every reset pulse after it is. A run ends 64 cycles after the last
+expected output, so a late extra output is still caught. A watchdog fails the
+run after 3,000 cycles with no transfer on any port, and every run is limited
+to 60,000 cycles. The last line is ``BENCH PASS`` or ``BENCH FAIL``, and a run
+stops at its tenth error.
+
+Interpretations
+~~~~~~~~~~~~~~~
+
+The specification leaves a few points to the reader. The bench takes them as
+follows:
+
+- The output valids must already be low on the first edge after ``rst_n``
+  falls, as the readies are, because a mask taken on that edge would return a
+  discarded transfer.
+- The 12 cycles to ready are counted in rising edges after ``rst_n`` rises.
+- With ``pass0_ready`` held low and the unit otherwise idle, port 0 must take
+  16 quads before quad ready falls, since the port has 16 pass mask entries.
+  The ``config_order`` run fails if the unit refuses quads earlier.
+- A coarse-rejected quad, or a quad whose coverage lies in one half, issues
+  in one cycle, so a slice fed only such quads takes one per cycle. The
+  ``latency`` run feeds two slices and requires 1.8 quads per cycle, which
+  leaves room for the credit round trip.
+
+Runs
+----
+
+The runs are listed in the bench entry of ``design.json``, and sign-off adds
+``+period_ns=0.943`` to each. Rows R1 to R16 are those of the Depth merge unit
+design review. Cases 1 to 5 are further cases that we found by reading the
+plan, and each is described in the row of the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - run
+     - what it covers
+   * - ``+test=workload``
+     - R6. A cleared tile (clear 0x800000, ``LESS``), then 1,200 pairs of
+       quads. Port 0 takes the even slices and port 1 the odd ones in
+       rotation, so every slice gets two quads in any 8 cycles (4 samples per
+       cycle). Three quarters are fully covered, a tenth lie behind the clear
+       value and are coarse-rejected, and a flush ends the run. Outputs are
+       always ready. Prints ``FIGURE quads_per_cycle`` over the 1,000 pairs
+       between the 100th and the 1,100th. It is also the activity run for
+       power.
+   * - ``+test=latency``
+     - R5. One fully covered passing quad at a time, to every slice from each
+       port, each sent after the previous mask and four idle cycles. Prints
+       ``FIGURE pass_latency_cycles``, the longest count of edges from the
+       accepting edge to the edge that first offers the mask, over these
+       quads only. Bursts follow, each on a fresh tile and on the slice pairs
+       0 and 1, 2 and 3, 4 and 5, 6 and 7, with port 0 feeding the first
+       slice and port 1 the second: quads covering only the low half, then
+       only the high half, and four kinds that coarse reject must remove
+       (under ``LESS`` and ``GREATER``, fully covered or with one sample in
+       each half, with the nearest depth one code past the subblock bound).
+       Each takes one issue cycle, so the bench requires at least 1.8 quads
+       per cycle over the middle 18 pairs of every burst. This is the only
+       run where coarse reject is seen, through timing.
+   * - ``+test=partial_cover +seed=3``
+     - R1, R16 and case 5. Slices 0 to 3 are filled with 0x100000 and
+       flushed, then a fresh tile gets quads on the low samples of each word,
+       then on the high samples, and is flushed. A second tile with clear
+       0x300000 takes random two-sample quads at depths around it, then
+       ``GREATER``. Case 5 opens a tile with clear 0xABCDEF and sends passing
+       quads with depth writes off. Every flush is compared sample by sample,
+       tags included.
+   * - ``+test=same_pixel +seed=4``
+     - R2 and back-to-back quads. Quads on one pixel from both ports on one
+       edge and on consecutive edges, different samples of one word from the
+       two ports, and 168 pairs on three pixels of slice 5 under seven
+       functions, with depths one code apart. Ends with a flush.
+   * - ``+test=config_order +seed=11``
+     - R2, R14 and case 3. ``SET_COMPARE`` and ``SET_CLEAR`` beside a quad and
+       beside ``TILE_OPEN`` on either port, and ``TILE_CLOSE`` with flush
+       beside a quad on either port. For case 3, ``pass0_ready`` is held low
+       from an idle unit until port 0 holds 16 quads while port 1 still
+       returns masks. Then quad A on port 0 and younger quad B on port 1 are
+       offered on one pixel under ``ALWAYS``, followed by closes beside quads.
+       The flushes show B's depth and tag over A's.
+   * - ``+test=flush_reload +seed=5``
+     - R3, R12, R13, cases 1 and 2. Tile A's last quad lowers a subblock
+       minimum to 0x002000 just before ``TILE_CLOSE(A, flush)``, which has
+       ``SET_CLEAR(0x123456)`` beside it and a quad and ``TILE_OPEN(B)``
+       behind it, with ``writeback_ready`` held low for 300 cycles. A's beats
+       are offered from A's close on and A is reloaded under ``GREATER``, where
+       a quad at 0x002100 must pass. Case 1 flushes one sample at 0x400000 and
+       reloads it under ``EQUAL`` without depth writes, then tests it under
+       ``EQUAL``, ``GREATER`` and ``NEVER``. Case 2 sends ``TILE_OPEN(3,
+       reload)`` and ``TILE_CLOSE(3, flush)`` together with the beats 50
+       cycles after the open, then reloads slot 3 with other data and tests
+       it under ``GREATER``.
+   * - ``+test=early_reload +seed=6``
+     - R4. B's 256 beats are offered as soon as ``TILE_CLOSE(A, flush)`` is
+       accepted, while ``writeback_ready`` is held low for 120 cycles. B's
+       saved summary is narrower than its reload data, so a quad is wrongly
+       rejected under ``GREATER`` unless the reload words widen the summary.
+       The next tile's beats follow B's at once, ahead of B's flush.
+   * - ``+test=reset_short +seed=7``
+     - R7 with a one-cycle ``rst_n`` pulse. The first pulse comes during a
+       writeback with quads in flight, after ``GREATER``, write enable and
+       clear value have been changed. The second comes during a reload merge
+       with the next tile's beats waiting. In both, a pair is offered during
+       the pulse and accepted on the first edge with ready high, and must see
+       the reset state. A flush and reload after the reset show that the
+       reload and writeback paths start empty.
+   * - ``+test=reset_long +seed=10 +test_mode=1``
+     - R7 as above with a 20-cycle pulse, and ``test_mode`` at 1 so that the
+       reset reaches the pipeline without the synchronizer.
+   * - ``+test=compare_functions +seed=8``
+     - Every compare function, with and without depth writes, on a tile
+       cleared to 0x800000. Each gets untouched samples at 0x7FFFFF,
+       0x800000 and 0x800001, three back-to-back quads on the same quad, a
+       pair on one quad from both ports, and a pair that coarse reject
+       decides. Then tiles cleared to 0xFFFFFF (``LESS``, ``LEQUAL``) and 0
+       (``GREATER``, ``GEQUAL``) get a quad one code inside the clear value
+       on every subblock of every slice, which a subblock bound wrong in any
+       bit would reject. Ends with flushes.
+   * - ``+test=random_a +seed=1``, ``+test=random_b +seed=2``
+     - Mixed traffic from two generator seeds: 1,400 steps, 60% of quads on
+       twelve hot quads, eight depth values, random coverage, every opcode
+       including ``NOP``, the final revision's two opcodes with their effect
+       disabled and the reserved ones, random bits in unused packet fields,
+       three flushes, two reloads (one of saved data and one of random data
+       held back by up to 40 cycles) and short writeback holds.
+
+Case 4 concerns the reversed floating-point compare of the final revision.
+It belongs to the final revision's test changes and is not run on the base.
+
+Results
+-------
+
+All twelve runs were built with Verilator 5.046 (``--binary --timing``) and
+run on the RTL of this landing. They all pass, and they pass again with
+``--x-initial unique`` from three random starts. Sign-off's design, bench and
+mutants checks also passed on the same RTL. The benches caught 27 of the 30
+mutants drawn over all modules and 19 of the 20 drawn in control logic. The
+survivors were a redundant term of the reset pipeline, a clock-gate enable,
+a bound of the summary update that only lets coarse reject remove less, and
+a bank read address during writeback.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cycles
+     - result
+   * - workload
+     - 1,725
+     - pass, ``quads_per_cycle`` 2.000
+   * - latency
+     - 1,069
+     - pass, ``pass_latency_cycles`` 7, bursts at 2.00 quads per cycle
+   * - partial_cover
+     - 2,593
+     - pass
+   * - same_pixel
+     - 1,037
+     - pass
+   * - config_order
+     - 2,450
+     - pass
+   * - flush_reload
+     - 5,243
+     - pass
+   * - early_reload
+     - 2,905
+     - pass
+   * - reset_short
+     - 2,936
+     - pass
+   * - reset_long
+     - 2,993
+     - pass
+   * - compare_functions
+     - 1,957
+     - pass
+   * - random_a
+     - 5,328
+     - pass
+   * - random_b
+     - 5,477
+     - pass
+
+The twelve runs take about 1.4 s together on our build. We also ran every
+case that takes a seed with five further seeds, with no failure.
+
+We saw the bench fail on four faults put into a behavioural stand-in of the
+unit, which served only to bring the bench up before the RTL existed:
+
+- invalid samples written back with the current clear value instead of the
+  latched one (``config_order``, ``random_a``, ``random_b``)
+- a pass valid dropped before its transfer (every run with a seed)
+- the two transfers of an edge applied in the wrong order (every run but
+  ``latency``)
+- ready outputs that follow ``rst_n`` one cycle late (``reset_short``,
+  ``reset_long``)
+
+A missing case folder fails every run.
+
+Not covered
+-----------
+
+- The final revision's bounds test and reversed compare (case 4, R15).
+- Scan shift and ``scan_en``, which have their own scripts. The bench holds
+  ``scan_en`` and ``scan_in`` at 0, and ``test_mode`` at 0 except in
+  ``reset_long``.
+- Unknown values after reset, left to the four-state simulation.
+- Coarse reject outside the bursts of the latency run. Elsewhere only its
+  outcome is visible, so rejecting less than it could passes.
+- The summary store contents, seen only through coarse reject.
+- Reset pulses shorter than one cycle, and a reset during the power-up reset.
+- Whether a ready output depends on its own valid input.
+- A reload of a slot that no flush has written since reset, whose outcome is
+  undefined.
+- Throughput with unbalanced slices, and latency under contention.
