@@ -1,18 +1,40 @@
-// Subblock test of a quad's depth range against the tile summary.
+// Subblock test of a quad's covered depths against the tile summary.
 module coarse_reject (
   input  logic [255:0] summary,
-  input  logic [2:0]   subblock,
-  input  logic [15:0]  quad_minimum,
-  input  logic [15:0]  quad_maximum,
+  input  logic [7:0]   subblock,      // one-hot
+  input  logic [15:0]  covered,
+  input  logic [255:0] depth,         // bits 23:8 of each sample's depth
   input  logic         test_maximum,  // LESS, LEQUAL
   input  logic         test_minimum,  // GREATER, GEQUAL
   output logic         reject
 );
 
-  logic [31:0] bounds;
+  logic [15:0] bound;
+  logic [15:0] outside;
 
-  assign bounds = summary[32*subblock +: 32];
-  assign reject = (test_maximum && quad_minimum > bounds[31:16])
-               || (test_minimum && quad_maximum < bounds[15:0]);
+  // BOUND
+  // Under GREATER and GEQUAL both sides are inverted, so "below the minimum"
+  // becomes the same "above" compare that LESS and LEQUAL use. The subblock
+  // select comes straight from flops, since the bound fans out to 16 compares.
+  always_comb begin
+    bound = '0;
+    for (int j = 0; j < 8; j++) begin
+      if (subblock[j]) begin
+        bound = bound | (test_minimum ? ~summary[32*j +: 16] : summary[32*j+16 +: 16]);
+      end
+    end
+  end
+
+  // SAMPLES
+  // A quad lies outside the subblock's range when every covered sample does,
+  // which needs no minimum or maximum of the quad.
+  for (genvar s = 0; s < 16; s++) begin : samples
+    logic [15:0] value;
+
+    assign value      = depth[16*s +: 16] ^ {16{test_minimum}};
+    assign outside[s] = !covered[s] || value > bound;
+  end
+
+  assign reject = (test_maximum || test_minimum) && &outside;
 
 endmodule

@@ -48,13 +48,10 @@ module depth_slice #(
     reset_n       <= reset_first_n;
   end
 
-  // SKID BUFFER AND QUAD RANGE
+  // SKID BUFFER
   logic         head_valid;
   logic [421:0] head;
   logic         pop;
-  logic [255:0] head_depth;
-  logic [15:0]  head_minimum;
-  logic [15:0]  head_maximum;
 
   skid_buffer #(
     .WIDTH   (422),
@@ -70,19 +67,6 @@ module depth_slice #(
     .head_valid (head_valid),
     .head       (head),
     .credit     (cmd_credit)
-  );
-
-  for (genvar s = 0; s < 16; s++) begin : head_samples
-    assign head_depth[16*s +: 16] = head[25 + 24*s + 8 +: 16];
-  end
-
-  quad_range #(
-    .SAMPLES (16)
-  ) range (
-    .select  (head[24:9]),
-    .depth   (head_depth),
-    .minimum (head_minimum),
-    .maximum (head_maximum)
   );
 
   // CONFIGURATION AND TILE CONTROL
@@ -168,8 +152,6 @@ module depth_slice #(
     .scan_en              (scan_en),
     .head_valid           (head_valid),
     .head                 (head),
-    .head_minimum         (head_minimum),
-    .head_maximum         (head_maximum),
     .pop                  (pop),
     .command_valid        (command_valid),
     .command              (command),

@@ -10,8 +10,6 @@ module issue #(
   // SKID HEAD
   input  logic                      head_valid,
   input  logic [421:0]              head,
-  input  logic [15:0]               head_minimum,
-  input  logic [15:0]               head_maximum,
   output logic                      pop,
 
   // COMMANDS
@@ -69,8 +67,6 @@ module issue #(
   // ISSUE REGISTER
   logic                  held_valid;
   logic [421:0]          held;
-  logic [15:0]           held_minimum;
-  logic [15:0]           held_maximum;
   logic [GROUPS-1:0]     held_remaining;
   logic                  held_started;
   logic                  held_clk;
@@ -80,7 +76,8 @@ module issue #(
   logic                  held_quad;
   logic [15:0]           coverage;
   logic [7:0]            tag;
-  logic [2:0]            subblock;
+  logic [7:0]            held_subblock;  // one-hot
+  logic [255:0]          coarse_depth;
   logic                  coarse_hit;
   logic                  empty_operation;
   logic [GROUP_BITS-1:0] quad_group;
@@ -128,9 +125,8 @@ module issue #(
   );
 
   always_ff @(posedge held_clk) begin
-    held         <= head;
-    held_minimum <= head_minimum;
-    held_maximum <= head_maximum;
+    held          <= head;
+    held_subblock <= 8'(1) << {head[8], head[6], head[2]};
   end
 
   always_ff @(posedge clk) begin
@@ -162,13 +158,16 @@ module issue #(
   assign coverage   = held[24:9];
   assign tag        = held[416:409];
   assign issue_base = {held[8], held[6], held[5], held[2], held[1]};
-  assign subblock   = {held[8], held[6], held[2]};
+
+  for (genvar s = 0; s < 16; s++) begin : coarse_samples
+    assign coarse_depth[16*s +: 16] = held[25 + 24*s + 8 +: 16];
+  end
 
   coarse_reject coarse (
     .summary      (summary),
-    .subblock     (subblock),
-    .quad_minimum (held_minimum),
-    .quad_maximum (held_maximum),
+    .subblock     (held_subblock),
+    .covered      (coverage),
+    .depth        (coarse_depth),
     .test_maximum (test_maximum),
     .test_minimum (test_minimum),
     .reject       (coarse_hit)

@@ -19,7 +19,7 @@ module skid_buffer #(
 
   logic [POINTER_BITS-1:0] write_pointer;
   logic [POINTER_BITS-1:0] second_pointer;
-  logic [POINTER_BITS-1:0] read_pointer;
+  logic [ENTRIES-1:0]      head_select;     // one-hot, entry at the head
   logic [POINTER_BITS:0]   count;
   logic [1:0]              take_count;
   logic [WIDTH-1:0]        entry [ENTRIES];
@@ -32,7 +32,6 @@ module skid_buffer #(
   assign take_count     = {1'b0, take[0]} + {1'b0, take[1]};
   assign second_pointer = advance(write_pointer);
   assign head_valid     = count != '0;
-  assign head           = entry[read_pointer];
 
   // ENTRIES
   // Port 0 goes to the write pointer, port 1 behind it when both are taken.
@@ -61,11 +60,21 @@ module skid_buffer #(
     assign entry[i] = stored;
   end
 
+  // HEAD
+  // The head select is kept one-hot in flops so that no pointer decode sits
+  // in front of the wide head mux.
+  always_comb begin
+    head = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      head = head | (entry[i] & {WIDTH{head_select[i]}});
+    end
+  end
+
   // POINTERS
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       write_pointer <= '0;
-      read_pointer  <= '0;
+      head_select   <= ENTRIES'(1);
       count         <= '0;
     end else begin
       if (take_count == 2'd1) begin
@@ -74,7 +83,7 @@ module skid_buffer #(
         write_pointer <= advance(second_pointer);
       end
       if (pop) begin
-        read_pointer <= advance(read_pointer);
+        head_select <= {head_select[ENTRIES-2:0], head_select[ENTRIES-1]};
       end
       count <= count + (POINTER_BITS + 1)'(take_count) - (POINTER_BITS + 1)'(pop);
     end
