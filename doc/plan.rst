@@ -79,9 +79,10 @@ Slice units:
 - ``skid_buffer``: the slice input register and 6 skid entries, written up to
   twice per cycle
 - ``config_decode``: compare function, depth write enable and clear value
-- ``quad_range``: 16-bit minimum and maximum of the covered samples
 - ``coarse_reject``, ``hazard_track`` and ``issue``: the subblock test, the
   same-word check against the compare stage, word selection and bank address
+- ``quad_range``: 16-bit minimum and maximum of the written samples, which
+  widen the summary
 - ``compare_lane`` (``LANES`` copies): compare, pass decision and write mask
 - ``depth_bank`` (4 copies): wrapper around ``fakeregfile_64x64``
 - ``summary_store``: wrapper around ``fakeram7_64x256``, with the 256-bit
@@ -115,8 +116,8 @@ accepts the quad at the top.
      - slice input register, skid buffer write
      - ``skid_buffer``
    * - 2
-     - covered-sample minimum and maximum
-     - ``quad_range``
+     - skid head loaded into the issue register
+     - ``skid_buffer``, ``issue``
    * - 3 to 2+n
      - coarse test, hazard check, word selection and bank address, one cycle
        per issue
@@ -131,6 +132,12 @@ accepts the quad at the top.
    * - 5+n
      - pass mask output register
      - ``pass_reorder``
+
+The coarse test needs no minimum and maximum of the quad. A quad lies above
+the subblock's maximum exactly when every covered sample does, so the first
+issue cycle compares each covered sample's depth bits 23:8 with the bound in
+parallel. The first placement showed why: the skid head mux followed by a
+16-sample minimum and maximum tree took 1,330 ps.
 
 The latency of a fully covered quad is therefore 5 + 16/LANES cycles: 7 at
 ``LANES = 8``, 8 at ``LANES = 6`` and 9 at ``LANES = 4``. At ``LANES = 6`` a
