@@ -1,7 +1,6 @@
-// Subblock test of a quad's covered depths against the tile summary.
+// Subblock test of a quad's covered depths against its registered summary range.
 module coarse_reject (
-  input  logic [255:0] summary,
-  input  logic [7:0]   subblock,      // one-hot
+  input  logic [31:0]  range,         // subblock maximum and minimum
   input  logic [15:0]  covered,
   input  logic [255:0] depth,         // bits 23:8 of each sample's depth
   input  logic         test_maximum,  // LESS, LEQUAL
@@ -14,16 +13,8 @@ module coarse_reject (
 
   // BOUND
   // Under GREATER and GEQUAL both sides are inverted, so "below the minimum"
-  // becomes the same "above" compare that LESS and LEQUAL use. The subblock
-  // select comes straight from flops, since the bound fans out to 16 compares.
-  always_comb begin
-    bound = '0;
-    for (int j = 0; j < 8; j++) begin
-      if (subblock[j]) begin
-        bound = bound | (test_minimum ? ~summary[32*j +: 16] : summary[32*j+16 +: 16]);
-      end
-    end
-  end
+  // becomes the same "above" compare that LESS and LEQUAL use.
+  assign bound = test_minimum ? ~range[15:0] : range[31:16];
 
   // SAMPLES
   // A quad lies outside the subblock's range when every covered sample does,

@@ -47,11 +47,15 @@ module config_decode (
     if (!reset_n) begin
       compare_function <= LESS;
       write_enable     <= 1'b1;
+      test_maximum     <= 1'b1;
+      test_minimum     <= 1'b0;
       clear_value      <= 24'hFFFFFF;
     end else begin
       if (set_compare) begin
         compare_function <= command[6:4];
         write_enable     <= command[7];
+        test_maximum     <= command[4] && !command[6];
+        test_minimum     <= command[6] && !command[4];
       end
       if (set_clear) begin
         clear_value <= command[27:4];
@@ -60,11 +64,11 @@ module config_decode (
   end
 
   // DECODE
-  // Function codes are the sum of less (1), equal (2) and greater (4).
+  // Function codes are the sum of less (1), equal (2) and greater (4). The
+  // coarse test selects are decoded into their own flops because they fan
+  // out to every sample compare of the issue stage.
   assign pass_less    = compare_function[0];
   assign pass_equal   = compare_function[1];
   assign pass_greater = compare_function[2];
-  assign test_maximum = compare_function[0] && !compare_function[2];
-  assign test_minimum = compare_function[2] && !compare_function[0];
 
 endmodule

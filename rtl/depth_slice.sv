@@ -163,6 +163,8 @@ module depth_slice #(
     .test_minimum         (test_minimum),
     .write_enable         (write_enable),
     .summary              (summary),
+    .summary_open         (summary_open),
+    .clear_high           (clear_value[23:8]),
     .issue_base           (issue_base),
     .issue_valid          (issue_valid),
     .reload_valid         (merge_valid),

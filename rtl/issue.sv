@@ -25,6 +25,8 @@ module issue #(
   input  logic                      test_minimum,
   input  logic                      write_enable,
   input  logic [255:0]              summary,
+  input  logic                      summary_open,
+  input  logic [15:0]               clear_high,     // clear value bits 23:8
   output logic [4:0]                issue_base,
   input  logic [15:0]               issue_valid,
 
@@ -71,25 +73,32 @@ module issue #(
   logic                  held_started;
   logic                  held_clk;
   logic [GROUPS-1:0]     head_groups;
+  logic [2:0]            head_subblock;
+  logic [31:0]           head_range;
+  logic [31:0]           held_range;     // subblock maximum and minimum
 
   // QUAD OPERATION
   logic                  held_quad;
   logic [15:0]           coverage;
   logic [7:0]            tag;
-  logic [7:0]            held_subblock;  // one-hot
   logic [255:0]          coarse_depth;
   logic                  coarse_hit;
   logic                  empty_operation;
   logic [GROUP_BITS-1:0] quad_group;
   logic [GROUPS-1:0]     remaining_after;
+  logic                  last_covered;
   logic                  last;
+  logic                  finishing_covered;
   logic                  finishing;
+  logic                  pop_covered;
+  logic                  pop_on_reject;
   logic [15:0]           group_covered;
 
   // NEXT OPERATION
   logic                  operation;
   logic [4:0]            next_base;
   logic [GROUP_BITS-1:0] next_group;
+  logic [PAIRS-1:0]      read_active;
   logic [PAIRS-1:0]      next_active;
   logic [PAIRS-1:0][63:0] next_data;
   logic [LANES-1:0]      next_covered;
@@ -114,8 +123,8 @@ module issue #(
   endfunction
 
   // HOLD
-  assign head_groups = groups_of(head[24:9]);
-  assign pop         = head_valid && (!held_valid || finishing);
+  assign head_groups   = groups_of(head[24:9]);
+  assign head_subblock = {head[8], head[6], head[2]};
 
   clock_gate held_gate (
     .clk         (clk),
@@ -125,8 +134,8 @@ module issue #(
   );
 
   always_ff @(posedge held_clk) begin
-    held          <= head;
-    held_subblock <= 8'(1) << {head[8], head[6], head[2]};
+    held       <= head;
+    held_range <= head_range;
   end
 
   always_ff @(posedge clk) begin
@@ -147,10 +156,26 @@ module issue #(
     end
   end
 
+  // SUBBLOCK RANGE
+  // The range is taken as the quad enters the issue register, so the coarse
+  // test starts from flops. Both bounds are kept because a compare change
+  // lands on that same edge. A write landing there never moves the bound that
+  // the function reads, but a cleared open does, so the clear value bypasses.
+  always_comb begin
+    head_range = '0;
+    for (int j = 0; j < 8; j++) begin
+      if (head_subblock == 3'(j)) begin
+        head_range = summary[32*j +: 32];
+      end
+    end
+    if (summary_open) begin
+      head_range = {clear_high, clear_high};
+    end
+  end
+
   // COMMAND HAND-OFF
   assign command_valid = held_valid && held[0];
   assign command       = held[28:1];
-  assign finishing     = (held_quad && last) || (command_valid && command_done);
 
   // QUAD FIELDS
   // Bank address bits 5:1 of a quad: y[3], y[1:0], x[1:0].
@@ -164,8 +189,7 @@ module issue #(
   end
 
   coarse_reject coarse (
-    .summary      (summary),
-    .subblock     (held_subblock),
+    .range        (held_range),
     .covered      (coverage),
     .depth        (coarse_depth),
     .test_maximum (test_maximum),
@@ -187,8 +211,18 @@ module issue #(
 
   assign empty_operation = (!held_started && coarse_hit) || held_remaining == '0;
   assign remaining_after = held_remaining & ~(GROUPS'(1) << quad_group);
-  assign last            = empty_operation || remaining_after == '0;
+  assign last_covered    = remaining_after == '0;
+  assign last            = last_covered || (!held_started && coarse_hit);
   assign group_covered   = empty_operation ? '0 : coverage;
+
+  // POP
+  // Both outcomes of the coarse test are worked out ahead, and the late
+  // reject only selects between them.
+  assign finishing_covered = (held_quad && last_covered) || (command_valid && command_done);
+  assign finishing         = finishing_covered || (held_quad && !held_started && coarse_hit);
+  assign pop_covered       = head_valid && (!held_valid || finishing_covered);
+  assign pop_on_reject     = head_valid && held_quad && !held_started;
+  assign pop               = pop_covered || (pop_on_reject && coarse_hit);
 
   // RELOAD WORD PLACEMENT
   // Word w of a quad position (w = 4h + bank) sits in group w / PAIRS, lane pair w % PAIRS.
@@ -209,18 +243,21 @@ module issue #(
   assign next_group = reload_valid ? reload_group : quad_group;
 
   always_comb begin
+    read_active   = '0;
     next_active   = '0;
     next_data     = '0;
     next_covered  = '0;
     next_valid    = '0;
     for (int p = 0; p < PAIRS; p++) begin
       if (reload_valid) begin
-        next_active[p]        = reload_active[p];
-        next_data[p]          = reload_word;
+        read_active[p]         = reload_active[p];
+        next_active[p]         = reload_active[p];
+        next_data[p]           = reload_word;
         next_covered[2*p +: 2] = {2{reload_active[p]}};
       end else begin
         for (int g = 0; g < GROUPS; g++) begin
           if (quad_group == GROUP_BITS'(g) && g * PAIRS + p < 8) begin
+            read_active[p]         = coverage[2*(g*PAIRS+p) +: 2] != 2'b00;
             next_active[p]         = group_covered[2*(g*PAIRS+p) +: 2] != 2'b00;
             next_data[p]           = {tag, depth_of(held, 2*(g*PAIRS+p)+1), tag, depth_of(held, 2*(g*PAIRS+p))};
             next_covered[2*p +: 2] = group_covered[2*(g*PAIRS+p) +: 2];
@@ -237,7 +274,7 @@ module issue #(
   ) hazard (
     .issue_base     (next_base),
     .issue_group    (next_group),
-    .issue_active   (next_active),
+    .issue_active   (read_active),
     .compare_base   (compare_base),
     .compare_group  (compare_group),
     .compare_active (compare_active),
@@ -250,7 +287,9 @@ module issue #(
 
   // BANK READS
   // A lane pair reads only when a sample of its word is valid and not
-  // forwarded. Writeback reads come only while no quad is held.
+  // forwarded. The read does not wait for the coarse test, because a rejected
+  // quad clears its lanes and never uses the data. Writeback reads come only
+  // while no quad is held.
   always_comb begin
     bank_read_enable  = '0;
     bank_read_address = '0;
@@ -258,7 +297,7 @@ module issue #(
       for (int p = 0; p < PAIRS; p++) begin
         if (quad_group == GROUP_BITS'(g) && g * PAIRS + p < 8) begin
           bank_read_address[(g*PAIRS+p) % 4] = {issue_base, 1'((g*PAIRS+p) / 4)};
-          bank_read_enable[(g*PAIRS+p) % 4]  = held_quad && next_active[p] && next_use_bank[2*p +: 2] != 2'b00;
+          bank_read_enable[(g*PAIRS+p) % 4]  = held_quad && read_active[p] && next_use_bank[2*p +: 2] != 2'b00;
         end
       end
     end

@@ -21,6 +21,8 @@ module skid_buffer #(
   logic [POINTER_BITS-1:0] second_pointer;
   logic [ENTRIES-1:0]      head_select;     // one-hot, entry at the head
   logic [POINTER_BITS:0]   count;
+  logic [POINTER_BITS:0]   count_taken;
+  logic [POINTER_BITS:0]   count_left;
   logic [1:0]              take_count;
   logic [WIDTH-1:0]        entry [ENTRIES];
   logic [ENTRIES-1:0]      entry_clk;
@@ -32,6 +34,11 @@ module skid_buffer #(
   assign take_count     = {1'b0, take[0]} + {1'b0, take[1]};
   assign second_pointer = advance(write_pointer);
   assign head_valid     = count != '0;
+
+  // Both counts are formed ahead of the pop, which arrives late from the
+  // coarse test in the issue stage.
+  assign count_taken = count + (POINTER_BITS + 1)'(take_count);
+  assign count_left  = count_taken - 1'b1;
 
   // ENTRIES
   // Port 0 goes to the write pointer, port 1 behind it when both are taken.
@@ -85,7 +92,7 @@ module skid_buffer #(
       if (pop) begin
         head_select <= {head_select[ENTRIES-2:0], head_select[ENTRIES-1]};
       end
-      count <= count + (POINTER_BITS + 1)'(take_count) - (POINTER_BITS + 1)'(pop);
+      count <= pop ? count_left : count_taken;
     end
   end
 

@@ -20,8 +20,10 @@ module summary_update #(
 
   logic [16*LANES-1:0] retire_depth;
   logic                depth_clk;
-  logic [15:0]         written_minimum;
-  logic [15:0]         written_maximum;
+  logic [1:0][15:0]    written_minimum;  // low and high half of the lanes
+  logic [1:0][15:0]    written_maximum;
+  logic [1:0][15:0]    half_minimum;
+  logic [1:0][15:0]    half_maximum;
   logic [15:0]         update_minimum;
   logic [15:0]         update_maximum;
   logic [2:0]          update_subblock;
@@ -40,18 +42,21 @@ module summary_update #(
     retire_depth <= compare_depth;
   end
 
-  quad_range #(
-    .SAMPLES (LANES)
-  ) written_range (
-    .select  (retire_write),
-    .depth   (retire_depth),
-    .minimum (written_minimum),
-    .maximum (written_maximum)
-  );
+  for (genvar h = 0; h < 2; h++) begin : halves
+    quad_range #(
+      .SAMPLES (LANES / 2)
+    ) written_range (
+      .select  (retire_write[h*LANES/2 +: LANES/2]),
+      .depth   (retire_depth[h*8*LANES +: 8*LANES]),
+      .minimum (written_minimum[h]),
+      .maximum (written_maximum[h])
+    );
+  end
 
-  // The range of the written samples is registered before it meets the
-  // summary. The update then lands two edges after the compare, which the
-  // coarse test tolerates because a late update can only reject less.
+  // Each half of the lanes has its range registered on its own, and the
+  // halves are joined in the updating cycle, because the whole tree does not
+  // fit in one cycle. The update then lands two edges after the compare, which
+  // the coarse test tolerates because a late update can only reject less.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       update_pending <= 1'b0;
@@ -61,10 +66,13 @@ module summary_update #(
   end
 
   always_ff @(posedge clk) begin
-    update_minimum  <= written_minimum;
-    update_maximum  <= written_maximum;
+    half_minimum    <= written_minimum;
+    half_maximum    <= written_maximum;
     update_subblock <= retire_subblock;
   end
+
+  assign update_minimum = (half_minimum[1] < half_minimum[0]) ? half_minimum[1] : half_minimum[0];
+  assign update_maximum = (half_maximum[1] > half_maximum[0]) ? half_maximum[1] : half_maximum[0];
 
   // SUBBLOCK BOUNDS
   for (genvar j = 0; j < 8; j++) begin : subblocks
