@@ -1,0 +1,5 @@
+create_clock -name clk -period 943 [get_ports clk]
+set_input_delay -clock clk 100 [get_ports {cmd_take[*] cmd_data0[*] cmd_data1[*] cmd_index0[*] cmd_index1[*]}]
+set_input_delay -clock clk 100 [get_ports {reload_valid reload_word[*] writeback_credit rst_n scan_en scan_in[*]}]
+set_input_delay -clock clk 100 [get_ports quad0_valid]
+set_output_delay -clock clk 100 [get_ports {cmd_credit[*] result_valid result_port}]
