@@ -63,6 +63,7 @@ Checks made on every edge:
 - every writeback beat against the next expected one, sample by sample
 - no pass mask without an outstanding quad on that port, and no mask or beat
   after the last expected one
+- the exact accept-to-mask latency of every quad that the case sends alone
 - ``quad0_ready`` equal to ``quad1_ready``
 - at most 16 quads between acceptance and pass mask transfer on each port
 - a valid output that was not taken stays valid with the same data
@@ -71,6 +72,12 @@ Checks made on every edge:
   ready and ``reload_ready`` high within 12 cycles
 - where a case marks a window with a lowest rate, at least that many quads
   accepted per cycle in it
+
+A reset step gives the pulse's length and shape. Besides whole cycles from
+one falling edge to another, a pulse can lie between two rising edges, end
+just after one, or start just before one. During a shaped pulse the bench
+checks the ready outputs and output valids shortly after ``rst_n`` falls and
+shortly before it rises, without waiting for a clock edge.
 
 The power-up reset (16 cycles) is not judged, since registers may start at
 any value. Every reset pulse after it is. A run ends 64 cycles after the last
@@ -89,6 +96,16 @@ follows:
   falls, as the readies are, because a mask taken on that edge would return a
   discarded transfer.
 - The 12 cycles to ready are counted in rising edges after ``rst_n`` rises.
+- A quad is uncontended when it is offered after every earlier pass mask has
+  been taken and four further idle cycles have passed, with no reload merge
+  or flush ahead of it. Its mask must then be offered exactly 5 + n cycles
+  after the accepting edge, where n is the number of half-quads with coverage,
+  or 1 when the quad is coarse-rejected or has no coverage. The model gives n
+  from its own coarse test, which follows the specification's summary rules.
+- A pulse that no rising edge sees still resets the unit when ``test_mode`` is
+  0, since the synchronizer is cleared asynchronously. With ``test_mode`` at 1
+  the synchronous registers would never see such a pulse, so the bench sends
+  it only with ``test_mode`` at 0.
 - With ``pass0_ready`` held low and the unit otherwise idle, port 0 must take
   16 quads before quad ready falls, since the port has 16 pass mask entries.
   The ``config_order`` run fails if the unit refuses quads earlier.
@@ -124,24 +141,35 @@ plan, and each is described in the row of the run that covers it.
      - R5. One fully covered passing quad at a time, to every slice from each
        port, each sent after the previous mask and four idle cycles. Prints
        ``FIGURE pass_latency_cycles``, the longest count of edges from the
-       accepting edge to the edge that first offers the mask, over these
-       quads only. Bursts follow, each on a fresh tile and on the slice pairs
+       accepting edge to the edge that first offers the mask, over the
+       quads that are sent alone. These fully covered ones are the longest,
+       and each must take exactly 7 cycles. Bursts follow, each on a fresh tile and on the slice pairs
        0 and 1, 2 and 3, 4 and 5, 6 and 7, with port 0 feeding the first
        slice and port 1 the second: quads covering only the low half, then
        only the high half, and four kinds that coarse reject must remove
        (under ``LESS`` and ``GREATER``, fully covered or with one sample in
        each half, with the nearest depth one code past the subblock bound).
        Each takes one issue cycle, so the bench requires at least 1.8 quads
-       per cycle over the middle 18 pairs of every burst. This is the only
-       run where coarse reject is seen, through timing.
+       per cycle over the middle 18 pairs of every burst. Then every slice
+       gets quads sent alone and timed exactly, on tiles cleared to 0xFFFFFF
+       and to 0, whose summaries were widened by single-sample writes and by
+       reload words (six of the eight lanes unselected), so a quad one code
+       past the bound is rejected only if unselected lanes do not count.
+       Quads with one sample in each half, their uncovered samples at the far
+       depth, test the quad's own range the same way. This is the only run
+       where coarse reject is seen, through timing.
    * - ``+test=partial_cover +seed=3``
      - R1, R16 and case 5. Slices 0 to 3 are filled with 0x100000 and
        flushed, then a fresh tile gets quads on the low samples of each word,
        then on the high samples, and is flushed. A second tile with clear
        0x300000 takes random two-sample quads at depths around it, then
        ``GREATER``. Case 5 opens a tile with clear 0xABCDEF and sends passing
-       quads with depth writes off. Every flush is compared sample by sample,
-       tags included.
+       quads with depth writes off. Then, in 32 rounds, each slice writes a
+       quad position directly ahead of ``TILE_OPEN``, and the next round tests
+       it against the clear value. Every position of every slice is the last
+       write before an open once, so a valid bit set again by a write
+       retired before the open fails the run. Every flush is compared sample
+       by sample, tags included.
    * - ``+test=same_pixel +seed=4``
      - R2 and back-to-back quads. Quads on one pixel from both ports on one
        edge and on consecutive edges, different samples of one word from the
@@ -174,16 +202,24 @@ plan, and each is described in the row of the run that covers it.
        rejected under ``GREATER`` unless the reload words widen the summary.
        The next tile's beats follow B's at once, ahead of B's flush.
    * - ``+test=reset_short +seed=7``
-     - R7 with a one-cycle ``rst_n`` pulse. The first pulse comes during a
-       writeback with quads in flight, after ``GREATER``, write enable and
-       clear value have been changed. The second comes during a reload merge
-       with the next tile's beats waiting. In both, a pair is offered during
-       the pulse and accepted on the first edge with ready high, and must see
+     - R7 with pulses shorter than or equal to one cycle. The first pulse,
+       between two rising edges, comes during a writeback with quads in
+       flight, after ``GREATER``, write enable and clear value have been
+       changed. The second, ending just after an edge, comes during a reload
+       merge with the next tile's beats waiting. Three more follow with quads
+       in flight: a one-cycle pulse, one starting just before an edge and
+       another between two edges. Each time a pair is offered during the
+       pulse and accepted on the first edge with ready high, and must see
        the reset state. A flush and reload after the reset show that the
        reload and writeback paths start empty.
    * - ``+test=reset_long +seed=10 +test_mode=1``
-     - R7 as above with a 20-cycle pulse, and ``test_mode`` at 1 so that the
-       reset reaches the pipeline without the synchronizer.
+     - R7 as above with two 20-cycle pulses, and ``test_mode`` at 1 so that
+       the reset reaches the pipeline without the synchronizer. Three short
+       pulses follow: one ending just after an edge, one starting just
+       before an edge and a one-cycle pulse. With the synchronizer bypassed,
+       a pulse ending just after an edge releases the first pipeline stage
+       at once, and the ports must stay closed until every stage has left
+       reset.
    * - ``+test=compare_functions +seed=8``
      - Every compare function, with and without depth writes, on a tile
        cleared to 0x800000. Each gets untouched samples at 0x7FFFFF,
@@ -192,7 +228,14 @@ plan, and each is described in the row of the run that covers it.
        decides. Then tiles cleared to 0xFFFFFF (``LESS``, ``LEQUAL``) and 0
        (``GREATER``, ``GEQUAL``) get a quad one code inside the clear value
        on every subblock of every slice, which a subblock bound wrong in any
-       bit would reject. Ends with flushes.
+       bit would reject. Before those tiles, single-sample writes under
+       ``GREATER`` and then ``LESS`` widen the maximum and the minimum of
+       every subblock of every slice, and a quad that passes only against
+       the written depth follows on each, so a summary that missed the write
+       rejects it. Then every lane of every slice compares 48 bank depths
+       under ``GREATER`` and ``LESS``, each pair decided at one bit (all 24,
+       both ways) with every lower bit pointing the other way, so a lower bit
+       or group that outvotes a higher one fails. Ends with flushes.
    * - ``+test=random_a +seed=1``, ``+test=random_b +seed=2``
      - Mixed traffic from two generator seeds: 1,400 steps, 60% of quads on
        twelve hot quads, eight depth values, random coverage, every opcode
@@ -209,12 +252,9 @@ Results
 
 All twelve runs were built with Verilator 5.046 (``--binary --timing``) and
 run on the RTL of this landing. They all pass, and they pass again with
-``--x-initial unique`` from three random starts. Sign-off's design, bench and
-mutants checks also passed on the same RTL. The benches caught 27 of the 30
-mutants drawn over all modules and 19 of the 20 drawn in control logic. The
-survivors were a redundant term of the reset pipeline, a clock-gate enable,
-a bound of the summary update that only lets coarse reject remove less, and
-a bank read address during writeback.
+``--x-initial unique`` from three random starts. The twelve runs take about
+2.5 s together. We also ran every case that takes a seed with five further
+seeds (101 to 105), with no failure.
 
 .. list-table::
    :header-rows: 1
@@ -226,10 +266,10 @@ a bank read address during writeback.
      - 1,725
      - pass, ``quads_per_cycle`` 2.000
    * - latency
-     - 1,069
+     - 3,520
      - pass, ``pass_latency_cycles`` 7, bursts at 2.00 quads per cycle
    * - partial_cover
-     - 2,593
+     - 3,438
      - pass
    * - same_pixel
      - 1,037
@@ -244,13 +284,13 @@ a bank read address during writeback.
      - 2,905
      - pass
    * - reset_short
-     - 2,936
+     - 4,390
      - pass
    * - reset_long
-     - 2,993
+     - 4,011
      - pass
    * - compare_functions
-     - 1,957
+     - 3,995
      - pass
    * - random_a
      - 5,328
@@ -259,8 +299,74 @@ a bank read address during writeback.
      - 5,477
      - pass
 
-The twelve runs take about 1.4 s together on our build. We also ran every
-case that takes a seed with five further seeds, with no failure.
+Mutants
+~~~~~~~
+
+The mutant figures come from
+``signoff run signoff/depth_merge.toml --only lock,design,bench,mutants``,
+with ``--seed 2`` and ``--seed 3`` for the other two draws. Mutants that a
+proof showed to be equivalent, and those set aside by the command's RAM and
+scan rules, are replaced by new draws and are not counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - all modules
+     - control logic
+   * - default
+     - 30 of 30
+     - 19 of 20
+   * - seed 2
+     - 28 of 30
+     - 19 of 20
+   * - seed 3
+     - 28 of 30
+     - 19 of 20
+
+Earlier survivors of the default draw are now caught:
+
+- The port enable of the reset pipeline without its synchronizer term is
+  caught by ``reset_long``, where ``test_mode`` bypasses the synchronizer and
+  a pulse ending just after an edge opens the ports for one cycle while the
+  pipeline is still in reset.
+- A valid bit row that takes a retired write without its valid qualifier is
+  caught by the write-before-open rounds of ``partial_cover``.
+- A wrong constant for unselected lanes in the written range is caught by
+  the exact latencies of the ``latency`` run.
+- A summary maximum that writes fail to raise is caught by the widening
+  quads of ``compare_functions``, as are single terms of the lanes' prefix
+  compare.
+
+The survivors of the last runs:
+
+- Bank 0's read select during a flush stuck at 1 (default draw). Bank 0 is
+  then read on every writeback read at the address it has just read or is
+  about to read, and nothing is written during a flush, so its data at the
+  cycle it is used is unchanged. We found no input that shows it at the
+  ports.
+- The asynchronous clear of the synchronizer's first stage stuck inactive
+  (seed 2). The second stage is still set by ``rst_n``, so the unit resets
+  and releases one edge earlier. The specification bounds the time to ready
+  (12 cycles) and does not fix it, so the bench does not judge it.
+- One bit of an internal node of the written range's maximum tree
+  (seed 2) and one bit of a compare in its minimum tree (seed 3). These need
+  a write that selects several lanes with values that disagree in that bit,
+  followed by a quad that passes only just inside the written bound.
+- A late-pop term of the issue stage (``held_started`` in
+  ``pop_on_reject`` and ``finishing``, seeds 2 and 3) and a lane-pair active
+  select (seed 3). Coarse reject is decided on a quad's first issue cycle and
+  the summary only widens, so these may change nothing at the ports. We have
+  not shown that either way.
+
+Coverage
+~~~~~~~~
+
+``signoff run signoff/depth_merge.toml --only coverage`` gives 99.6% of lines
+and 99.5% of branches. The only point not reached is the ``default`` arm of
+the tile sequencer's state case. The state register is reset to ``IDLE`` and
+every transition names one of the five encoded states, so no input reaches
+the three unused codes.
 
 We saw the bench fail on four faults put into a behavioural stand-in of the
 unit, which served only to bring the bench up before the RTL existed:
@@ -273,7 +379,12 @@ unit, which served only to bring the bench up before the RTL existed:
 - ready outputs that follow ``rst_n`` one cycle late (``reset_short``,
   ``reset_long``)
 
-A missing case folder fails every run.
+The exact latency check and the checks made during a shaped reset pulse
+were seen to fail on edited copies of the RTL, built outside the repository:
+a changed constant for unselected lanes in the written range (``latency``),
+and a port enable without its synchronizer term (``reset_short``, where a
+ready output stayed high just after ``rst_n`` fell). A missing case folder
+fails every run.
 
 Not covered
 -----------
@@ -283,11 +394,14 @@ Not covered
   ``scan_en`` and ``scan_in`` at 0, and ``test_mode`` at 0 except in
   ``reset_long``.
 - Unknown values after reset, left to the four-state simulation.
-- Coarse reject outside the bursts of the latency run. Elsewhere only its
-  outcome is visible, so rejecting less than it could passes.
+- Coarse reject outside the latency run. Elsewhere only its outcome is
+  visible, so rejecting less than it could passes there.
 - The summary store contents, seen only through coarse reject.
-- Reset pulses shorter than one cycle, and a reset during the power-up reset.
+- A reset during the power-up reset, and a pulse that no rising edge sees
+  while ``test_mode`` is 1.
 - Whether a ready output depends on its own valid input.
+- The exact number of cycles from the release of ``rst_n`` to ready, which
+  is only bounded.
 - A reload of a slot that no flush has written since reset, whose outcome is
   undefined.
 - Throughput with unbalanced slices, and latency under contention.

@@ -25,6 +25,8 @@ WORDS = 256
 SUBBLOCKS = 8
 SLOTS = 64
 PORT_ENTRIES = 16
+LANES = 8
+BASE_LATENCY = 5  # accepting edge to pass mask, less the issue cycles
 DEPTH_MASK = 0xFFFFFF
 RESET_CLEAR = 0xFFFFFF
 
@@ -189,6 +191,7 @@ class DepthMergeModel:
         self.slices = [SliceState() for _ in range(SLICES)]
         self.phase = 0
         self.pass_masks = [[], []]  # (phase, mask) per port
+        self.issue_cycles = [[], []]  # per quad, beside its pass mask
         self.writeback = []  # (phase, beat)
         self.reload_beats = []  # (phase, beat), appended by the caller
         self.coarse_rejects = 0
@@ -221,7 +224,9 @@ class DepthMergeModel:
         if data & 1:
             self._packet(data)
         else:
-            self.pass_masks[port].append((self.phase, self._quad(data)))
+            mask, cycles = self._quad(data)
+            self.pass_masks[port].append((self.phase, mask))
+            self.issue_cycles[port].append(cycles)
 
     # QUADS
 
@@ -255,7 +260,15 @@ class DepthMergeModel:
             self.coarse_rejects += 1
             if mask:
                 raise ModelError("coarse reject of a quad whose full test passes")
-        return mask
+        return mask, self._issue_cycles(coverage, rejected)
+
+    @staticmethod
+    def _issue_cycles(coverage, rejected):
+        """Issue cycles of a quad: one per group of LANES samples with coverage, else one."""
+        groups = sum(1 for low in range(0, 16, LANES) if coverage >> low & ((1 << LANES) - 1))
+        if rejected or groups == 0:
+            return 1
+        return groups
 
     # CONFIGURATION
 
@@ -315,6 +328,10 @@ class DepthMergeModel:
             self.writeback.append((self.phase, beat))
 
     # INSPECTION
+
+    def latency(self, port, index=-1):
+        """Accept-to-mask cycles of a quad without contention."""
+        return BASE_LATENCY + self.issue_cycles[port][index]
 
     def masks(self, port):
         return [mask for phase, mask in self.pass_masks[port] if phase == self.phase]

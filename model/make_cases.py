@@ -27,6 +27,12 @@ LAST = 1 << 15
 NO_GATE = 0xFFFF
 END_PHASE = 0xFF
 
+# RESET PULSE SHAPES, argument bits 15:12 beside the length in cycles
+WHOLE_CYCLES = 0
+BETWEEN_EDGES = 1 << 12   # inside one clock period
+PAST_AN_EDGE = 2 << 12    # ends just after a rising edge
+ACROSS_AN_EDGE = 3 << 12  # starts just before a rising edge
+
 
 def slice_quad(slice_index, local):
     """Position of local quad 0 to 31 of a slice."""
@@ -41,18 +47,27 @@ class Case:
         self.model = DepthMergeModel()
         self.steps = []
         self.reload = []
+        self.latency = [[], []]  # expected accept-to-mask cycles per quad, 0 for none
 
     @property
     def next_step(self):
         return len(self.steps)
 
-    def step(self, item0=None, item1=None, idle=0, flags=0, argument=0):
+    def step(self, item0=None, item1=None, idle=0, flags=0, argument=0, timed=False):
         if flags & RESET:
             self.model.reset()
         self.model.step(item0, item1)
+        for port in range(2):
+            while len(self.latency[port]) < len(self.model.pass_masks[port]):
+                self.latency[port].append(self.model.latency(port) if timed else 0)
         control = (idle & 0xFF) | flags | ((argument & 0xFFFF) << 16)
         self.steps.append((control, item0, item1))
         return len(self.steps) - 1
+
+    def isolated(self, item, port=0, idle=4):
+        """A quad alone in the unit, whose pass mask must come after exactly the model's latency."""
+        pair = (item, None) if port == 0 else (None, item)
+        return self.step(*pair, idle=idle, flags=DRAIN, timed=True)
 
     def reload_tile(self, beats, gate=None, delay=0):
         """Offer one tile's beats, optionally not before a step's acceptance plus a delay."""
@@ -85,8 +100,9 @@ class Case:
         (folder / "reload.hex").write_text(banner + "\n".join(lines) + "\n")
 
         for port in range(2):
-            lines = [f"{(phase << 16) | mask:06x}" for phase, mask in self.model.pass_masks[port]]
-            lines.append(f"{END_PHASE << 16:06x}")
+            lines = [f"{(phase << 24) | (latency << 16) | mask:08x}"
+                     for (phase, mask), latency in zip(self.model.pass_masks[port], self.latency[port])]
+            lines.append(f"{END_PHASE << 24:08x}")
             (folder / f"pass{port}.hex").write_text(banner + "\n".join(lines) + "\n")
 
         lines = [f"{(phase << 512) | beat:0130x}" for phase, beat in self.model.writeback]
@@ -156,9 +172,7 @@ def latency():
     for port in range(2):
         for slice_index in range(SLICES):
             x, y = slice_quad(slice_index, 5 + port)
-            item = quad(x, y, FULL, 0x100000 + slice_index, slice_index)
-            pair = (item, None) if port == 0 else (None, item)
-            case.step(*pair, idle=4, flags=DRAIN)
+            case.isolated(quad(x, y, FULL, 0x100000 + slice_index, slice_index), port)
 
     # A coarse-rejected quad and a quad covering one half issue in one cycle,
     # so two slices fed only such quads, one from each port, take two per
@@ -200,7 +214,73 @@ def latency():
                 if index == count - 6:
                     flags = WINDOW_END
                 case.step(*items, flags=flags, argument=180 if flags == WINDOW_END else 0)
+
+    coarse_timing(case)
     return case
+
+
+# COARSE REJECT SEEN IN THE LATENCY OF ISOLATED QUADS
+
+def coarse_timing(case):
+    # A quad that coarse reject removes comes back one cycle earlier than a
+    # covered one, so every quad here is sent alone and timed. The summaries
+    # are widened by writes and reload words that leave lanes unselected, and
+    # by quads that cover a single sample in each half.
+    spots = [slice_quad(slice_index, (11 * slice_index + 3) % 32) for slice_index in range(SLICES)]
+
+    def one_per_half(first, second):
+        return 1 << (first % 8) | 1 << (8 + second % 8)
+
+    def reload_again(slot, check):
+        case.step(tile_close(slot, flush=True))
+        case.reload_tile(case.flushed())
+        case.step(tile_open(slot, reload=True))
+        case.step(check(0), flags=DRAIN)
+        for slice_index in range(SLICES):
+            case.isolated(check(slice_index), slice_index % 2)
+
+    # Minimum at the top code, widened by single-sample writes
+    case.step(set_clear(0xFFFFFF), tile_open(0), flags=DRAIN)
+    case.step(set_compare(LESS))
+    for slice_index, (x, y) in enumerate(spots):
+        case.step(quad(x, y, 1 << slice_index, 0xFFFF00 + slice_index, 0xA0),
+                  quad(x, y, 1 << (8 + (slice_index + 3) % 8), 0xFFFFF0, 0xA1))
+    case.step(set_compare(GREATER))
+    for slice_index, (x, y) in enumerate(spots):
+        case.isolated(quad(x, y, FULL, 0xFFFE00 + slice_index, 0xA2), slice_index % 2)
+        case.isolated(quad(x, y, one_per_half(slice_index, slice_index + 1), 0xFFFFF8, 0xA3), 1 - slice_index % 2)
+    reload_again(10, lambda index: quad(*spots[index], FULL, 0xFFFEFF, 0xA4))
+
+    # Maximum at code 0, widened the same way
+    case.step(set_clear(0x000000), tile_open(0), flags=DRAIN)
+    case.step(set_compare(GREATER))
+    for slice_index, (x, y) in enumerate(spots):
+        case.step(quad(x, y, 1 << (slice_index + 5) % 8, 0x0000F0 + slice_index, 0xB0),
+                  quad(x, y, 1 << (8 + (slice_index + 1) % 8), 0x000010, 0xB1))
+    case.step(set_compare(LESS))
+    for slice_index, (x, y) in enumerate(spots):
+        case.isolated(quad(x, y, FULL, 0x000100 + slice_index, 0xB2), slice_index % 2)
+        case.isolated(quad(x, y, one_per_half(slice_index, slice_index + 6), 0x000000, 0xB3), 1 - slice_index % 2)
+    reload_again(11, lambda index: quad(*spots[index], FULL, 0x000100, 0xB4))
+
+    # The quad's own range with two samples covered, one code past the
+    # summary. Uncovered samples hold the far depth, which must not count.
+    for clear, function, depth, far in ((0xFFFE00, LESS, 0xFFFF00, 0x000000),
+                                        (0x000100, GREATER, 0x0000FF, 0xFFFFFF)):
+        case.step(set_clear(clear), tile_open(0), flags=DRAIN)
+        case.step(set_compare(function))
+        for slice_index, (x, y) in enumerate(spots):
+            for first in (slice_index, slice_index + 4):
+                coverage = one_per_half(first, first + 2)
+                depths = [depth if coverage >> sample & 1 else far for sample in range(16)]
+                case.isolated(quad(x, y, coverage, depths, 0xC0), first % 2)
+
+    # Uncovered, one half and a coarse test that fails to reject
+    x, y = spots[0]
+    case.isolated(quad(x, y, 0x0000, 0x000000, 0xD0))
+    case.isolated(quad(x, y, 0x0F00, 0x000000, 0xD1), 1)
+    case.isolated(quad(x, y, 0x00F0, 0x0000FF, 0xD2))
+    case.isolated(quad(x, y, 0x1001, 0x000100, 0xD3), 1)
 
 
 # R1, R16 AND CASE 5: PARTLY COVERED QUADS ON A FRESHLY CLEARED TILE
@@ -248,6 +328,22 @@ def partial_cover():
     case.step(quad(x, y, 1 << 9, 0x200000, 0x08))
     case.step(set_compare(NOTEQUAL, write_enable=False), quad(x, y, 0xFFFF, 0x000001, 0x09))
     case.step(set_compare(EQUAL, write_enable=True), quad(x, y, 1 << 9, 0xABCDEF, 0x0A))
+    case.step(tile_close(0, flush=True))
+
+    # A write right ahead of TILE_OPEN sets its valid bits in the old tile
+    # only. Each slice writes one quad position, the open follows, and the
+    # next round tests that position against the clear value, which the old
+    # depth would fail. Every position of every slice is written last once.
+    case.step(set_compare(LESS), set_clear(0x900000))
+    case.step(tile_open(0))
+    checks = [None] * SLICES
+    for round_index in range(32):
+        for slice_index in range(SLICES):
+            x, y = slice_quad(slice_index, (round_index + 5 * slice_index) % 32)
+            case.step(checks[slice_index], quad(x, y, FULL, 0x400000 + round_index, 0x60 + slice_index))
+            checks[slice_index] = quad(x, y, FULL, 0x600000, 0x70 + slice_index)
+        case.step(tile_open(0))
+    case.step(*checks[:2])
     case.step(tile_close(0, flush=True))
     return case
 
@@ -431,9 +527,9 @@ def early_reload():
 
 # R7: RESET IN MID-TRAFFIC
 
-def reset(name, pulse):
+def reset(name, seed, first, second, *more):
     case = Case(name)
-    rng = random.Random(71 + pulse)
+    rng = random.Random(seed)
 
     def traffic(count, low, high):
         for _ in range(count):
@@ -449,7 +545,7 @@ def reset(name, pulse):
     traffic(30, 0x100000, 0x200000)
     x, y = slice_quad(4, 20)
     case.step(quad(x, y, FULL, 0xFFFFFE, 0x5A), quad(x, y, FULL, 0xFFFFFF, 0x5B),
-              flags=RESET, argument=pulse, idle=3)
+              flags=RESET, argument=first, idle=3)
     traffic(20, 0x800000, 0x900000)
     case.step(tile_close(2, flush=True))
 
@@ -463,7 +559,7 @@ def reset(name, pulse):
     case.step(set_compare(GEQUAL, write_enable=False), set_clear(0x000001))
     x, y = slice_quad(7, 31)
     case.step(quad(x, y, 0x0F0F, 0xFFFFFE, 0x21), quad(x, y, 0x0F0F, 0xFFFFFE, 0x22),
-              flags=RESET, argument=pulse, idle=150)
+              flags=RESET, argument=second, idle=150)
     case.step(tile_open(0))
     case.reload_tile(random_beats(rng))
     traffic(20, 0x000000, 0xFFFFFF)
@@ -471,6 +567,17 @@ def reset(name, pulse):
     case.step(tile_open(9, reload=True))
     traffic(20, 0x000000, 0xFFFFFF)
     case.step(tile_close(9, flush=True))
+
+    # Further pulses with quads in flight, each followed by a pair on the first ready edge
+    for index, pulse in enumerate(more):
+        case.step(set_compare(GEQUAL), set_clear(0x654321))
+        case.step(tile_open(0))
+        traffic(12, 0x700000, 0x900000)
+        x, y = slice_quad(index % SLICES, 7)
+        case.step(quad(x, y, FULL, 0xFFFFFE, 0x30 + index), quad(x ^ 4, y, 0x8001, 0x000001, 0x40 + index),
+                  flags=RESET, argument=pulse, idle=2)
+        traffic(12, 0x000000, 0xFFFFFF)
+        case.step(tile_close(12 + index, flush=True))
     return case
 
 
@@ -497,6 +604,55 @@ def compare_functions():
             # Coarse reject under this function
             x, y = slice_quad(slice_index, 20 + write_enable)
             case.step(quad(x, y, FULL, 0xF00000, 0x90), quad(x, y, FULL, 0x100000, 0x91))
+    case.step(tile_close(0, flush=True))
+
+    # Writes that widen each subblock of every slice in turn, then a quad
+    # that passes only against the written depth and that a summary left
+    # unwidened would reject
+    for write_function, test_function, written, tested in ((GREATER, LESS, 0x800000, 0x700000),
+                                                         (LESS, GREATER, 0x100000, 0x200000)):
+        case.step(set_clear(0x400000), tile_open(0))
+        case.step(set_compare(write_function))
+        spots = []
+        for slice_index in range(SLICES):
+            for block in range(8):
+                local = (block & 1) << 1 | (block >> 1 & 1) << 3 | (block >> 2) << 4 | rng.choice((0, 1, 4, 5))
+                spots.append((slice_quad(slice_index, local), rng.randrange(16)))
+        for index in range(0, len(spots), 2):
+            case.step(*[quad(*spots[index + port][0], 1 << spots[index + port][1], written, 0x94) for port in range(2)])
+        case.step(set_compare(test_function))
+        for index in range(0, len(spots), 2):
+            case.step(*[quad(*spots[index + port][0], 1 << spots[index + port][1], tested, 0x95) for port in range(2)])
+    case.step(tile_close(0, flush=True))
+
+    # Each lane of every slice compares 48 stored depths from the banks,
+    # decided at every bit in both directions, with the lower bits against
+    # the decision, so a compare that lets a lower bit or group outvote a
+    # higher one fails.
+    case.step(set_clear(0xFFFFFF), tile_open(0))
+    case.step(set_compare(ALWAYS))
+    stored = {}
+    tested = {}
+    for slice_index in range(SLICES):
+        for position in range(24):
+            xy = slice_quad(slice_index, position)
+            pair = []
+            for sample in range(16):
+                slot = 2 * position + sample // 8
+                bit = slot % 24
+                high = rng.randrange(1 << 24) & ~((2 << bit) - 1)
+                low = (1 << bit) - 1
+                if slot < 24:
+                    pair.append((high | low, high | 1 << bit))
+                else:
+                    pair.append((high | 1 << bit, high | low))
+            stored[xy] = [old for old, _ in pair]
+            tested[xy] = [new for _, new in pair]
+    spots = list(stored)
+    for function, items in ((ALWAYS, stored), (GREATER, tested), (LESS, tested)):
+        case.step(set_compare(function, write_enable=function == ALWAYS))
+        for index in range(0, len(spots), 2):
+            case.step(*[quad(*spots[index + port], FULL, items[spots[index + port]], 0x96) for port in range(2)])
     case.step(tile_close(0, flush=True))
 
     # One code inside the clear value on every untouched subblock, where a
@@ -591,7 +747,10 @@ def main():
 
     cases = [
         workload(), latency(), partial_cover(), same_pixel(), config_order(), flush_reload(),
-        early_reload(), reset("reset_short", 1), reset("reset_long", 20), compare_functions(),
+        early_reload(),
+        reset("reset_short", 72, BETWEEN_EDGES, PAST_AN_EDGE, WHOLE_CYCLES | 1, ACROSS_AN_EDGE, BETWEEN_EDGES),
+        reset("reset_long", 91, 20, 20, PAST_AN_EDGE, ACROSS_AN_EDGE, WHOLE_CYCLES | 1),
+        compare_functions(),
         random_traffic("random_a", 101), random_traffic("random_b", 202),
     ]
     for case in cases:

@@ -163,3 +163,14 @@ def test_coarse_reject_matches_full_test():
         model.step(quad(1, 1, FULL, 0x900000 if function in (LESS, LEQUAL) else 0x100000))
         assert last_mask(model) == 0
     assert model.coarse_rejects == 4
+
+
+def test_latency_follows_issue_cycles():
+    model = DepthMergeModel()
+    model.step(set_clear(0x400000), tile_open(0))
+    model.step(quad(0, 0, FULL, 0x100000))
+    model.step(quad(0, 0, 0x00F0, 0x100000))
+    model.step(quad(0, 0, 0x0000, 0x100000))
+    model.step(quad(1, 0, 0x0101, 0x500000))
+    assert [model.latency(0, index) for index in range(4)] == [7, 6, 6, 6]
+    assert model.coarse_rejects == 1

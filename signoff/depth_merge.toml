@@ -41,3 +41,9 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched by location after placement"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "tile_control"
+text = ["default: begin"]
+reason = "the state register is reset to IDLE and every transition names one of the five encoded states, so no input reaches the three unused codes"

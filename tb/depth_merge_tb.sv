@@ -24,6 +24,12 @@ module depth_merge_tb;
   localparam int WINDOW_END = 13;
   localparam int LAST = 15;
 
+  // RESET PULSE SHAPES (argument bits 15:12)
+  localparam int WHOLE_CYCLES = 0;   // falling edge to falling edge
+  localparam int BETWEEN_EDGES = 1;  // inside one period, seen by no rising edge
+  localparam int PAST_AN_EDGE = 2;   // ends just after a rising edge
+  localparam int ACROSS_AN_EDGE = 3; // starts just before a rising edge
+
   localparam logic [15:0] NO_GATE = 16'hFFFF;
   localparam logic [7:0] END_PHASE = 8'hFF;
 
@@ -83,8 +89,8 @@ module depth_merge_tb;
   // CASE DATA
   logic [879:0] step_mem [MAX_STEPS];       // control, port 1 valid and data, port 0 valid and data
   logic [551:0] reload_mem [MAX_RELOAD];    // phase, gate step, delay, beat
-  logic [23:0]  pass0_mem [MAX_MASKS];      // phase, mask
-  logic [23:0]  pass1_mem [MAX_MASKS];
+  logic [31:0]  pass0_mem [MAX_MASKS];      // phase, latency, mask
+  logic [31:0]  pass1_mem [MAX_MASKS];
   logic [519:0] writeback_mem [MAX_WRITEBACK];  // phase, beat
 
   string test_name;
@@ -111,6 +117,8 @@ module depth_merge_tb;
   int  reset_request = 0;
   bit  reset_applied = 1'b0;  // outputs are judged from the first reset pulse after power-up
   int  reset_left = 0;
+  bit  async_reset = 1'b0;     // a pulse of another shape is in progress
+  bit  reset_since_edge = 1'b0;
   int  since_release = 0;
   bit  quad_ready_risen = 1'b0;
   bit  reload_ready_risen = 1'b0;
@@ -118,7 +126,6 @@ module depth_merge_tb;
   int  expected_ptr [2] = '{0, 0};
   int  outstanding [2] = '{0, 0};
   int  accept_queue [2][$];
-  bit  isolated_queue [2][$];  // latency is taken only from quads sent alone
   bit  first_seen [2] = '{1'b0, 1'b0};
   int  max_latency = 0;
   int  masks_checked = 0;
@@ -199,7 +206,12 @@ module depth_merge_tb;
   endfunction
 
   function automatic logic [7:0] pass_phase(int port, int index);
-    return port == 0 ? pass0_mem[index][23:16] : pass1_mem[index][23:16];
+    return port == 0 ? pass0_mem[index][31:24] : pass1_mem[index][31:24];
+  endfunction
+
+  // Accept-to-mask cycles of an isolated quad, 0 where the case sets none.
+  function automatic int pass_latency(int port, int index);
+    return int'(port == 0 ? pass0_mem[index][23:16] : pass1_mem[index][23:16]);
   endfunction
 
   function automatic logic [15:0] pass_expected(int port, int index);
@@ -293,7 +305,7 @@ module depth_merge_tb;
       reset_left = reset_request;
       reset_request = 0;
       reset_applied = 1'b1;
-    end else if (started && !rst_n && reset_left == 0) begin
+    end else if (started && !rst_n && !async_reset && reset_left == 0) begin
       rst_n = 1'b1;
       since_release = 0;
       quad_ready_risen = 1'b0;
@@ -326,6 +338,7 @@ module depth_merge_tb;
       drive_reload();
       drive_outputs();
       check_done();
+      reset_since_edge = !rst_n;
     end
   end
 
@@ -368,7 +381,7 @@ module depth_merge_tb;
     mask_now[0] = pass0_mask;
     mask_now[1] = pass1_mask;
 
-    if (rst_n && reset_request == 0) begin
+    if (rst_n && reset_request == 0 && !reset_since_edge) begin
       for (int port = 0; port < 2; port++)
         if (last_pass_valid[port] && !last_pass_ready[port])
           if (!valid_now[port] || mask_now[port] !== last_pass_mask[port])
@@ -380,12 +393,12 @@ module depth_merge_tb;
     end
 
     for (int port = 0; port < 2; port++) begin
-      last_pass_valid[port] = rst_n ? valid_now[port] : 1'b0;
+      last_pass_valid[port] = rst_n && !reset_since_edge ? valid_now[port] : 1'b0;
       last_pass_mask[port] = mask_now[port];
     end
     last_pass_ready[0] = pass0_ready;
     last_pass_ready[1] = pass1_ready;
-    last_writeback_valid = rst_n ? writeback_valid : 1'b0;
+    last_writeback_valid = rst_n && !reset_since_edge ? writeback_valid : 1'b0;
     last_writeback_ready = writeback_ready;
     last_writeback_data = writeback_data;
   endtask
@@ -402,13 +415,11 @@ module depth_merge_tb;
 
     if (record[420] && !record[0]) begin
       accept_queue[0].push_back(cycle);
-      isolated_queue[0].push_back(step_flag(step_ptr, DRAIN));
       outstanding[0]++;
       if (window_open) window_quads++;
     end
     if (record[844] && !record[424]) begin
       accept_queue[1].push_back(cycle);
-      isolated_queue[1].push_back(step_flag(step_ptr, DRAIN));
       outstanding[1]++;
       if (window_open) window_quads++;
     end
@@ -455,7 +466,14 @@ module depth_merge_tb;
     if (!first_seen[port]) begin
       first_seen[port] = 1'b1;
       latency = cycle - 1 - accept_queue[port][0];
-      if (isolated_queue[port][0] && latency > max_latency) max_latency = latency;
+      // Only quads that the case sends alone carry a latency, and the figure is taken from them.
+      if (pass_phase(port, expected_ptr[port]) != END_PHASE && pass_latency(port, expected_ptr[port]) != 0) begin
+        if (latency > max_latency) max_latency = latency;
+        if (latency != pass_latency(port, expected_ptr[port]))
+          report_error($sformatf("pass%0d mask %0d (quad accepted on cycle %0d) offered after %0d cycles, expected %0d",
+                               port, expected_ptr[port], accept_queue[port][0], latency,
+                               pass_latency(port, expected_ptr[port])));
+      end
     end
     if (!ready) return;
 
@@ -470,7 +488,6 @@ module depth_merge_tb;
     masks_checked++;
     outstanding[port]--;
     void'(accept_queue[port].pop_front());
-    void'(isolated_queue[port].pop_front());
     first_seen[port] = 1'b0;
   endtask
 
@@ -573,14 +590,20 @@ module depth_merge_tb;
     end
   endtask
 
-  task automatic start_reset(int length);
-    reset_request = length;
+  task automatic start_reset(int argument);
+    if (argument >> 12 == WHOLE_CYCLES) begin
+      reset_request = argument & 'hFFF;
+    end else begin
+      async_reset = 1'b1;
+      fork
+        shaped_reset(argument >> 12);
+      join_none
+    end
     last_progress = cycle;
     phase++;
     for (int port = 0; port < 2; port++) begin
       outstanding[port] = 0;
       accept_queue[port].delete();
-      isolated_queue[port].delete();
       first_seen[port] = 1'b0;
     end
     writeback_hold = 0;
@@ -589,12 +612,52 @@ module depth_merge_tb;
     skip_old_phases();
   endtask
 
+  // A pulse placed against the rising edge that called it, in periods.
+  task automatic shaped_reset(int shape);
+    real fall;
+    real rise;
+    case (shape)
+      BETWEEN_EDGES: begin fall = 0.3; rise = 0.7; end
+      PAST_AN_EDGE: begin fall = 0.6; rise = 1.1; end
+      ACROSS_AN_EDGE: begin fall = 0.9; rise = 1.35; end
+      default: begin
+        report_error($sformatf("unknown reset pulse shape %0d", shape));
+        fall = 0.3;
+        rise = 0.7;
+      end
+    endcase
+
+    #(fall * period_ns);
+    rst_n = 1'b0;
+    reset_applied = 1'b1;
+    reset_since_edge = 1'b1;
+    #(0.02 * period_ns);
+    check_outputs_in_reset("just after rst_n fell");
+    #((rise - fall - 0.04) * period_ns);
+    check_outputs_in_reset("just before rst_n rose");
+    #(0.02 * period_ns);
+
+    rst_n = 1'b1;
+    since_release = 0;
+    quad_ready_risen = 1'b0;
+    reload_ready_risen = 1'b0;
+    async_reset = 1'b0;
+  endtask
+
+  // The ready outputs and the output valids follow rst_n without a clock edge.
+  task automatic check_outputs_in_reset(string moment);
+    if (quad0_ready || quad1_ready || reload_ready)
+      report_error($sformatf("a ready output is high %s", moment));
+    if (pass0_valid || pass1_valid || writeback_valid)
+      report_error($sformatf("an output valid is high %s", moment));
+  endtask
+
   // RELOAD DRIVER
   task automatic drive_reload();
     logic [551:0] record;
     int gate;
 
-    if (reset_request > 0) return;
+    if (reset_request > 0 || async_reset) return;
     if (reload_valid && !(reload_ready && rst_n)) return;
 
     record = reload_mem[reload_ptr];
