@@ -7,7 +7,7 @@ patience = 4
 revision = "base"
 
 [files]
-synth = "build/depth_merge/$revision/results/asap7/depth_merge/base/1_synth.v"
+synth = "build/depth_merge/$revision/results/asap7/depth_merge/base/1_2_yosys.v"
 odb = "build/depth_merge/$revision/results/asap7/depth_merge/base/6_final.odb"
 gds = "build/depth_merge/$revision/results/asap7/depth_merge/base/6_final.gds"
 

@@ -6,7 +6,7 @@ design = "designs/depth_slice.json"
 revision = "base"
 
 [files]
-synth = "build/depth_slice/$revision/results/asap7/depth_slice/base/1_synth.v"
+synth = "build/depth_slice/$revision/results/asap7/depth_slice/base/1_2_yosys.v"
 odb = "build/depth_slice/$revision/results/asap7/depth_slice/base/6_final.odb"
 gds = "build/depth_slice/$revision/results/asap7/depth_slice/base/6_final.gds"
 
@@ -17,6 +17,27 @@ sdc = ["constraints/depth_slice/func.sdc"]
 [[mode]]
 name = "scan"
 sdc = ["constraints/depth_slice/scan.sdc"]
+
+# PORT BUDGETS
+# The top's trunk and result wires take 60% of the period, the south lanes
+# and the test ports half of it, in both modes.
+[[timing.port]]
+name = ["cmd_*", "result_*", "rst_n"]
+modes = ["func", "scan"]
+input_pct = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+
+[[timing.port]]
+name = ["reload_*", "writeback_*", "scan_*"]
+modes = ["func", "scan"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func", "scan"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
 
 # MEMORIES
 [[macro]]
