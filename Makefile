@@ -185,3 +185,10 @@ include flow/depth_merge/block.mk
 
 # MODELS
 -include flow/model.mk $(wildcard murphi/*.mk)
+
+# CONTINUOUS INTEGRATION
+# The README's test command: bench and mutants, the slice through global
+# placement with its checks, and the early sign-off runs of both levels.
+.PHONY: ci
+ci:
+	bash flow/ci.sh

@@ -1,0 +1,45 @@
+#!/usr/bin/env bash
+# Every CI step runs, and the summary counts them.
+set -uo pipefail
+
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local log=build/ci/$name.log
+  local start=$SECONDS
+  echo "== $name: $*"
+  if "$@" >"$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "   pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "   FAIL ($((SECONDS - start)) s), last lines of $log:"
+    tail -n 25 "$log" | sed 's/^/   | /'
+  fi
+}
+
+# FUNCTION
+step model_tests python3 -m pytest -q model
+step bench signoff run signoff/depth_merge.toml --only lock,design,bench,mutants --out build/ci/signoff_bench
+
+# SLICE THROUGH GLOBAL PLACEMENT
+step slice_flow make ci-flow
+step slice_early signoff run signoff/depth_slice.toml --early "$(make -s print-slice-gp-odb)" --out build/ci/early_slice
+
+# TOP
+# The top's synthesis reads the slice's views, written from the placed slice.
+step slice_views make views
+step top_synth make top-synth
+step top_early signoff run signoff/depth_merge.toml --early build/depth_merge/base/results/asap7/depth_merge/base/1_2_yosys.v --out build/ci/early_top
+
+echo
+echo "failed steps: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
