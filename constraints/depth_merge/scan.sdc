@@ -1,0 +1,26 @@
+# CLOCK
+set period 10000
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# MODE
+# Test mode bypasses the reset synchronizer; scan_en stays free so shift and capture are both timed.
+set_case_analysis 1 [get_ports test_mode]
+
+# BUDGETS
+# The functional ports keep their share of the period.
+set quad_budget [expr {0.40 * $period}]
+set pass_budget [expr {0.45 * $period}]
+set tile_budget [expr {0.55 * $period}]
+set test_budget [expr {0.5 * $period}]
+set test_input_names {rst_n scan_en scan_in[*]}
+
+source constraints/depth_merge/interface.sdc
+
+# RESET BYPASS
+# With test_mode high, rst_n reaches the gated ready and valid outputs through
+# the bypass mux, and the two port budgets add up to more than a period. The
+# tester changes rst_n only between patterns and strobes these outputs no
+# earlier than two cycles later, so the path is bounded by two periods.
+set_max_delay [expr {2 * $period}] -from [get_ports rst_n] -to [get_ports {quad0_ready quad1_ready pass0_valid pass1_valid reload_ready writeback_valid}]

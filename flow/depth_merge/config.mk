@@ -1,0 +1,65 @@
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_FLOW := $(PROJECT_ROOT)/flow/depth_merge
+
+export DESIGN_NAME = depth_merge
+export DESIGN_NICKNAME = depth_merge
+export PLATFORM = asap7
+
+# LIBRARIES
+# The slice is a hardened block, read through the views that its own flow
+# writes from the placed slice. LVT comes first, as in the slice, so flops and
+# clock buffers match its own.
+SLICE_VIEWS ?= $(PROJECT_ROOT)/build/depth_slice/base/views
+export ADDITIONAL_LEFS = $(SLICE_VIEWS)/depth_slice.lef
+export ADDITIONAL_LIBS = $(SLICE_VIEWS)/depth_slice_slow.lib
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+
+export LAYER_PARASITICS_FILE = $(TOP_FLOW)/parasitics.tcl
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SLICE_VIEWS)/depth_slice_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SLICE_VIEWS)/depth_slice_fast.lib
+
+# The platform assigns DONT_USE_CELLS after this file, hence the override.
+# DFFHQx4 has no scan twin, so the odb swap could not replace it.
+override DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+export DONT_USE_CELLS
+
+# SYNTHESIS
+include $(TOP_FLOW)/modules.mk
+export VERILOG_FILES = $(foreach module,$(TOP_MODULES),$(PROJECT_ROOT)/rtl/$(module).sv)
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SDC_FILE = $(PROJECT_ROOT)/constraints/depth_merge/flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 943
+
+# FLOORPLAN
+# The L outline comes from the slice's size, derived by outline.py.
+-include $(WORK_HOME)/outline.mk
+export OUTLINE_TCL = $(WORK_HOME)/outline.tcl
+export FOOTPRINT_TCL = $(TOP_FLOW)/floorplan.tcl
+export TAPCELL_TCL = $(TOP_FLOW)/tapcell.tcl
+export PDN_TCL = $(TOP_FLOW)/pdn.tcl
+export MACRO_ROWS_HALO_X = 0.54
+export MACRO_ROWS_HALO_Y = 0.54
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+# Rows exist only in the bands, and every unit sits between its pins and the
+# slices' edges, so the placer keeps each unit in its band without fences.
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/repair.tcl
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT = 100
+
+# CLOCK
+export PRE_CTS_TCL = $(TOP_FLOW)/clock.tcl
+export POST_CTS_TCL = $(TOP_FLOW)/clock.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_SDC = $(PROJECT_ROOT)/constraints/depth_merge/flow.sdc
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
