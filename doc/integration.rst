@@ -109,8 +109,9 @@ Reset
 
 ``rst_n`` is active low and can be asserted at any time, without reference to
 ``clk``. Its release is synchronized inside the unit, and ``clk`` must run
-for the reset to reach the registers. The ready and valid outputs fall in the
-same cycle as ``rst_n``. Once ``rst_n`` is high again, the ready outputs rise
+for the reset to reach the registers. The ready and valid outputs fall on the
+first rising edge of ``clk`` after ``rst_n`` falls, and a transfer taken on
+that edge is discarded. Once ``rst_n`` is high again, the ready outputs rise
 within 12 cycles.
 
 A reset discards everything in flight. No pass mask returns for a quad

@@ -373,11 +373,15 @@ Reset
 synchronizer, which ``test_mode`` bypasses. A registered reset pipeline
 follows. Every register of both levels leaves reset on the same clock edge.
 
-While ``rst_n`` is low, and from its rising edge until the unit is ready
-again, ``quad0_ready``, ``quad1_ready`` and ``reload_ready`` are low and
-``pass0_valid``, ``pass1_valid`` and ``writeback_valid`` are low. The ready
-outputs fall in the same cycle as ``rst_n``. Transfers accepted before that
-are discarded. No pass mask returns for them, a writeback in progress stops,
+From the first rising edge of ``clk`` after ``rst_n`` falls until the unit
+is ready again, ``quad0_ready``, ``quad1_ready`` and ``reload_ready`` are
+low, and so are ``pass0_valid``, ``pass1_valid`` and ``writeback_valid``.
+These outputs come from registers, because ``rst_n`` arrives at half the
+period and the ports leave 520 ps to the receiver, so no path from ``rst_n``
+to an output fits in one cycle. A pulse that no rising edge sees still
+resets the unit, since the synchronizer is cleared asynchronously, and the
+outputs fall on the next edge. Transfers accepted up to and including that
+edge are discarded. No pass mask returns for them, a writeback in progress stops,
 and accepted reload beats are dropped. After the release, the ready outputs
 rise once every slice's buffers are empty and the top's credit counters are
 full, within 12 cycles. A transfer accepted on the first edge on which ready is

@@ -289,9 +289,12 @@ same depth, so the top and all slices enter and leave reset on one edge.
      - stage 3, driving the top registers
      - stage 2, driving the slice registers
 
-The synchronizer output is cleared asynchronously and also gates the ready
-outputs and the valid outputs of the unit. These fall in the same cycle as
-``rst_n``, three edges before the registers behind them enter reset. After
+The synchronizer output is cleared asynchronously. A register that samples
+it, with every pipeline stage, gates the ready and valid outputs of the unit,
+so these fall on the first edge after ``rst_n`` falls, edges before the
+registers behind them enter reset. A combinational gate from the
+synchronizer would put ``rst_n`` (at half the period) and the 520 ps output
+budget on one path, which cannot fit: placement read -286 ps on it. After
 the release, the registers leave reset with empty buffers and full credit
 counters, and the ready outputs rise on the next edge. That is 6 edges after
 ``rst_n`` rises, or 7 when the first synchronizer stage misses the release,

@@ -67,7 +67,8 @@ Checks made on every edge:
 - ``quad0_ready`` equal to ``quad1_ready``
 - at most 16 quads between acceptance and pass mask transfer on each port
 - a valid output that was not taken stays valid with the same data
-- while ``rst_n`` is low, every ready output and every output valid is low
+- while ``rst_n`` is low, every ready output and every output valid is low,
+  except on the first edge that sees the reset
 - after ``rst_n`` rises, no output valid before quad ready is high, and quad
   ready and ``reload_ready`` high within 12 cycles
 - where a case marks a window with a lowest rate, at least that many quads
@@ -75,9 +76,18 @@ Checks made on every edge:
 
 A reset step gives the pulse's length and shape. Besides whole cycles from
 one falling edge to another, a pulse can lie between two rising edges, end
-just after one, or start just before one. During a shaped pulse the bench
-checks the ready outputs and output valids shortly after ``rst_n`` falls and
-shortly before it rises, without waiting for a clock edge.
+just after one, or start just before one. The ready outputs and output
+valids are registered, so the values seen on the first rising edge after
+``rst_n`` falls still come from before the reset. For every shape the bench
+checks that they are low a tenth of a period after that edge. For a pulse
+between two edges this check comes after ``rst_n`` has risen again. A shaped
+pulse that spans an edge is also checked just before ``rst_n`` rises. From
+the next edge on, the per-edge checks above hold them low until the unit is
+ready again, so an output that falls one edge late fails the run.
+
+A handshake on the first edge after ``rst_n`` falls is a transfer that the
+unit discards. The bench ignores every transfer on that edge, expects no pass
+mask for a quad taken there and offers the same pair again after the reset.
 
 The power-up reset (16 cycles) is not judged, since registers may start at
 any value. Every reset pulse after it is. A run ends 64 cycles after the last
@@ -92,10 +102,10 @@ Interpretations
 The specification leaves a few points to the reader. The bench takes them as
 follows:
 
-- The output valids must already be low on the first edge after ``rst_n``
-  falls, as the readies are, because a mask taken on that edge would return a
-  discarded transfer.
+- A pass mask or writeback beat taken on the first edge after ``rst_n``
+  falls belongs to a discarded transfer, and is neither checked nor counted.
 - The 12 cycles to ready are counted in rising edges after ``rst_n`` rises.
+  For a pulse between two edges, the edge that follows it is the first.
 - A quad is uncontended when it is offered after every earlier pass mask has
   been taken and four further idle cycles have passed, with no reload merge
   or flush ahead of it. Its mask must then be offered exactly 5 + n cycles
@@ -251,10 +261,12 @@ Results
 -------
 
 All twelve runs were built with Verilator 5.046 (``--binary --timing``) and
-run on the RTL of this landing. They all pass, and they pass again with
-``--x-initial unique`` from three random starts. The twelve runs take about
-2.5 s together. We also ran every case that takes a seed with five further
-seeds (101 to 105), with no failure.
+run on the RTL of this landing, with the registered port enable. They all
+pass, with the cycle counts below, and take about 4 s of CPU time together.
+Before the port enable became registered they also passed with
+``--x-initial unique`` from three random starts, and every case that takes a
+seed passed with five further seeds (101 to 105). Those two sets were not
+repeated on the current RTL.
 
 .. list-table::
    :header-rows: 1
@@ -304,7 +316,10 @@ Mutants
 
 The mutant figures come from
 ``signoff run signoff/depth_merge.toml --only lock,design,bench,mutants``,
-with ``--seed 2`` and ``--seed 3`` for the other two draws. Mutants that a
+with ``--seed 2`` and ``--seed 3`` for the other two draws. The default draw
+was run again on the registered port enable, with the same figures and the
+same survivor. The seed 2 and seed 3 draws come from the RTL before that
+change and were not repeated. Mutants that a
 proof showed to be equivalent, and those set aside by the command's RAM and
 scan rules, are replaced by new draws and are not counted.
 
@@ -379,12 +394,18 @@ unit, which served only to bring the bench up before the RTL existed:
 - ready outputs that follow ``rst_n`` one cycle late (``reset_short``,
   ``reset_long``)
 
-The exact latency check and the checks made during a shaped reset pulse
-were seen to fail on edited copies of the RTL, built outside the repository:
-a changed constant for unselected lanes in the written range (``latency``),
-and a port enable without its synchronizer term (``reset_short``, where a
-ready output stayed high just after ``rst_n`` fell). A missing case folder
-fails every run.
+The exact latency check and the reset checks were seen to fail on edited
+copies of the RTL, built outside the repository: a changed constant for
+unselected lanes in the written range (``latency``), and a port enable
+registered once more, so that it falls one edge late. With the late port
+enable, ``reset_short`` and ``reset_long`` both fail:
+
+.. code-block:: text
+
+   ERROR cycle 580: a ready output is high just after the first rising edge of the reset
+   ERROR cycle 580: an output valid is high just after the first rising edge of the reset
+
+A missing case folder fails every run.
 
 Not covered
 -----------

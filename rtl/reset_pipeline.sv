@@ -21,13 +21,15 @@ module reset_pipeline (
   end
 
   // PORT ENABLE
-  // The synchronizer output drops the handshakes as soon as rst_n falls. A
-  // pulse shorter than the pipeline releases it before the output registers
-  // have been reset, so the ports also wait for every stage to release.
+  // The handshakes drop on the first edge after rst_n falls, from a register,
+  // because rst_n arrives at half the period and the ports leave 520 ps to
+  // the receiver: no path from rst_n to an output fits in one cycle. A pulse
+  // shorter than the pipeline releases the synchronizer before the output
+  // registers have been reset, so the ports also wait for every stage.
   always_ff @(posedge clk) begin
     released <= sync_rst_n & slice_rst_n & middle_rst_n & core_rst_n;
   end
 
-  assign port_enable = sync_rst_n & released;
+  assign port_enable = released;
 
 endmodule

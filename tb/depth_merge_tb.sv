@@ -14,6 +14,7 @@ module depth_merge_tb;
   localparam int DRAIN_CYCLES = 64;
   localparam int HOLD_RELEASE_CYCLES = 24;
   localparam int INITIAL_RESET_CYCLES = 16;
+  localparam real SETTLE_PERIODS = 0.1;  // output check after the first reset edge
 
   // STEP CONTROL BITS
   localparam int DRAIN = 8;
@@ -119,6 +120,9 @@ module depth_merge_tb;
   int  reset_left = 0;
   bit  async_reset = 1'b0;     // a pulse of another shape is in progress
   bit  reset_since_edge = 1'b0;
+  bit  reset_fell = 1'b0;      // rst_n has fallen and no rising edge has followed
+  bit  reset_edge = 1'b0;      // this is the first rising edge after rst_n fell
+  bit  ports_open = 1'b0;      // transfers on this edge count
   int  since_release = 0;
   bit  quad_ready_risen = 1'b0;
   bit  reload_ready_risen = 1'b0;
@@ -302,6 +306,7 @@ module depth_merge_tb;
   always @(negedge clk) begin
     if (reset_request > 0) begin
       rst_n = 1'b0;
+      reset_fell = 1'b1;
       reset_left = reset_request;
       reset_request = 0;
       reset_applied = 1'b1;
@@ -317,6 +322,9 @@ module depth_merge_tb;
   always @(posedge clk) begin
     if (started && !finished) begin
       cycle++;
+      reset_edge = reset_fell;
+      reset_fell = 1'b0;
+      ports_open = rst_n && !reset_edge;
       if (cycle > MAX_CYCLES) begin
         report_error("run exceeds its cycle limit");
         finish_run();
@@ -343,13 +351,22 @@ module depth_merge_tb;
   end
 
   // RESET CHECKS
+  // The outputs are registered, so the values sampled on the first edge after
+  // rst_n falls are still from before the reset. The unit discards transfers
+  // on that edge, so they are ignored here and the outputs are checked a
+  // tenth of a period after it instead.
   task automatic check_reset_outputs();
     if (quad0_ready !== quad1_ready)
       report_error($sformatf("quad0_ready %b and quad1_ready %b differ", quad0_ready, quad1_ready));
 
+    if (reset_edge && reset_applied)
+      fork
+        check_after_reset_edge();
+      join_none
+
     if (!rst_n) begin
       if (reset_left > 0) reset_left--;
-      if (!reset_applied) return;
+      if (!reset_applied || reset_edge) return;
       if (quad0_ready || quad1_ready || reload_ready)
         report_error("a ready output is high while rst_n is low");
       if (pass0_valid || pass1_valid || writeback_valid)
@@ -359,6 +376,7 @@ module depth_merge_tb;
 
     if (!quad_ready_risen || !reload_ready_risen) begin
       since_release++;
+      if (reset_edge) return;
       if (quad0_ready) quad_ready_risen = 1'b1;
       if (reload_ready) reload_ready_risen = 1'b1;
       if (!quad_ready_risen && (pass0_valid || pass1_valid || writeback_valid))
@@ -406,7 +424,7 @@ module depth_merge_tb;
   // QUAD INPUTS
   task automatic observe_quads();
     logic [879:0] record;
-    if (!(offering && quad0_ready && rst_n)) return;
+    if (!(offering && quad0_ready && ports_open)) return;
 
     record = step_mem[step_ptr];
     step_accept_edge[step_ptr] = cycle;
@@ -457,7 +475,7 @@ module depth_merge_tb;
   // PASS MASKS
   task automatic observe_pass(int port, logic valid, logic ready, logic [15:0] mask);
     int latency;
-    if (!rst_n || !valid) return;
+    if (!ports_open || !valid) return;
 
     if (accept_queue[port].size() == 0) begin
       report_error($sformatf("pass%0d offers mask %04h with no quad outstanding", port, mask));
@@ -494,7 +512,7 @@ module depth_merge_tb;
   // WRITEBACK
   task automatic observe_writeback();
     logic [511:0] expected;
-    if (!(rst_n && writeback_valid && writeback_ready)) return;
+    if (!(ports_open && writeback_valid && writeback_ready)) return;
 
     last_progress = cycle;
     if (writeback_mem[writeback_ptr][519:512] == END_PHASE) begin
@@ -515,7 +533,7 @@ module depth_merge_tb;
 
   // RELOAD
   task automatic observe_reload();
-    if (!(rst_n && reload_valid && reload_ready)) return;
+    if (!(ports_open && reload_valid && reload_ready)) return;
     last_progress = cycle;
     reload_ptr++;
     reloads_sent++;
@@ -631,10 +649,9 @@ module depth_merge_tb;
     rst_n = 1'b0;
     reset_applied = 1'b1;
     reset_since_edge = 1'b1;
-    #(0.02 * period_ns);
-    check_outputs_in_reset("just after rst_n fell");
-    #((rise - fall - 0.04) * period_ns);
-    check_outputs_in_reset("just before rst_n rose");
+    reset_fell = 1'b1;
+    #((rise - fall - 0.02) * period_ns);
+    if (!reset_fell) check_outputs_in_reset("just before rst_n rose");
     #(0.02 * period_ns);
 
     rst_n = 1'b1;
@@ -644,7 +661,11 @@ module depth_merge_tb;
     async_reset = 1'b0;
   endtask
 
-  // The ready outputs and the output valids follow rst_n without a clock edge.
+  task automatic check_after_reset_edge();
+    #(SETTLE_PERIODS * period_ns);
+    check_outputs_in_reset("just after the first rising edge of the reset");
+  endtask
+
   task automatic check_outputs_in_reset(string moment);
     if (quad0_ready || quad1_ready || reload_ready)
       report_error($sformatf("a ready output is high %s", moment));
