@@ -45,7 +45,7 @@ $(eval $(call slice_stamp,floorplan,$(SLICE_TCL_COMMON) flow/lib/scan.tcl flow/l
 $(eval $(call slice_stamp,pdn,flow/depth_slice/pdn.tcl --config $(SLICE_CONFIG) --section LIBRARIES --section FLOORPLAN))
 $(eval $(call slice_stamp,place,$(SLICE_TCL_COMMON) flow/lib/scan.tcl flow/lib/connect.tcl flow/lib/constraints.tcl flow/lib/repair.tcl flow/depth_slice/place.tcl --config $(SLICE_CONFIG) --section LIBRARIES --section PLACEMENT))
 $(eval $(call slice_stamp,gate,flow/lib/gate.tcl $(SLICE_SDC) $(SLICE_MODE_SDC)))
-$(eval $(call slice_stamp,views,flow/lib/views.tcl $(SLICE_SDC) $(SLICE_MODE_SDC)))
+$(eval $(call slice_stamp,views,flow/lib/views.tcl flow/lib/ideal_clock_view.py $(SLICE_SDC) $(SLICE_MODE_SDC)))
 $(eval $(call slice_stamp,report,flow/lib/report_timing.tcl $(SLICE_TCL_COMMON)))
 
 # SYNTHESIS
@@ -138,6 +138,7 @@ $(SLICE_VIEWS)/depth_slice_%.lib: $(SLICE_VIEW_SOURCE) $(SLICE_STAMPS)/views
 	VIEW_ODB=$(CURDIR)/$(SLICE_VIEW_SOURCE) VIEW_CORNER=$* VIEW_LIB=$(CURDIR)/$@ \
 		VIEW_SDC=constraints/depth_slice/func.sdc \
 		$(SLICE_RUN) RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_$*
+	$(PYTHON) flow/lib/ideal_clock_view.py $@
 
 # BAD INPUTS
 # Each of the project's own checks is shown failing on an input kept for it.

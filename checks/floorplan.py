@@ -265,6 +265,7 @@ BAND_MINIMUM = {"wall strip": 36.0, "north band": 50.0, "notch band": 42.0, "sou
 LOWER_ROW = [0, 2, 4, 6, 7]
 UPPER_ROW = [1, 3, 5]
 TOP_CHAIN_LIMIT = 700
+UNIT_SLACK = 5.0  # um, how far legalization may push a unit's cell past its band's edge
 
 TOP_PIN_EDGES = [
     (r"quad[01]_.*", "notch wall"),
@@ -425,6 +426,7 @@ def check_top_pins(block, outline, boxes, verdict):
     # Tile memory lanes in bit order, each under its slice's column.
     for port in ("reload_data", "writeback_data"):
         previous = -1.0
+        astray = []
         for bit in range(512):
             name = f"{port}[{bit}]"
             if name not in places:
@@ -432,10 +434,12 @@ def check_top_pins(block, outline, boxes, verdict):
             x = (places[name][0] + places[name][2]) / 2
             column = boxes[bit // 64]
             if not column[0] <= x <= column[2]:
-                verdict.fail(f"pin {name} is not under slice {bit // 64}")
+                astray.append(name)
             if x <= previous:
                 verdict.fail(f"pin {name} breaks the bit order")
             previous = x
+        if astray:
+            verdict.fail(f"{len(astray)} {port} pins are not under their slice, {astray[0]} first")
 
 
 def check_top_layers(block, config, verdict):
@@ -543,7 +547,7 @@ def check_top_units(block, outline, boxes, verdict):
         x = microns(block, (box.xMin() + box.xMax()) / 2)
         y = microns(block, (box.yMin() + box.yMax()) / 2)
         x0, y0, x1, y1 = bands[unit]
-        if not (x0 <= x <= x1 and y0 <= y <= y1):
+        if not (x0 - UNIT_SLACK <= x <= x1 + UNIT_SLACK and y0 - UNIT_SLACK <= y <= y1 + UNIT_SLACK):
             outside[unit] = outside.get(unit, 0) + 1
         lane = re.search(r"lane\[(\d)\]", inst.getName())
         if unit in ("reload_fanout", "writeback_collect") and lane:

@@ -32,9 +32,9 @@ $(TOP_STAMPS)/$(1): FORCE
 endef
 
 $(eval $(call top_stamp,synth,$$(TOP_RTL) flow/depth_merge/modules.mk flow/depth_merge/parasitics.tcl $(TOP_SDC) $$(TOP_SLICE_FILES) --config $(TOP_CONFIG) --section LIBRARIES --section SYNTHESIS))
-$(eval $(call top_stamp,outline,flow/depth_merge/outline.py $$(TOP_SLICE_FILES)))
+$(eval $(call top_stamp,outline,flow/depth_merge/outline.py $(TOP_SLICE_VIEWS)/depth_slice.lef))
 $(eval $(call top_stamp,floorplan,flow/depth_merge/floorplan.tcl flow/depth_merge/tapcell.tcl flow/depth_merge/pdn.tcl --config $(TOP_CONFIG) --section LIBRARIES --section FLOORPLAN))
-$(eval $(call top_stamp,place,flow/depth_merge/place.tcl flow/depth_merge/repair.tcl --config $(TOP_CONFIG) --section LIBRARIES --section PLACEMENT))
+$(eval $(call top_stamp,place,flow/lib/setup.tcl flow/lib/scan.tcl flow/depth_merge/place.tcl flow/depth_merge/repair.tcl --config $(TOP_CONFIG) --section LIBRARIES --section PLACEMENT))
 $(eval $(call top_stamp,cts,flow/depth_merge/clock.tcl $(TOP_SDC) --config $(TOP_CONFIG) --section LIBRARIES --section CLOCK))
 $(eval $(call top_stamp,gate,flow/lib/gate.tcl $(TOP_SDC) $(TOP_MODE_SDC)))
 $(eval $(call top_stamp,report,flow/depth_merge/report.tcl flow/depth_merge/parasitics.tcl $(TOP_SDC)))
@@ -93,7 +93,7 @@ $(TOP_RESULTS)/grt.odb: $(TOP_RESULTS)/3_place.odb flow/depth_merge/congestion.t
 	grep -A12 "Final congestion report" $(TOP_LOGS)/grt.log
 
 # CHECKS
-$(TOP_REPORTS)/checks.txt: $(TOP_RESULTS)/3_3_place_gp.odb $(TOP_RESULTS)/3_place.odb checks/floorplan.py
+$(TOP_REPORTS)/checks.txt: $(TOP_RESULTS)/3_place.odb checks/floorplan.py
 	{ $(TOP_PYTHON_ODB) checks/floorplan.py depth_merge $(TOP_RESULTS)/3_place.odb --config $(TOP_CONFIG); \
 	} 2>&1 | tee $@.log
 	mv $@.log $@
@@ -108,7 +108,7 @@ top-check-cases: $(TOP_RESULTS)/3_place.odb
 	BREAK_INPUT=$< BREAK_OUTPUT=$(TOP_RESULTS)/broken.odb \
 		openroad -no_splash -no_init -exit $(TOP_CASES)/break_top.tcl
 	$(PYTHON) $(TOP_CASES)/expect_failure.py "slice3 is MY, not R0" "channel between slices 6 and 7" \
-		"pin quad0_valid is on the west edge" "sit in the channels" "MAX_ROUTING_LAYER is M8" -- \
+		"pin quad0_valid is on the west edge" "sit in the channels" "not under their slice" "MAX_ROUTING_LAYER is M8" -- \
 		$(TOP_PYTHON_ODB) checks/floorplan.py depth_merge $(TOP_RESULTS)/broken.odb \
 		--config $(TOP_CASES)/wrong_top_config.mk
 

@@ -1,4 +1,9 @@
+source [file join [file dirname [file normalize [info script]]] .. lib setup.tcl]
 source $::env(OUTLINE_TCL)
+
+# SCAN FLOPS
+# The reset synchronizer keeps its asynchronous flops out of the chains.
+scan_swap_flops scan_en {reset_sync/*}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

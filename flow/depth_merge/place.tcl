@@ -72,5 +72,9 @@ set south_x1 [expr {[lindex $column_x 4] + $slice_width}]
 move_into lanes [unit_cells {reload_fanout writeback_collect}] \
   [list [lindex $column_x 0] 1.0 $south_x1 [expr {$lower_row_y - 1.0}]]
 
+# SCAN CHAINS
+# The chains follow the flops' places once every unit is in its band.
+scan_stitch_chains 8 {scan_in[%d]} {scan_out[%d]} {reset_sync/*}
+
 # Port and timing buffers from global placement join the supplies here.
 global_connect

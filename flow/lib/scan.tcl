@@ -2,13 +2,16 @@
 # Each plain flop becomes the scan flop of the same edge, drive and threshold.
 # ASAP7 scan flops have QN only, like the plain ones that synthesis maps to, so
 # D, CLK and QN keep their nets and SE joins the scan enable.
-proc scan_swap_flops {scan_enable} {
+proc scan_swap_flops {scan_enable {exclude {}}} {
   set block [ord::get_db_block]
   set db [ord::get_db]
   set enable_net [[$block findBTerm $scan_enable] getNet]
   set swapped 0
 
   foreach inst [$block getInsts] {
+    if {[lsearch -glob $exclude [$inst getName]] >= 0} {
+      continue
+    }
     set master [$inst getMaster]
     set name [$master getName]
     if {![regexp {^DFF([HL])QNx(\d)_ASAP7_75t_(\w+)$} $name -> edge drive flavour]} {

@@ -2,7 +2,9 @@ read_db $::env(BREAK_INPUT)
 set block [ord::get_db_block]
 
 # One slice turned, another pushed away from its neighbour.
-[$block findInst slice3] setOrient MY
+set turned [$block findInst slice3]
+$turned setPlacementStatus PLACED
+$turned setOrient MY
 set slice [$block findInst slice7]
 $slice setPlacementStatus PLACED
 lassign [$slice getLocation] x y
