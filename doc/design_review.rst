@@ -5,7 +5,10 @@ The plan was reviewed against the specification before any design work, by
 working concrete cases through it and recomputing its budgets. This table
 keeps the result. Every row is a fault that was shown with a failing case,
 and the plan was corrected for each. Rows R1 to R11 come from the first
-reading of the plan, and rows R12 to R16 from a second reading. A later
+reading of the plan, and rows R12 to R16 from a second reading. Rows R17 to
+R20 were found while the specification was written: three by the Murphi
+models of the tile protocol and the slice pipeline, one by the top's first
+placement. A later
 change to the architecture gets the same review, and its rows are added
 here.
 
@@ -180,3 +183,37 @@ here.
        sample is written back as the tile clear value with tag 0.
      - partial_cover, with depth writes off and the flush compared sample by
        sample, tags included
+   * - R17
+     - A ``LESS`` quad writes 0x000100 on a cleared tile, and a
+       ``SET_COMPARE(GEQUAL)`` is applied as soon as the compare stage is
+       empty. The subblock minimum still reads 0xFFFF because its update is
+       in flight, so the next quad at 0x000100 on the same sample is
+       coarse-rejected where it should pass.
+     - serious
+     - A compare-function change waits until every quad ahead of it has
+       completed, its summary update included.
+     - slice pipeline model (fault 1), compare_functions, latency
+   * - R18
+     - A quad on port 0 and a ``TILE_OPEN`` on port 1 of the same edge. The
+       quad's valid bit is set after the open has cleared them, so its
+       depth appears in the new tile.
+     - serious
+     - ``TILE_OPEN``, with or without reload, first completes every quad
+       ahead of it.
+     - slice pipeline model (fault 2), partial_cover
+   * - R19
+     - A transfer source that holds a ``TILE_OPEN`` with reload until its
+       256 beats have been taken deadlocks once the reload buffers are full.
+     - serious
+     - The specification requires the source to offer the open without
+       waiting for its beats to be taken, and the integration notes repeat
+       it.
+     - tile protocol model (fault 2), early_reload
+   * - R20
+     - The ready and valid outputs were gated by the synchronizer output,
+       so ``rst_n`` at half the period reached outputs with a 520 ps budget
+       in the same cycle: -286 ps at the top's first placement.
+     - serious
+     - The outputs fall on the first edge after ``rst_n`` falls, from a
+       register that also waits for every reset stage.
+     - reset_short, reset_long, top placement timing
