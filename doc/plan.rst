@@ -555,6 +555,15 @@ widths, two channels and the wall strip:
    W = (5 + 3 \times 95 + 2 \times 10 + 35) / 0.6 = 575 \text{ um}, \quad
    H = W / 2.2 = 261 \text{ um}
 
+That is the estimate. ``flow/depth_merge/outline.py`` derives the outline
+from the slice's LEF (108 x 108 um with its pin margin), the band widths
+from their wire counts, and 5 um channels. The least widths are 625.0 um for
+the west arm, 570.0 um for the lower row, 613.8 um for the arm height and
+632.0 um for the notch band, which binds. After snapping to sites and rows
+the outline is 632.88 x 287.82 um, a 2.199:1 L with a 253.15 x 129.60 um
+notch, and the bands are 40.6 um (wall strip), 58.6 um (north), 42.1 um
+(notch) and 8.1 um (south), with an east margin of 67.8 um.
+
 .. list-table::
    :header-rows: 1
 
