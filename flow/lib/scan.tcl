@@ -1,3 +1,13 @@
+# Whether an instance name matches one of the glob patterns.
+proc scan_excluded {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # SCAN FLOP SWAP
 # Each plain flop becomes the scan flop of the same edge, drive and threshold.
 # ASAP7 scan flops have QN only, like the plain ones that synthesis maps to, so
@@ -9,7 +19,7 @@ proc scan_swap_flops {scan_enable {exclude {}}} {
   set swapped 0
 
   foreach inst [$block getInsts] {
-    if {[lsearch -glob $exclude [$inst getName]] >= 0} {
+    if {[scan_excluded [$inst getName] $exclude]} {
       continue
     }
     set master [$inst getMaster]
@@ -56,7 +66,7 @@ proc scan_stitch_chains {chains scan_in_format scan_out_format {exclude {}}} {
     if {![string match SDF* [[$inst getMaster] getName]]} {
       continue
     }
-    if {[lsearch -glob $exclude [$inst getName]] >= 0} {
+    if {[scan_excluded [$inst getName] $exclude]} {
       continue
     }
     if {![$inst isPlaced]} {
