@@ -17,8 +17,3 @@ set test_input_names {rst_n test_mode scan_en scan_in[*]}
 
 source constraints/depth_merge/interface.sdc
 
-# RESET BYPASS
-# rst_n reaches the gated ready and valid outputs through the bypass mux when
-# test_mode is high. That path only exists in scan mode, where the tester
-# strobes these outputs two cycles after rst_n changes.
-set_max_delay [expr {2 * $period}] -from [get_ports rst_n] -to [get_ports {quad0_ready quad1_ready pass0_valid pass1_valid reload_ready writeback_valid}]

@@ -18,9 +18,3 @@ set test_input_names {rst_n scan_en scan_in[*]}
 
 source constraints/depth_merge/interface.sdc
 
-# RESET BYPASS
-# With test_mode high, rst_n reaches the gated ready and valid outputs through
-# the bypass mux, and the two port budgets add up to more than a period. The
-# tester changes rst_n only between patterns and strobes these outputs no
-# earlier than two cycles later, so the path is bounded by two periods.
-set_max_delay [expr {2 * $period}] -from [get_ports rst_n] -to [get_ports {quad0_ready quad1_ready pass0_valid pass1_valid reload_ready writeback_valid}]
