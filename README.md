@@ -29,12 +29,12 @@ rest on their typical-only view and are estimates.
 |---|---|---|---|
 | slice setup at 943 ps, placed | WNS no worse than -47 ps | -1.2 ps | slice final placement, a663896 |
 | compare loop reserve, placed | at least 95 ps | +135.9 ps | slice final placement, a663896 |
-| top setup at 943 ps, placed | WNS no worse than -47 ps | -896.5 ps, missed | top placement, f2683af |
+| top setup at 943 ps, placed | WNS no worse than -47 ps | -286.6 ps, missed | top placement with ideal-clock slice views, flow 9254688, RTL before 82d1f74 (runs/top_place.rst) |
 | hold at FF | no negative slack | not run (needs the clock tree) | |
 | quads accepted per cycle | at least 2.0 | 2.000 | bench `+test=workload`, 42d3450 |
 | accept to pass mask, uncontended | at most 10 cycles | 7 | bench `+test=latency`, 42d3450 |
 | slice utilization at placement | 52% | 52.35% | slice final placement, a663896 |
-| channels between slices | at most 10 um | 5 um (by construction) | top floorplan, f2683af |
+| channels between slices | at most 10 um | 4.8 to 5.2 um | top floorplan, 9254688 |
 | SLVT share | at most 35% of cells | slice 1.9%; top not measured | slice final placement, a663896 |
 | scan chains | 8 per slice and 8 at the top, at most 700 flops | slice 8 x 608/609; top not stitched | slice final placement, a663896 |
 | static IR drop | 0.5% slice, 1.5% top | not run | |
@@ -48,11 +48,19 @@ x = 379.73 um, y = 158.22 um.
 
 ## Open
 
-- Top timing at placement: the broadcast trunk to the slices (about
-  -900 ps) and the scan inputs of the far slices. The slice views used for
-  the top and the trunk's repeaters are the next work.
-- Top scan chains are not stitched, and some cells of the top's units lie
-  outside their bands; the top's floorplan check fails on both.
+- Top timing at placement: -286.6 ps, mostly on the reset-gated outputs,
+  which commit 82d1f74 registers; the trunk reads -8.4 ps at worst. The
+  scan outputs of slices 6 and 7, the ingress ready and the reorder
+  counters remain (runs/top_place.rst).
+- A trial global route of the top overflows: the trunk branches to the
+  lower slices use the channel between the rows instead of M7 over the
+  upper slices (doc/images/depth_merge_congestion.png).
+- Top scan chains are stitched from commit 9254688 on, not yet shown in a
+  placed run, and some cells of the top's units lie outside their bands;
+  the top's floorplan check fails on these.
+- The slice's timing views come from the slice before its clock tree, with
+  the clock taken as ideal; views from the tree are needed for the top's
+  clock balance and hold.
 - Clock trees, routing, GDS, hand-off views and the whole sign-off run have
   not been made at either level.
 - The final revision is specified in `doc/interface.rst` but not built.
@@ -66,7 +74,7 @@ protocol models.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, bench and mutants, the slice through global placement with the floorplan checks, the slice's views, the top's synthesis and the early sign-off runs of both levels |
+| `make ci` | the test command (about 30 minutes from a clean checkout on 8 threads): model tests, bench and mutants, the slice through global placement with the floorplan checks, the slice's views, the top's synthesis and the early sign-off runs of both levels |
 | `make slice-place` | the slice from synthesis to placement, with its timing report, checks and picture |
 | `make views` | the slice's LEF and Liberty at each corner for the top |
 | `make top-place` | the top from synthesis to placement |
