@@ -81,3 +81,9 @@ The top then had 20,663 cells, 4,982 flops and 18.4% SLVT cells, and a
 utilization of 6.7% of its rows. Its scan chains were not stitched, since
 the scan flop swap stopped on the reset synchronizer's flops; the swap now
 skips them. Not run: the clock tree, detailed routing and IR drop.
+
+The placed top of the second run is in ``doc/images/depth_merge_placed.png``:
+the quad pins on the notch's west wall, the pass mask pins at the east end
+of the north edge, the lanes along the south edge and the scan pins on the
+west edge. The ingress and the reorder buffers sit at the corner of the wall
+strip and the north band.
