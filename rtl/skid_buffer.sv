@@ -17,8 +17,8 @@ module skid_buffer #(
 
   localparam int POINTER_BITS = 3;
 
-  logic [POINTER_BITS-1:0] write_pointer;
-  logic [POINTER_BITS-1:0] second_pointer;
+  logic [ENTRIES-1:0]      write_select;    // one-hot, entry at the write pointer
+  logic [ENTRIES-1:0]      second_select;   // one-hot, the entry behind it
   logic [ENTRIES-1:0]      head_select;     // one-hot, entry at the head
   logic [POINTER_BITS:0]   count;
   logic [POINTER_BITS:0]   count_taken;
@@ -27,12 +27,12 @@ module skid_buffer #(
   logic [WIDTH-1:0]        entry [ENTRIES];
   logic [ENTRIES-1:0]      entry_clk;
 
-  function automatic logic [POINTER_BITS-1:0] advance(input logic [POINTER_BITS-1:0] pointer);
-    return (pointer == POINTER_BITS'(ENTRIES - 1)) ? '0 : pointer + 1'b1;
+  function automatic logic [ENTRIES-1:0] rotate(input logic [ENTRIES-1:0] select);
+    return {select[ENTRIES-2:0], select[ENTRIES-1]};
   endfunction
 
   assign take_count     = {1'b0, take[0]} + {1'b0, take[1]};
-  assign second_pointer = advance(write_pointer);
+  assign second_select  = rotate(write_select);
   assign head_valid     = count != '0;
 
   // Both counts are formed ahead of the pop, which arrives late from the
@@ -42,14 +42,19 @@ module skid_buffer #(
 
   // ENTRIES
   // Port 0 goes to the write pointer, port 1 behind it when both are taken.
+  // The take strobes arrive late in the cycle, so the pointers are kept
+  // one-hot in flops: each entry's gate enable and data select are then one
+  // gate from the strobes. The select needs no term for the entry behind the
+  // pointer other than its own select bit, since that entry is written only
+  // from port 1.
   for (genvar i = 0; i < ENTRIES; i++) begin : entries
     logic write_first;
     logic write_second;
     logic from_port1;
 
-    assign write_first  = take != 2'b00 && write_pointer == POINTER_BITS'(i);
-    assign write_second = take == 2'b11 && second_pointer == POINTER_BITS'(i);
-    assign from_port1   = write_second || !take[0];
+    assign write_first  = take != 2'b00 && write_select[i];
+    assign write_second = take == 2'b11 && second_select[i];
+    assign from_port1   = second_select[i] || !take[0];
 
     clock_gate entry_gate (
       .clk         (clk),
@@ -80,14 +85,14 @@ module skid_buffer #(
   // POINTERS
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      write_pointer <= '0;
-      head_select   <= ENTRIES'(1);
-      count         <= '0;
+      write_select <= ENTRIES'(1);
+      head_select  <= ENTRIES'(1);
+      count        <= '0;
     end else begin
       if (take_count == 2'd1) begin
-        write_pointer <= second_pointer;
+        write_select <= second_select;
       end else if (take_count == 2'd2) begin
-        write_pointer <= advance(second_pointer);
+        write_select <= rotate(second_select);
       end
       if (pop) begin
         head_select <= {head_select[ENTRIES-2:0], head_select[ENTRIES-1]};
