@@ -53,7 +53,18 @@
     "seconds": 10,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=partial_cover +seed=3",
+      "+test=same_pixel +seed=4",
+      "+test=config_order +seed=11",
+      "+test=flush_reload +seed=5",
+      "+test=early_reload +seed=6",
+      "+test=reset_short +seed=7",
+      "+test=reset_long +seed=10 +test_mode=1",
+      "+test=compare_functions +seed=8",
+      "+test=random_a +seed=1",
+      "+test=random_b +seed=2"
     ],
     "instance": "dut.slice0"
   },

@@ -60,3 +60,9 @@ reason = "scan flops are swapped in at the floorplan and chains stitched by loca
 what = "constant_output"
 names = ["cmd_credit[1]"]
 reason = "the skid buffer frees at most one entry a cycle, so the top bit of the two-bit credit count is always 0; the port keeps its width of the interface, which allows two"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "tile_control"
+text = ["default: begin"]
+reason = "the state register is reset to IDLE and every transition names one of the five encoded states, so no input reaches the three unused codes"
