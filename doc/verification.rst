@@ -166,8 +166,16 @@ plan, and each is described in the row of the run that covers it.
        reload words (six of the eight lanes unselected), so a quad one code
        past the bound is rejected only if unselected lanes do not count.
        Quads with one sample in each half, their uncovered samples at the far
-       depth, test the quad's own range the same way. This is the only run
-       where coarse reject is seen, through timing.
+       depth, test the quad's own range the same way. Last come eight rounds,
+       one for each subblock. A round writes one sample into that subblock
+       of every slice, raising its maximum (even rounds, tile cleared to 0)
+       or lowering its minimum (odd rounds, cleared to 0xFFFFFF). A fully
+       covered quad one code past the bound of the open is then timed in
+       every subblock of every slice, two slices at a time, one on each
+       port. Only the written subblock lets it through, in two issue cycles,
+       and the other seven must reject it in one, so a summary update that
+       also reaches another subblock fails. This is the only run where
+       coarse reject is seen, through timing.
    * - ``+test=partial_cover +seed=3``
      - R1, R16 and case 5. Slices 0 to 3 are filled with 0x100000 and
        flushed, then a fresh tile gets quads on the low samples of each word,
@@ -245,7 +253,13 @@ plan, and each is described in the row of the run that covers it.
        rejects it. Then every lane of every slice compares 48 bank depths
        under ``GREATER`` and ``LESS``, each pair decided at one bit (all 24,
        both ways) with every lower bit pointing the other way, so a lower bit
-       or group that outvotes a higher one fails. Ends with flushes.
+       or group that outvotes a higher one fails. After that, every lane of
+       every slice writes one sample alone into its own subblock, at code 0
+       under ``LESS`` and at code 0xFFFF under ``GREATER``, for the low and
+       the high group of samples. A quad in the same code then passes only
+       against that sample, so a bit of the written range that is wrong
+       anywhere on the lane's path through the minimum or maximum tree
+       rejects it. Ends with flushes.
    * - ``+test=random_a +seed=1``, ``+test=random_b +seed=2``
      - Mixed traffic from two generator seeds: 1,400 steps, 60% of quads on
        twelve hot quads, eight depth values, random coverage, every opcode
@@ -278,7 +292,7 @@ repeated on the current RTL.
      - 1,725
      - pass, ``quads_per_cycle`` 2.000
    * - latency
-     - 3,520
+     - 6,736
      - pass, ``pass_latency_cycles`` 7, bursts at 2.00 quads per cycle
    * - partial_cover
      - 3,438
@@ -302,7 +316,7 @@ repeated on the current RTL.
      - 4,011
      - pass
    * - compare_functions
-     - 3,995
+     - 4,847
      - pass
    * - random_a
      - 5,328
@@ -314,32 +328,36 @@ repeated on the current RTL.
 Mutants
 ~~~~~~~
 
-The mutant figures come from
-``signoff run signoff/depth_merge.toml --only lock,design,bench,mutants``,
-with ``--seed 2`` and ``--seed 3`` for the other two draws. The default draw
-was run again on the registered port enable, with the same figures and the
-same survivor. The seed 2 and seed 3 draws come from the RTL before that
-change and were not repeated. Mutants that a
-proof showed to be equivalent, and those set aside by the command's RAM and
-scan rules, are replaced by new draws and are not counted.
+The top's figures come from
+``signoff run signoff/depth_merge.toml --only design,bench,mutants`` and the
+slice's from ``signoff run signoff/depth_slice.toml --only
+design,bench,coverage,mutants``. The slice has no bench of its own. Its
+mutants are put into the slices of the top and judged by the same twelve
+runs. Mutants that a proof showed to be equivalent, and those set aside by
+the command's RAM and scan rules, are replaced by new draws and are not
+counted. The seed 2 and seed 3 draws of the top come from the RTL before the
+port enable became registered and were not repeated.
 
 .. list-table::
    :header-rows: 1
 
-   * - draw
+   * - level and draw
      - all modules
      - control logic
-   * - default
+   * - top, default
      - 30 of 30
-     - 19 of 20
-   * - seed 2
+     - 18 of 20
+   * - top, seed 2
      - 28 of 30
      - 19 of 20
-   * - seed 3
+   * - top, seed 3
      - 28 of 30
      - 19 of 20
+   * - slice, default
+     - 28 of 30
+     - 18 of 20
 
-Earlier survivors of the default draw are now caught:
+Earlier survivors that are now caught:
 
 - The port enable of the reset pipeline without its synchronizer term is
   caught by ``reset_long``, where ``test_mode`` bypasses the synchronizer and
@@ -352,27 +370,58 @@ Earlier survivors of the default draw are now caught:
 - A summary maximum that writes fail to raise is caught by the widening
   quads of ``compare_functions``, as are single terms of the lanes' prefix
   compare.
+- A bit of one lane's value in the written range's minimum tree stuck at 1
+  (slice) is caught by the single-lane writes of ``compare_functions``. The
+  earlier widening quads wrote 0x100000 and tested 0x200000, which lies
+  above the raised minimum, so the wrong bound never rejected them.
+- The gate enable of subblock 6 with one bit of the updated subblock stuck
+  at 1 (slice), so that writes into subblock 4 also widen subblock 6, is
+  caught by the subblock rounds of ``latency``. The quad in subblock 6 then
+  takes two issue cycles instead of one.
 
-The survivors of the last runs:
+The survivors of the current runs, which we believe change nothing at the
+ports:
 
-- Bank 0's read select during a flush stuck at 1 (default draw). Bank 0 is
-  then read on every writeback read at the address it has just read or is
-  about to read, and nothing is written during a flush, so its data at the
-  cycle it is used is unchanged. We found no input that shows it at the
-  ports.
+- Bank 1's write clock inverted (slice). The write then lands half a cycle
+  early with the same address, data and mask, since all of them come from
+  registers or from the bank's read data of the previous edge. Only a read
+  of the same word on the next edge could tell, and the hazard forward
+  disables exactly that read.
+- ``held_started`` stuck at 0 in ``pop_on_reject`` (slice). The coarse test
+  reads only the held range, the held quad and the coarse selects. None of
+  them change while a quad is held, since a ``SET_COMPARE`` waits in the
+  issue register itself. A quad that is rejected leaves on its first cycle,
+  so the reject is never true on a later one and the missing term never
+  acts. The earlier record left this open.
+- The bank write enable without its writable term (slice, two draws). With
+  depth writes off, a bank then gets a write whose mask is all zeros, which
+  leaves the word as it was. The register file model returns an inverted
+  word for a read of the word being written, but a read of that word is
+  always replaced by the forward and is not enabled.
+- Slice 6's bank 0 read address following the writeback index on every
+  writeback read (top). Bank 0's read enable stays low on the reads of the
+  other banks, because no quad is held during a flush, so only idle pins
+  change. The command's RAM rule did not decide it on the top.
+- Slice 2's ``held_remaining`` and ``held_started`` advancing while no quad
+  is held (top). The pop that brings the next quad loads both again. In
+  between they reach only idle read address pins and the first and last
+  flags of reload words, which the result register ignores because reload
+  words return no mask.
+
+The seed 2 and seed 3 draws left these survivors, which were not run again
+against the current tests:
+
 - The asynchronous clear of the synchronizer's first stage stuck inactive
   (seed 2). The second stage is still set by ``rst_n``, so the unit resets
   and releases one edge earlier. The specification bounds the time to ready
   (12 cycles) and does not fix it, so the bench does not judge it.
 - One bit of an internal node of the written range's maximum tree
-  (seed 2) and one bit of a compare in its minimum tree (seed 3). These need
-  a write that selects several lanes with values that disagree in that bit,
-  followed by a quad that passes only just inside the written bound.
-- A late-pop term of the issue stage (``held_started`` in
-  ``pop_on_reject`` and ``finishing``, seeds 2 and 3) and a lane-pair active
-  select (seed 3). Coarse reject is decided on a quad's first issue cycle and
-  the summary only widens, so these may change nothing at the ports. We have
-  not shown that either way.
+  (seed 2) and one bit of a compare in its minimum tree (seed 3). These
+  draws were not run against the single-lane writes of
+  ``compare_functions``.
+- A late-pop term of the issue stage (``held_started`` in ``finishing``,
+  seeds 2 and 3) and a lane-pair active select (seed 3). The first falls
+  under the same reasoning as the slice's ``pop_on_reject`` survivor above.
 
 Coverage
 ~~~~~~~~

@@ -216,6 +216,7 @@ def latency():
                 case.step(*items, flags=flags, argument=180 if flags == WINDOW_END else 0)
 
     coarse_timing(case)
+    subblock_isolation(case)
     return case
 
 
@@ -281,6 +282,37 @@ def coarse_timing(case):
     case.isolated(quad(x, y, 0x0F00, 0x000000, 0xD1), 1)
     case.isolated(quad(x, y, 0x00F0, 0x0000FF, 0xD2))
     case.isolated(quad(x, y, 0x1001, 0x000100, 0xD3), 1)
+
+
+# ONE SUBBLOCK WIDENED, THE OTHER SEVEN STILL REJECTING
+
+def subblock_position(slice_index, block, extra=0):
+    """Quad in subblock 0 to 7 of a slice, extra (0, 1, 4 or 5) picking one of its four quads."""
+    local = (block & 1) << 1 | (block >> 1 & 1) << 3 | (block >> 2) << 4 | extra
+    return slice_quad(slice_index, local)
+
+
+def subblock_isolation(case):
+    # Each round writes one sample into its own subblock of every slice and
+    # then times a fully covered quad in every subblock, one code past the
+    # bound that the open set. Only the written subblock may widen, so the
+    # other seven must reject in one issue cycle. Even rounds widen the maximum,
+    # odd rounds the minimum. Two slices are timed at once, one per port.
+    for block in range(8):
+        if block % 2 == 0:
+            clear, write_function, written, test_function, tested = 0x000000, GREATER, 0x800000, LESS, 0x000100
+        else:
+            clear, write_function, written, test_function, tested = 0xFFFFFF, LESS, 0x100000, GREATER, 0xFFFE00
+        case.step(set_clear(clear), tile_open(0), flags=DRAIN)
+        case.step(set_compare(write_function))
+        for first in range(0, SLICES, 2):
+            case.step(*[quad(*subblock_position(first + port, block, 5), 1 << (block + 3 * port) % 16, written, 0xE0)
+                        for port in range(2)])
+        case.step(set_compare(test_function))
+        for tested_block in range(8):
+            for first in range(0, SLICES, 2):
+                case.step(*[quad(*subblock_position(first + port, tested_block, 5), FULL, tested, 0xE1)
+                            for port in range(2)], idle=4, flags=DRAIN, timed=True)
 
 
 # R1, R16 AND CASE 5: PARTLY COVERED QUADS ON A FRESHLY CLEARED TILE
@@ -653,6 +685,23 @@ def compare_functions():
         case.step(set_compare(function, write_enable=function == ALWAYS))
         for index in range(0, len(spots), 2):
             case.step(*[quad(*spots[index + port], FULL, items[spots[index + port]], 0x96) for port in range(2)])
+    case.step(tile_close(0, flush=True))
+
+    # Every lane of every slice writes alone into its own subblock, at the
+    # lowest code and then at the highest. A quad in that same code passes
+    # only against the written depth, so a written range off by any bit on
+    # the lane's path through the minimum or maximum tree rejects it.
+    for group in range(2):
+        for clear, write_function, written, test_function, tested in ((0xFFFFFF, LESS, 0x000010, GREATER, 0x0000F0),
+                                                                      (0x000000, GREATER, 0xFFFFF0, LESS, 0xFFFF10)):
+            case.step(set_clear(clear), tile_open(0))
+            spots = [(subblock_position(slice_index, lane, rng.choice((0, 1, 4, 5))), 8 * group + lane)
+                     for slice_index in range(SLICES) for lane in range(8)]
+            for function, depth in ((write_function, written), (test_function, tested)):
+                case.step(set_compare(function))
+                for index in range(0, len(spots), 2):
+                    case.step(*[quad(*spots[index + port][0], 1 << spots[index + port][1], depth, 0x97 + group)
+                                for port in range(2)])
     case.step(tile_close(0, flush=True))
 
     # One code inside the clear value on every untouched subblock, where a
