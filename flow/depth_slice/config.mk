@@ -74,6 +74,12 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT = 100
 
+# Routed wires slew more than the estimates: a BUFx24 from placement repair
+# drove 98 loads at 0.37 to 0.41 ns after routing, against 0.32 ns. Repair
+# aims 15% under the limits.
+export SLEW_MARGIN = 15
+export CAP_MARGIN = 15
+
 # CLOCK TREE
 export PRE_CTS_TCL = $(SLICE_FLOW)/clock.tcl
 export POST_CTS_TCL = $(SLICE_FLOW)/clock.tcl

@@ -15,16 +15,13 @@ foreach library $::env([string toupper $corner]_LIB_FILES) {
 }
 read_db $::env(VIEW_ODB)
 
-# The clock port's driving cell would be counted into every arc of the model,
-# and the top drives the pin from its own tree, so the clock port is left out
-# of set_driving_cell while the SDC is read.
+# write_timing_model counts a port's driving cell into every arc of the
+# model: the clock port's into the clock-to-output and setup arcs, and a data
+# input's into its setup and hold arcs, where it would leave the top's hold
+# checks optimistic. The top drives every pin from its own cells, so the SDC
+# is read without set_driving_cell.
 rename set_driving_cell view_set_driving_cell
-proc set_driving_cell {args} {
-  set ports [lmap port [lindex $args end] {
-    expr {[get_full_name $port] eq "clk" ? [continue] : $port}
-  }]
-  view_set_driving_cell {*}[lrange $args 0 end-1] $ports
-}
+proc set_driving_cell {args} {}
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 rename set_driving_cell {}
