@@ -34,6 +34,13 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SDC_FILE = $(PROJECT_ROOT)/constraints/depth_merge/flow.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 943
 
+# As in the slice: no stock adder map, whose half adders stop hold repair
+# (ODB-1200 on HAxp5's second output), and the area script, which maps for
+# delay.
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 1
+
 # FLOORPLAN
 # The L outline comes from the slice's size, derived by outline.py.
 -include $(WORK_HOME)/outline.mk
@@ -80,14 +87,15 @@ export SETUP_SLACK_MARGIN = 0
 # (route_layers.tcl). Detailed routing keeps to M2 to M7.
 export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route.tcl
 
-# The halved M7 over the slices leaves some overflow that the global router
-# cannot clear, while detailed routing has the tracks. The route goes on with
-# it, and the overflow is reported.
+# Should overflow remain, the route goes on with it and reports it, so that
+# the congestion map can be read.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 
-# Repair after global routing includes hold repair, which stops on the half
-# adders (see clock.tcl).
+# Setup and hold are repaired after the tree (clock.tcl), on estimated wires
+# that over the slices are one straight M7 segment each; repair after global
+# routing is left out.
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # FINISHING
