@@ -111,3 +111,49 @@ timing check pass. Each miss has a row in ``signoff/pending``.
 Not done: no ECO round was run on the routed database, so the slew net and
 the late port registers are not mended. The loop fell from +135.9 ps at
 placement to +2.2 ps after routing and was not analysed further.
+
+Second pass: one-hot write pointer
+----------------------------------
+
+The skid buffer now keeps its write pointer and the entry behind it as
+one-hot flops (RTL 3835372), so each entry's gate enable and port select are
+one gate from ``cmd_take``. The slice's repair also aims 15% under the slew
+and load limits, and its views are written without driving cells. The slice
+was run again from synthesis to GDS on 8 threads.
+
+The gate enables now meet. What remains is the port select of the entry
+data: ``cmd_take[0]`` chooses between ``cmd_data0`` and ``cmd_data1`` in
+all 422 bits of an entry, through one ``BUFx24`` with 79 loads::
+
+    79   80.8   24.8   36.9 1029.7 ^ skid/place5529/Y (BUFx24_ASAP7_75t_L)
+     1    0.7   65.6  149.1 1178.8 v skid/_19018_/Y (NOR2x1_ASAP7_75t_L)
+                             -38.1   slack (VIOLATED)
+
+A slice may receive only the second transfer of a pair, so the select can't
+be taken from the pointer flops alone. A select tree that repair builds
+from placement, or a data path that fills the entry behind the pointer from
+port 1 only, are the two fixes to try next.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run (func, SS, extracted)
+     - WNS (ps)
+     - TNS (ps)
+     - hold at FF (ps)
+     - loop (ps)
+   * - first pass, RTL 8ed14c6
+     - -48.1
+     - -20,752
+     - +1.2
+     - +2.2
+   * - second pass, RTL 3835372
+     - -38.1
+     - -557
+     - +1.6
+     - +72.7
+
+Global routing had no overflow, and detailed routing ended with 0
+violations after 55 minutes. The clock tree took 4,532 hold buffers after
+the tree and 153 more at global route, against 496 and 303 in the first
+pass. The scan mode has +3,584.7 ps of setup and +1.6 ps of hold at FF.
