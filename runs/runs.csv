@@ -14,3 +14,6 @@ depth_slice,clock tree with plain hold buffers,8ed14c6,clock tree,-51.0,-7031.6,
 depth_slice,clock tree with delay cells,8ed14c6,clock tree,-51.5,-6248.8,8.0,not run,not run,11259,flow SDC; 496 hold buffers; insertion 324.3 ps mean and skew 59.0 ps at SS (checks/clock_tree.py)
 depth_slice,global route,8ed14c6,global route,-64.3,-31153.4,8.0,0,not run,11259,flow SDC with scan_en free; 303 hold buffers; M2 50.4% and M3 53.0% used
 depth_slice,detailed route and finish,8ed14c6,final,-48.1,-20752.3,1.2,0,0,11259,func SDC on extracted parasitics; hold at FF; loop +2.2 ps; sign-off setup -54.5 ps and IR 0.77%
+depth_slice,one-hot write pointer,3835372,placement,3.8,0.0,-11.4,not run,not run,11259,flow e4eb8ce; loop +159.7 ps; floorplan check 51.77%
+depth_slice,one-hot write pointer,3835372,global route,-19.4,not recorded,not recorded,0,not run,11259,flow SDC; 4532 hold buffers after the tree and 153 at global route
+depth_slice,one-hot write pointer,3835372,final,-38.1,-556.8,1.6,0,0,11259,func SDC on extracted parasitics; loop +72.7 ps; sign-off run signoff_slice3 OPEN: setup -39.9 ps (41 endpoints), slew 0.38 ns at FF, IR 1.01%
