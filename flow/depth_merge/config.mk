@@ -93,6 +93,11 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route.tcl
 # the congestion map can be read.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 
+# The kit has no antenna diode (GRT-0246), and the flow's antenna step after
+# global routing left no route behind for the parasitics (EST-0005).
+export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
 # Setup and hold are repaired after the tree (clock.tcl), on estimated wires
 # that over the slices are one straight M7 segment each; repair after global
 # routing is left out.

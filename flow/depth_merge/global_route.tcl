@@ -20,6 +20,23 @@
 # the database is written. The M7 adjustment is also taken off, since M7
 # carries no cells or pins and the router already subtracts the straps.
 if {![info exists ::top_route_defaults]} {
+  # COLUMN BUFFERS
+  # Repair after the tree sizes some fixed column buffers up in place, where
+  # they overlap their neighbours (DPL-0033 at the flow's placement check).
+  # They are legalized once here and fixed again.
+  set columns {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "FIRM" && [string match column* [$inst getName]]} {
+      $inst setPlacementStatus PLACED
+      lappend columns $inst
+    }
+  }
+  detailed_placement
+  foreach inst $columns {
+    $inst setPlacementStatus FIRM
+  }
+  check_placement
+
   set_global_routing_layer_adjustment M7 0.0
 
   # The bands are used to 20 to 30% at most, and the overflow that is left
