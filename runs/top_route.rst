@@ -71,3 +71,90 @@ Global routing of run 9 passed pin access and was still in its third round
 of ten overflow iterations after about 70 minutes, each round ending by
 dropping the non-default rule of more clock nets (GRT-0273). No final
 overflow, detailed route, DRC count or IR drop exists for the top yet.
+
+Run 10
+------
+
+Run 10 took the top from synthesis again, with four changes (flow
+5afe9a1 and after):
+
+- Synthesis maps no adder cells, as in the slice, and repair after the tree
+  covers hold too, with the platform's delay cells let in.
+- Slice views from the routed slice of the first pass, written without
+  driving cells, in ``build/depth_merge/slice_views_route1``. The routed
+  slice of the second pass has the same LEF.
+- Each clock gate whose registers arrive more than 15 ps before the
+  register mean gets a chain of buffers at its clock pin.
+- The global route no longer halves M7 over the slices, runs its rounds
+  once, and goes on to detailed routing with what overflow is left.
+
+Placement
+~~~~~~~~~
+
+Setup read -249.5 ps, all of it on the scan ports of slices 6 and 7 in the
+functional mode, and hold -19.7 ps with ideal clocks. The floorplan check
+failed for the first time since run 5::
+
+    floorplan FAIL: 2 cells of reload_fanout lie outside its band
+    floorplan FAIL: 59 cells of writeback_collect lie outside its band
+
+These 61 cells sit in the west margin beside slice 0, between 5 and 20 um
+from the south edge, where the south band's lane logic meets its output
+pins.
+
+Clock tree
+~~~~~~~~~~
+
+With the stock tree, the registers behind the lane clock gates of the south
+band arrived about 100 ps (FF) before the others, which made 4,190 hold
+misses before repair. A trial of ``-balance_levels`` changed nothing, and
+``-no_insertion_delay`` halved the misses but lost 190 ps of setup. The
+gate delays then gave::
+
+    clock: 24 of 78 gates delayed by 49 buffers, register mean 918.6 ps, largest remaining offset -11.9 ps
+
+Hold repair still found 7,507 endpoints and inserted 6,691 buffers. Several
+of them landed on input paths that also have to meet setup. After repair
+the tree reads (SS setup, FF hold, estimated wires)::
+
+    SUMMARY slow max worst slack -547.4 ps, total negative slack -51984.4 ps
+    SUMMARY fast min worst slack -121.0 ps, total negative slack -4019.1 ps
+
+The worst setup paths are the scan ports of slices 6 and 7 (-547 ps), and
+the ingress's ``fits`` and ``head_select1`` registers (-488 ps), whose input
+paths from ``quad1_data`` now carry three ``HB4xp67`` delay cells from hold
+repair::
+
+     2    3.2   73.9  134.2 1620.4 v hold15845/Y (HB4xp67_ASAP7_75t_R)
+     6   10.1  180.9  211.8 1832.2 v hold15032/Y (HB4xp67_ASAP7_75t_R)
+
+An input's minimum delay is 0% of the period, measured from the register
+mean, while the ingress registers sit behind their clock gates up to 60 ps
+after it at FF. Hold repair filled that gap on paths with no setup margin
+left. The input ports' hold budget and the ingress gates' own delay need a
+second look before the tree is built again.
+
+Global route
+~~~~~~~~~~~~
+
+On run 10's tree, 30 rounds left 7,635 overflow, and the flow's reroute
+after power recovery then stopped on it (GRT-0116), because that call has
+no ``-allow_congestion``. 6,706 of the 7,635 lie in one corner, the first
+25 um from the west edge and 20 um from the south edge, among the
+``writeback_collect`` cells that the floorplan check flagged, the reload
+words and the south column buffers. The rest of the die is used to 12 to 35%
+on every layer. The route now runs ten rounds, and the incremental calls
+also allow congestion.
+
+The project's clock report on run 10's tree (``checks/clock_tree.py``, SS,
+estimated wires)::
+
+    clock_tree: depth_merge at slow: 4982 registers, insertion delay min 577.6, max 804.2, mean 698.6 ps, skew 226.6 ps
+
+The slices' clock pins arrive between 179.0 ps (slice 7) and 461.7 ps
+(slice 3), a spread of 283 ps between slices that the tree builder did not
+balance. The same database read in a flow session with both corners loaded
+gives a register mean of 920.1 ps at SS (``mean_clock_arrival``), against
+698.6 ps from the script with the slow corner alone. The cause of the
+difference was not found, so the gate delays, which used the flow session's
+figures, may be off by as much.

@@ -14,11 +14,12 @@ The picture shows one routed slice: the four depth banks in two facing
 columns, the summary store in the south-east corner, and the skid buffer
 along the north edge.
 
-**Status: not signed off.** The slice is routed, has a GDS and hand-off
-views, and its whole sign-off has run with every miss in
-`signoff/pending`. The top is placed and has its clock tree; its routing,
-GDS and sign-off have not finished (see "Open" below). RTL freeze has not
-been declared.
+**Status: not signed off.** The slice is routed (second pass, RTL
+3835372), has a GDS and hand-off views, and its whole sign-off run is OPEN
+with every miss in `signoff/pending`. The top (run 10) is placed, has its
+clock tree and a global route with overflow, and was in detailed routing
+when this was written; its GDS and sign-off have not run (see "Open"
+below). RTL freeze has not been declared.
 
 ## Targets and results
 
@@ -30,46 +31,52 @@ typical-only view and are estimates.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | slice setup at 943 ps, placed | WNS no worse than -47 ps | -1.2 ps | slice final placement, RTL 8ed14c6, flow a663896 |
-| slice setup, routed (sign-off, func, SS) | no negative slack | -54.5 ps, 1,971 endpoints, missed | slice sign-off run, ece4227 (runs/slice_route.rst) |
-| slice hold, routed (sign-off, FF) | no negative slack | +1.2 ps | slice sign-off run, ece4227 |
-| compare loop reserve | at least 95 ps at placement | +135.9 ps placed, +2.2 ps routed | slice runs, ece4227 |
-| top setup at 943 ps, placed | WNS no worse than -47 ps | -133.5 ps, all on slice 6 and 7 scan ports in the functional mode; functional paths +8.3 ps | top placement run 9, RTL c271e5d, flow 6de8fa7 (runs/top_route.rst) |
-| top clock tree | balanced with the slice's insertion delay | insertion 893 to 1,192 ps, register skew 298 ps (estimated wires) | top run 9, 6de8fa7 |
+| slice setup, routed (sign-off, func, SS) | no negative slack | -39.9 ps, 41 endpoints, missed (was -54.5 ps, 1,971 endpoints, at RTL 8ed14c6) | slice sign-off run `signoff_slice3`, RTL 3835372 (runs/slice_route.rst) |
+| slice hold, routed (sign-off, FF) | no negative slack | +1.6 ps | slice sign-off run `signoff_slice3`, RTL 3835372 |
+| compare loop reserve | at least 95 ps at placement | +159.7 ps placed, +72.7 ps routed | slice second pass, RTL 3835372 |
+| top setup at 943 ps, placed | WNS no worse than -47 ps | -249.5 ps, all on slice 6 and 7 scan ports in the functional mode | top placement run 10, RTL 3835372, flow 5afe9a1 (runs/top_route.rst) |
+| top setup after the tree | no negative slack at sign-off | -547.4 ps (scan ports of slices 6 and 7, and ingress inputs behind hold buffers); hold -121.0 ps at FF | top run 10, estimated wires |
+| top global route | no overflow | 13,128, of it 10,100 in the south-west corner; missed | top run 10, flow 3e15af1 and after |
 | quads accepted per cycle | at least 2.0 | 2.000 | bench `+test=workload`, c271e5d |
 | accept to pass mask, uncontended | at most 10 cycles | 7 | bench `+test=latency`, c271e5d |
 | slice utilization at placement | 52% | 52.35% | slice final placement, a663896 |
 | channels between slices | at most 10 um | 4.9 to 6.2 um | top placement run 9, 6de8fa7 |
 | SLVT share | at most 35% of cells | slice 1.9% placed; top not measured | slice final placement, a663896 |
 | scan chains | 8 per slice and 8 at the top, at most 700 flops | slice 8 x 608/609, top 8 x 622/623; all 72 shift in simulation | `make scan-shift` on the placed databases, 2e37f7f |
-| static IR drop | 0.5% slice, 1.5% top | slice 0.77%, missed; top not run | slice sign-off run, ece4227 |
-| mutants caught (top bench) | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20 | `signoff run signoff/depth_merge.toml --only mutants`, c271e5d |
+| static IR drop | 0.5% slice, 1.5% top | slice 1.01%, missed; top not run | slice sign-off run `signoff_slice3`, RTL 3835372 |
+| mutants caught (top bench) | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | `signoff run signoff/depth_merge.toml --only design,bench,mutants`, RTL 3835372 |
 | RTL coverage (top bench) | 90% of lines and branches | 100% and 100% | `make coverage`, 2e37f7f |
-| slice coverage and mutants, judged at the slice | 90%; 26 of 30, 14 of 20 | 89.9% lines, 86.9% branches; 12 of 30, 9 of 20, missed | slice sign-off run, ece4227 |
+| slice coverage and mutants, judged at the slice | 90%; 26 of 30, 14 of 20 | 99.4% lines, 99.3% branches; 28 of 30, 18 of 20 | slice sign-off run `signoff_slice3`, RTL 3835372 |
 
 Slice at first synthesis: 31,031 cells (29,002 logic cells without
 buffers), 4,868 flops, 55 clock gates, at `LANES = 8`. Slice die
 106.11 x 106.11 um. Top outline 627.48 x 285.39 um with the notch from
-x = 376.49 um, y = 156.87 um (run 9).
+x = 376.49 um, y = 156.87 um (runs 9 and 10).
 
 ## Open
 
-- Top routing: run 9 was in global routing when this was written. Over the
-  upper slices the router halves M7 and reports overflow that detailed
-  routing should have room for (runs/top_place.rst). No top GDS, no top
-  sign-off and no flat timing on final netlists yet.
-- The scan ports of slices 6 and 7 miss their half-period budget in the
-  functional mode (-133.5 ps placed). The plan's port table gives the scan
-  ports a scan-mode budget only, while the sign-off limits time them in
-  both modes; this stands open against the limit.
-- Top hold is not repaired: hold repair stops on a half adder's second
-  output (ODB-1200). Synthesis of the top without the adder map is the fix.
-- The top's stock clock tree leaves 298 ps of register skew; the south
-  band's lane clock gates need a tree of their own.
-- Slice misses, each in `signoff/pending`: setup -54.5 ps from the skid
-  gates' enables (an RTL change), port skew 52 ps, one slew net, IR 0.77%,
-  and the slice-level coverage and mutant scores, which the top's bench
-  does not reach in every slice.
-- The compare loop keeps +2.2 ps after routing against the plan's 95 ps.
+- Top routing: run 10's global route left 13,128 overflow, 10,100 of it in
+  the south-west corner, where 61 cells of the south band's output logic
+  spilled into the west margin beside slice 0 (the floorplan check fails on
+  them). That corner needs room of its own, for example the output merge of
+  `writeback_collect` placed in the east arm. Detailed routing was started
+  on it anyway; no top GDS, top sign-off, top IR drop or flat timing on the
+  final netlists exists yet.
+- Top timing after the tree: -547.4 ps at SS. Hold repair (6,691 buffers)
+  put delay cells on input paths with no setup margin, and the scan ports
+  of slices 6 and 7 miss their half-period budget in the functional mode.
+  The plan's port table gives the scan ports a scan-mode budget only, while
+  the sign-off limits time them in both modes; this stands open against the
+  limit.
+- The top's global route treats M7 over the slices with its full track
+  count (`flow/depth_merge/global_route.tcl`); the router's own model
+  halves it there.
+- Slice misses, each in `signoff/pending`: setup -39.9 ps on the skid
+  buffer's port select from `cmd_take[0]` (an RTL or repair change), slew
+  up to 0.38 ns on the same net, IR 1.01% against 0.5%, and the project's
+  own clock report (register skew 70.8 ps against 47 ps).
+- Five mutant survivors are argued equivalent in `doc/verification.rst`,
+  not proved.
 - The final revision is specified in `doc/interface.rst` but not built.
 
 ## Using it
