@@ -158,3 +158,33 @@ gives a register mean of 920.1 ps at SS (``mean_clock_arrival``), against
 698.6 ps from the script with the slow corner alone. The cause of the
 difference was not found, so the gate delays, which used the flow session's
 figures, may be off by as much.
+
+The route of ten rounds left 13,128 overflow, 10,100 of it in that corner
+(flow SDC on global-route parasitics: -834 ps). The corner holds lane 0's
+word flops of both south band units, which belong under slice 0, and 298
+``HB4xp67`` hold cells with them::
+
+    ('writeback_collect', 'SDFHx1') 296
+    ('hold#', 'HB4xp6') 248
+    ('reload_fanout', 'SDFHx1') 102
+    ('writeback_collect', 'HB4xp6') 50
+
+The south band is 8.64 um tall, so the hold cells that the lane skew calls
+for have nowhere else to go. Detailed routing was started on this route and
+ended its first pass with 206,858 violations, spread over the whole die
+rather than the corner alone::
+
+    Completing 50% with 68608 violations.
+    Completing 100% with 199639 violations.
+    [INFO DRT-0199]   Number of violations = 206858.
+
+We stopped it there, since it could not converge in the time left. The
+next run must first bring the lane registers to the register mean (which
+needs the difference between the two clock readings above settled), so
+that hold repair needs few cells in the band, and route globally without
+overflow before detailed routing starts. The route's violation types were
+not read.
+
+Not run on the top: detailed routing to the end, GDS, the whole sign-off,
+IR drop, flat timing on final netlists, and the scan shift and four-state
+simulations on a final database.

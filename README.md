@@ -17,9 +17,9 @@ along the north edge.
 **Status: not signed off.** The slice is routed (second pass, RTL
 3835372), has a GDS and hand-off views, and its whole sign-off run is OPEN
 with every miss in `signoff/pending`. The top (run 10) is placed, has its
-clock tree and a global route with overflow, and was in detailed routing
-when this was written; its GDS and sign-off have not run (see "Open"
-below). RTL freeze has not been declared.
+clock tree and a global route with 13,128 overflow. Its detailed routing
+was stopped after the first pass with 206,858 violations, so it has no GDS
+and no sign-off run yet (see "Open" below). RTL freeze has not been declared.
 
 ## Targets and results
 
@@ -36,7 +36,8 @@ typical-only view and are estimates.
 | compare loop reserve | at least 95 ps at placement | +159.7 ps placed, +72.7 ps routed | slice second pass, RTL 3835372 |
 | top setup at 943 ps, placed | WNS no worse than -47 ps | -249.5 ps, all on slice 6 and 7 scan ports in the functional mode | top placement run 10, RTL 3835372, flow 5afe9a1 (runs/top_route.rst) |
 | top setup after the tree | no negative slack at sign-off | -547.4 ps (scan ports of slices 6 and 7, and ingress inputs behind hold buffers); hold -121.0 ps at FF | top run 10, estimated wires |
-| top global route | no overflow | 13,128, of it 10,100 in the south-west corner; missed | top run 10, flow 3e15af1 and after |
+| top global route | no overflow | 13,128, of it 10,100 in the south-west corner; missed | top run 10, flow 8a9ceb0 |
+| top detailed route | no violations | 206,858 after the first pass, stopped | top run 10 |
 | quads accepted per cycle | at least 2.0 | 2.000 | bench `+test=workload`, c271e5d |
 | accept to pass mask, uncontended | at most 10 cycles | 7 | bench `+test=latency`, c271e5d |
 | slice utilization at placement | 52% | 52.35% | slice final placement, a663896 |
@@ -58,10 +59,11 @@ x = 376.49 um, y = 156.87 um (runs 9 and 10).
 - Top routing: run 10's global route left 13,128 overflow, 10,100 of it in
   the south-west corner, where 61 cells of the south band's output logic
   spilled into the west margin beside slice 0 (the floorplan check fails on
-  them). That corner needs room of its own, for example the output merge of
-  `writeback_collect` placed in the east arm. Detailed routing was started
-  on it anyway; no top GDS, top sign-off, top IR drop or flat timing on the
-  final netlists exists yet.
+  them), together with 298 hold delay cells. The lane registers there need
+  to reach the register mean so that hold repair adds few cells to the
+  8.64 um band. Detailed routing on this route ended its first pass with
+  206,858 violations over the whole die and was stopped. No top GDS, top
+  sign-off, top IR drop or flat timing on the final netlists exists yet.
 - Top timing after the tree: -547.4 ps at SS. Hold repair (6,691 buffers)
   put delay cells on input paths with no setup margin, and the scan ports
   of slices 6 and 7 miss their half-period budget in the functional mode.
