@@ -153,11 +153,13 @@ estimated wires)::
 
 The slices' clock pins arrive between 179.0 ps (slice 7) and 461.7 ps
 (slice 3), a spread of 283 ps between slices that the tree builder did not
-balance. The same database read in a flow session with both corners loaded
-gives a register mean of 920.1 ps at SS (``mean_clock_arrival``), against
-698.6 ps from the script with the slow corner alone. The cause of the
-difference was not found, so the gate delays, which used the flow session's
-figures, may be off by as much.
+balance. The same database gives a register mean of 920.1 ps at SS from
+``mean_clock_arrival`` in an OpenROAD session, with both corners loaded and
+with the slow corner alone, against 698.6 ps from the script. The script is
+therefore the outlier, and its figures for the top are not to be trusted
+until the cause is found. It takes each pin's arrival midway between the
+early and the late one, which is the first suspect. The gate delays used
+the session's figures.
 
 The route of ten rounds left 13,128 overflow, 10,100 of it in that corner
 (flow SDC on global-route parasitics: -834 ps). The corner holds lane 0's
