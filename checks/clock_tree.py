@@ -35,22 +35,33 @@ def parse_arguments():
 
 
 # SESSION
+def tcl(design, command):
+    # evalTclString hands back a Tcl error as text, so every command of the
+    # session is caught here and stops the check.
+    result = design.evalTclString(
+        f"if {{[catch {{{command}}} ::clock_tree_result]}} "
+        "{set ::clock_tree_result \"TCL ERROR: $::clock_tree_result\"}; set ::clock_tree_result")
+    if result.startswith("TCL ERROR: "):
+        raise SystemExit(f"clock_tree FAIL: {command}: {result[len('TCL ERROR: '):]}")
+    return result
+
+
 def load(design, arguments):
-    design.evalTclString("set ::clock_tree_built 1")
+    tcl(design, "set ::clock_tree_built 1")
     for library in arguments.liberty:
-        design.evalTclString(f"read_liberty {{{library}}}")
+        tcl(design, f"read_liberty {{{library}}}")
     design.readDb(arguments.database)
-    design.evalTclString(f"read_sdc {{{arguments.sdc}}}")
-    design.evalTclString("set_propagated_clock [all_clocks]")
+    tcl(design, f"read_sdc {{{arguments.sdc}}}")
+    tcl(design, "set_propagated_clock [all_clocks]")
     if arguments.spef:
-        design.evalTclString(f"read_spef {{{arguments.spef}}}")
+        tcl(design, f"read_spef {{{arguments.spef}}}")
     else:
         if arguments.rc_script:
-            design.evalTclString(f"source {{{arguments.rc_script}}}")
+            tcl(design, f"source {{{arguments.rc_script}}}")
         # The tree is routed on M5 and M6, far less resistive than the
         # platform's average clock wire.
-        design.evalTclString("set_wire_rc -clock -layer M5")
-        design.evalTclString("estimate_parasitics -placement")
+        tcl(design, "set_wire_rc -clock -layer M5")
+        tcl(design, "estimate_parasitics -placement")
 
 
 def arrival_ps(timing, iterm):
@@ -67,7 +78,8 @@ def clock_pin_names(design, master, cache):
     # The Liberty clock pins of a master, whether or not a clock reaches them.
     name = master.getName()
     if name not in cache:
-        text = design.evalTclString(
+        text = tcl(
+            design,
             f"join [lmap pin [get_lib_pins -quiet */{name}/*] "
             "{expr {[get_property $pin is_clock] ? [get_name $pin] : [continue]}}]")
         cache[name] = set(text.split())

@@ -18,6 +18,6 @@ depth_slice,one-hot write pointer,3835372,placement,3.8,0.0,-11.4,not run,not ru
 depth_slice,one-hot write pointer,3835372,global route,-19.4,not recorded,not recorded,0,not run,11259,flow SDC; 4532 hold buffers after the tree and 153 at global route
 depth_slice,one-hot write pointer,3835372,final,-38.1,-556.8,1.6,0,0,11259,func SDC on extracted parasitics; loop +72.7 ps; sign-off run signoff_slice3 OPEN: setup -39.9 ps (41 endpoints), slew 0.38 ns at FF, IR 1.01%
 depth_merge,run 10 synthesis without adder map,3835372,placement,-249.5,-1702.9,-19.7,not run,not run,146819,flow 5afe9a1; slice views from the first routed slice; every setup miss a slice 6 or 7 scan port; floorplan check FAIL: 61 south band cells in the west margin
-depth_merge,run 10 synthesis without adder map,3835372,clock tree,-547.4,-51984.4,-121.0,not run,not run,146819,flow 5afe9a1; 24 gates delayed by 49 buffers; 6691 hold buffers; register skew 226.6 ps (checks/clock_tree.py); slice clock pins 179 to 462 ps
+depth_merge,run 10 synthesis without adder map,3835372,clock tree,-547.4,-51984.4,-121.0,not run,not run,146819,flow 5afe9a1; 24 gates delayed by 49 buffers; 6691 hold buffers; register skew 273.2 ps (checks/clock_tree.py); slice clock pins 320 to 418 ps before the register mean
 depth_merge,run 10 synthesis without adder map,3835372,global route,-834.0,not recorded,not recorded,13128,not run,146819,flow 8a9ceb0; 10100 of the overflow in the south-west corner; 30 rounds earlier left 7635 and stopped in the flow's incremental reroute (GRT-0116)
 depth_merge,run 10 synthesis without adder map,3835372,detailed route,not run,not run,not run,13128,206858 after pass 0 (stopped),146819,flow 8a9ceb0; violations over the whole die; stopped because it could not converge in the session

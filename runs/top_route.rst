@@ -149,17 +149,21 @@ also allow congestion.
 The project's clock report on run 10's tree (``checks/clock_tree.py``, SS,
 estimated wires)::
 
-    clock_tree: depth_merge at slow: 4982 registers, insertion delay min 577.6, max 804.2, mean 698.6 ps, skew 226.6 ps
+    clock_tree: depth_merge at slow: 4982 registers, insertion delay min 947.2, max 1220.4, mean 981.2 ps, skew 273.2 ps
 
-The slices' clock pins arrive between 179.0 ps (slice 7) and 461.7 ps
-(slice 3), a spread of 283 ps between slices that the tree builder did not
-balance. The same database gives a register mean of 920.1 ps at SS from
-``mean_clock_arrival`` in an OpenROAD session, with both corners loaded and
-with the slow corner alone, against 698.6 ps from the script. The script is
-therefore the outlier, and its figures for the top are not to be trusted
-until the cause is found. It takes each pin's arrival midway between the
-early and the late one, which is the first suspect. The gate delays used
-the session's figures.
+The slices' clock pins arrive 320 to 418 ps before the register mean, which
+is about their own trees' insertion delay. The skew is still 273.2 ps, and
+396 port registers lie more than 30 ps from the mean, up to +230.3 ps at
+``writeback_collect/out_valid``. The gate delays therefore moved the lane
+registers' mean but left their spread.
+
+A first reading of the same database gave a mean of 698.6 ps. The
+resistance script of the top needs ``PLATFORM_DIR``, which that session
+lacked, and the script took the Tcl error as text and went on with the
+kit's bare layer values. It now stops on any Tcl error, and
+``make clock-report-cases`` shows it failing on a resistance script that
+does not exist. OpenSTA's ``mean_clock_arrival`` reads 920.1 ps on the same
+tree, since it takes the late arrival where the script takes the midpoint.
 
 The route of ten rounds left 13,128 overflow, 10,100 of it in that corner
 (flow SDC on global-route parasitics: -834 ps). The corner holds lane 0's
@@ -181,8 +185,7 @@ rather than the corner alone::
     [INFO DRT-0199]   Number of violations = 206858.
 
 We stopped it there, since it could not converge in the time left. The
-next run must first bring the lane registers to the register mean (which
-needs the difference between the two clock readings above settled), so
+next run must first bring the lane registers to the register mean, so
 that hold repair needs few cells in the band, and route globally without
 overflow before detailed routing starts. The route's violation types were
 not read.

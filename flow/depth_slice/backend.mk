@@ -80,13 +80,18 @@ $(SLICE_REPORTS)/clock_tree_cts.txt: $(SLICE_RESULTS)/4_cts.odb checks/clock_tre
 	mv $@.log $@
 
 # The report is shown failing on a copy of the tree with one port register
-# moved behind a chain of buffers and one bank clock pin left open.
+# moved behind a chain of buffers and one bank clock pin left open, and on a
+# resistance script that does not exist.
 .PHONY: clock-report-cases
 clock-report-cases: $(SLICE_RESULTS)/4_cts.odb
 	BREAK_INPUT=$< BREAK_OUTPUT=$(SLICE_RESULTS)/broken_clock.odb $(SLICE_OPENROAD) $(SLICE_CASES)/break_clock.tcl
 	$(SLICE_EXPECT) "clock_tree FAIL" "port register" "gets no clock" -- \
 		$(SLICE_CLOCK_REPORT) $(SLICE_RESULTS)/broken_clock.odb --corner slow --sdc constraints/depth_slice/func.sdc \
 		--rc-script $(FLOW_HOME)/platforms/asap7/setRC.tcl $(foreach lib,$(SLICE_SLOW_LIBS),--liberty $(lib)) \
+		$(SLICE_CLOCK_LIMITS)
+	$(SLICE_EXPECT) "clock_tree FAIL: source" -- \
+		$(SLICE_CLOCK_REPORT) $< --corner slow --sdc constraints/depth_slice/func.sdc \
+		--rc-script $(SLICE_CASES)/absent_rc.tcl $(foreach lib,$(SLICE_SLOW_LIBS),--liberty $(lib)) \
 		$(SLICE_CLOCK_LIMITS)
 
 # VIEWS

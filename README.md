@@ -36,6 +36,7 @@ typical-only view and are estimates.
 | compare loop reserve | at least 95 ps at placement | +159.7 ps placed, +72.7 ps routed | slice second pass, RTL 3835372 |
 | top setup at 943 ps, placed | WNS no worse than -47 ps | -249.5 ps, all on slice 6 and 7 scan ports in the functional mode | top placement run 10, RTL 3835372, flow 5afe9a1 (runs/top_route.rst) |
 | top setup after the tree | no negative slack at sign-off | -547.4 ps (scan ports of slices 6 and 7, and ingress inputs behind hold buffers); hold -121.0 ps at FF | top run 10, estimated wires |
+| top clock tree | balanced with the slice's insertion delay | insertion 947 to 1,220 ps, register skew 273.2 ps; slice clock pins 320 to 418 ps before the register mean | `checks/clock_tree.py` on top run 10 |
 | top global route | no overflow | 13,128, of it 10,100 in the south-west corner; missed | top run 10, flow 8a9ceb0 |
 | top detailed route | no violations | 206,858 after the first pass, stopped | top run 10 |
 | quads accepted per cycle | at least 2.0 | 2.000 | bench `+test=workload`, c271e5d |
