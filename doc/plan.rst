@@ -565,20 +565,22 @@ widths, two channels and the wall strip:
    H = W / 2.2 = 261 \text{ um}
 
 That is the estimate. ``flow/depth_merge/outline.py`` derives the outline
-from the slice's LEF (108 x 108 um with its pin margin), the band widths
-from their wire counts, and 5 um channels. The least widths are 625.0 um for
-the west arm, 570.0 um for the lower row, 613.8 um for the arm height and
-632.0 um for the notch band, which binds. After snapping to sites and rows
-the outline is 632.88 x 287.82 um, a 2.199:1 L with a 253.15 x 129.60 um
-notch, and the bands are 40.6 um (wall strip), 58.6 um (north), 42.1 um
-(notch) and 8.1 um (south), with an east margin of 67.8 um.
+from the slice's LEF, the band widths from their wire counts and the area of
+their logic, and 5 um channels. The south band's logic sits under the lanes'
+columns, and the three western columns carry two lanes each, so its logic
+term is taken over four column widths rather than the whole width. With the
+routed slice's LEF (106.11 x 106.11 um) the least widths are 615.5 um for
+the west arm, 560.5 um for the lower row, 609.9 um for the arm height and
+632.4 um for the notch band, which binds.
 
 The slices' west-edge pins are on M4, so the slice rows must stand on a
 multiple of both the row height (0.27 um) and the M4 pitch (0.048 um), that
 is on a 2.16 um grid, or the pins fall between the top's M4 tracks and have
-no access point. With the routed slice's LEF (106.11 x 106.11 um) the rows
-stand at 8.64 and 120.96 um, the row channel is 6.21 um, and the outline is
-627.48 x 285.39 um with the notch from x = 376.49 um, y = 156.87 um.
+no access point. The rows stand at 10.80 and 123.12 um, the row channel is
+6.21 um, and the outline is 636.12 x 289.17 um with the notch from
+x = 381.672 um, y = 159.03 um. The bands are 48.3 um (wall strip), 59.9 um
+(north), 42.1 um (notch) and 10.8 um (south), with an east margin of
+80.3 um.
 
 .. list-table::
    :header-rows: 1

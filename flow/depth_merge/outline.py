@@ -13,12 +13,14 @@ TRACK_USE = 0.6
 # WIRES AND LOGIC PER BAND
 # Wires crossing each band, and the area its logic takes when placed at 60%:
 # the first synthesis of the top plus 13% for scan flops. The south band also
-# keeps room for hold buffers at the slices' 528 lane inputs.
+# keeps room for hold buffers at the slices' 528 lane inputs. Its logic lies
+# under the lanes' columns, and the three western columns carry two lanes
+# each, so its length is that of four columns rather than the whole width.
 BANDS = {
     "wall": {"wires": 900, "direction": "vertical", "logic_um2": 1560, "logic_length": "notch_height"},
     "north": {"wires": 1000, "direction": "horizontal", "logic_um2": 1340, "logic_length": "arm_width"},
     "notch": {"wires": 900, "direction": "horizontal", "logic_um2": 0, "logic_length": "notch_width"},
-    "south": {"wires": 100, "direction": "horizontal", "logic_um2": 2030, "logic_length": "width"},
+    "south": {"wires": 100, "direction": "horizontal", "logic_um2": 2030, "logic_length": "lane_columns"},
 }
 
 # FIXED MARGINS
@@ -64,7 +66,8 @@ def derive(slice_width, slice_height):
     for _ in range(20):
         height = width / ASPECT
         lengths = {"notch_height": NOTCH_HEIGHT * height, "arm_width": (1 - NOTCH_WIDTH) * width,
-                   "notch_width": NOTCH_WIDTH * width, "width": width}
+                   "notch_width": NOTCH_WIDTH * width, "width": width,
+                   "lane_columns": 4 * (slice_width + CHANNEL)}
         bands = {}
         for name, band in BANDS.items():
             wire_term = band["wires"] / (tracks_per_um(band["direction"]) * TRACK_USE)
