@@ -72,6 +72,9 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 400}
 export SKIP_BUFFER_REMOVAL = 1
 
 # CLOCK
+# Without -obstruction_aware the tree builder put buffers over the slices,
+# beyond the legalizer's reach from the bands (DPL-0036).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -obstruction_aware
 export PRE_CTS_TCL = $(TOP_FLOW)/clock.tcl
 export POST_CTS_TCL = $(TOP_FLOW)/clock.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
