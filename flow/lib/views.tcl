@@ -36,3 +36,10 @@ if {[info exists ::env(VIEW_SPEF)]} {
   estimate_parasitics -placement
 }
 write_timing_model -library_name depth_slice_$corner $::env(VIEW_LIB)
+
+# REGISTER LATENCY
+# The top balances each slice's clock pin against this mean arrival at the
+# slice's registers, which the model's clock tree paths bound but don't give.
+set latency [open [file rootname $::env(VIEW_LIB)].latency w]
+puts $latency [format "%.1f" [mean_clock_arrival clk]]
+close $latency
