@@ -1,4 +1,4 @@
-include = "signoff/depth_merge.limits.toml"
+include = ["signoff/depth_merge.limits.toml", "signoff/depth_merge_power.toml"]
 name = "depth_merge-$revision"
 design = "design.json"
 patience = 4
