@@ -193,3 +193,104 @@ not read.
 Not run on the top: detailed routing to the end, GDS, the whole sign-off,
 IR drop, flat timing on final netlists, and the scan shift and four-state
 simulations on a final database.
+
+Run 11
+------
+
+Run 11 took the top from synthesis again (RTL 3835372) on the second-pass
+slice views, with three changes made from run 10's reports:
+
+- The south band's logic term is taken over the four lane columns that it
+  fills, since the three western columns carry two lanes each. The band is
+  10.8 um and the outline 636.12 x 289.17 um (``flow/depth_merge/outline.py``).
+- The tree is built with ``-obstruction_aware``. Without it the tree
+  builder put buffers over the slices, beyond the legalizer's reach.
+- After the tree, ``flow/depth_merge/balance.tcl`` hangs the 18 ungated
+  leaves from the nearest gate's clock input, removes the register tree
+  left behind, and puts buffer chains at every gate and leaf so that each
+  group reaches the latest one. Each slice's clock pin is then set from its
+  worst hold slacks into and out of it at FF, within its setup slack at SS.
+
+Placement
+~~~~~~~~~
+
+The floorplan check passes again, with the south band at 10.80 um. Setup
+reads -222.5 ps (TNS -1.59 ns), every miss a scan port of slices 6 and 7 in
+the functional mode. The trunk paths into the slices keep +79.6 ps
+(slice 0) to +264.5 ps.
+
+Clock tree
+~~~~~~~~~~
+
+A trial on run 11's placement gave these register arrivals (SS, estimated
+wires, the flow's clock wire on M5)::
+
+    SPREAD stock slow: 4982 regs, min 862.8 p5 867.0 p50 918.6 p95 971.8 max 1214.3
+    SPREAD balanced slow: 4982 regs, min 1030.6 p5 1059.5 p50 1081.7 p95 1094.0 max 1102.1
+    SPREAD balanced fast: 4982 regs, min 650.1 p5 651.4 p50 671.7 p95 685.0 max 747.4
+
+In the flow the balance took 795 buffers. The slices came to these slacks
+(FF hold out of and into each slice, SS setup out of it)::
+
+    clock balance: slice0 9 buffers, clock pin +118.8 ps at FF, hold out -115.9 to -4.6 ps, in 176.6 to 49.2 ps, setup out 333.7 to 54.7 ps
+    clock balance: slice6 12 buffers, clock pin +150.3 ps at FF, hold out -177.8 to -36.9 ps, in 179.5 to 19.6 ps, setup out 391.0 to 35.8 ps
+
+After repair, the project's clock report on ``4_cts`` with each slice's
+register latency (261.8 ps SS, 174.1 ps FF, from its views) reads::
+
+    clock_tree: depth_merge at slow: 4982 registers, insertion delay min 1096.3, max 1260.0, mean 1170.4 ps, skew 163.7 ps
+    clock_tree: depth_merge at fast: 4982 registers, insertion delay min 695.9, max 794.3, mean 719.8 ps, skew 98.4 ps
+
+The slices' registers lie -60.5 to +114.5 ps from the register mean at SS
+and -1.5 to +70.1 ps at FF, against -415 ps on run 10. Buffer chains scale
+about 0.55 from SS to FF while the tree's long wires scale about 0.85, so
+one chain cannot balance both corners.
+
+Hold repair still inserted 6,709 buffers and left -80.6 ps. Most are not
+caused by skew. An input's minimum delay counts from the register nearest
+the mean, and with 5% derates on both clock paths and no common-path credit
+for that reference, an input at FF needs about 65 ps of delay on a 680 ps
+tree. The quad inputs took 2,930 hold cells (about 3.5 per pin) and the
+south band's inputs 780, and on paths with logic these cells cost setup at
+SS: ``quad_ingress/fits`` and ``head_select`` miss by up to 290 ps. The cure
+is a shorter tree, which the stock builder does not give here: it balances
+the quad registers beside the root against the far south band with 20 delay
+buffers.
+
+Global route
+~~~~~~~~~~~~
+
+Overflow fell from 13,128 to 6,564, and the south-west corner is clear.
+About 6,400 of it is in one spot, x 350 to 381 um and y 250 to 289 um, the
+north end of the wall strip, where the 838 quad pins stood on every second
+M4 track over the wall's upper 80 um with their hold cells::
+
+    M2             1975068        666462           33.74%             6 /  1 / 2065
+    M4             1839967        450315           24.47%             7 /  2 / 1676
+    M6             1455183        160810           11.05%             5 /  1 / 1418
+    Total         12954709       2710375           20.92%            21 / 17 / 6564
+
+The horizontal layers carry 5,159 of it. Run 12 places the quad pins on
+every third track, down to the clock pins, and is otherwise the same.
+Detailed routing of run 11 was started on this route.
+
+Run 12
+~~~~~~
+
+Run 12 was run 11 with the quad pins on every third M4 track, from the top
+of the wall down to the clock pins (0.144 um pitch, 121 um). Its global
+route left more overflow, 9,631, in the same spot::
+
+    (350, 250) 4471
+    (350, 275) 3683
+    (375, 250) 1334
+
+So the pins' spacing is not the cause. The spot is where the quad inputs
+enter from the east and the trunk from ``quad_ingress`` turns west into the
+north band and south into the wall strip: about 1,700 horizontal wires
+(838 inputs and about 860 trunk wires) cross the 40 um at the strip's north end, where the band widths allowed for
+the trunk alone. The pins went back to every second track, and run 11 went
+on to detailed routing.
+
+Run 12 also showed the hold cost again: 6,483 hold buffers, and setup
+-417.5 ps at ``slice7/scan_in[3]`` after the tree.
