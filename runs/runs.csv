@@ -16,8 +16,13 @@ depth_slice,global route,8ed14c6,global route,-64.3,-31153.4,8.0,0,not run,11259
 depth_slice,detailed route and finish,8ed14c6,final,-48.1,-20752.3,1.2,0,0,11259,func SDC on extracted parasitics; hold at FF; loop +2.2 ps; sign-off setup -54.5 ps and IR 0.77%
 depth_slice,one-hot write pointer,3835372,placement,3.8,0.0,-11.4,not run,not run,11259,flow e4eb8ce; loop +159.7 ps; floorplan check 51.77%
 depth_slice,one-hot write pointer,3835372,global route,-19.4,not recorded,not recorded,0,not run,11259,flow SDC; 4532 hold buffers after the tree and 153 at global route
-depth_slice,one-hot write pointer,3835372,final,-38.1,-556.8,1.6,0,0,11259,func SDC on extracted parasitics; loop +72.7 ps; sign-off run signoff_slice3 OPEN: setup -39.9 ps (41 endpoints), slew 0.38 ns at FF, IR 1.01%
+depth_slice,one-hot write pointer,3835372,final,-38.1,-556.8,1.6,0,0,11259,"func SDC on extracted parasitics; loop +72.7 ps; sign-off run signoff_slice3 OPEN: setup -39.9 ps (41 endpoints), slew 0.38 ns at FF, IR 1.01%"
 depth_merge,run 10 synthesis without adder map,3835372,placement,-249.5,-1702.9,-19.7,not run,not run,146819,flow 5afe9a1; slice views from the first routed slice; every setup miss a slice 6 or 7 scan port; floorplan check FAIL: 61 south band cells in the west margin
 depth_merge,run 10 synthesis without adder map,3835372,clock tree,-547.4,-51984.4,-121.0,not run,not run,146819,flow 5afe9a1; 24 gates delayed by 49 buffers; 6691 hold buffers; register skew 273.2 ps (checks/clock_tree.py); slice clock pins 320 to 418 ps before the register mean
 depth_merge,run 10 synthesis without adder map,3835372,global route,-834.0,not recorded,not recorded,13128,not run,146819,flow 8a9ceb0; 10100 of the overflow in the south-west corner; 30 rounds earlier left 7635 and stopped in the flow's incremental reroute (GRT-0116)
 depth_merge,run 10 synthesis without adder map,3835372,detailed route,not run,not run,not run,13128,206858 after pass 0 (stopped),146819,flow 8a9ceb0; violations over the whole die; stopped because it could not converge in the session
+depth_slice,third pass with placement fanout limit 24,3835372,final,-187.0,-14262.0,3.0,0,0,11259,flow 3e8e4bb; a fanout buffer on the skid select became an HB3xp67 driving 24 loads (200.8 ps); rejected and reverted (49d7535); the second pass stands
+depth_merge,run 11 south band 10.8 um and clock balance,3835372,placement,-222.5,-1587.3,-17.8,not run,not run,150833,flow 1925ffb; second-pass slice views; every setup miss a slice 6 or 7 scan port; floorplan check PASS
+depth_merge,run 11 south band 10.8 um and clock balance,3835372,clock tree,-391.8,-7874.8,-80.6,not run,not run,150833,flow 1925ffb; 795 balance buffers and 6709 hold buffers; register skew 163.7 ps SS and 98.4 ps FF (checks/clock_tree.py); slices -60.5 to +114.5 ps from the register mean at SS
+depth_merge,run 11 south band 10.8 um and clock balance,3835372,global route,-730.2,not recorded,not recorded,6564,not run,150833,flow 1925ffb; about 6400 of the overflow at the north end of the wall strip (x 350 to 381 um; y 250 to 289 um); south-west corner clear
+depth_merge,run 12 quad pins on every third track,3835372,global route,-855.9,not recorded,not recorded,9631,not run,150833,floorplan change not kept; the same spot overflowed more

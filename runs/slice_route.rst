@@ -157,3 +157,22 @@ Global routing had no overflow, and detailed routing ended with 0
 violations after 55 minutes. The clock tree took 4,532 hold buffers after
 the tree and 153 more at global route, against 496 and 303 in the first
 pass. The scan mode has +3,584.7 ps of setup and +1.6 ps of hold at FF.
+
+Third pass: a fanout limit
+--------------------------
+
+The third pass tried the first of those fixes: a fanout limit of 24 before
+setup repair at placement. Repair split 359 nets with 666 buffers. The pass
+routed with 0 violations after 77 minutes, but the flow's report at SS got
+worse::
+
+    SUMMARY func slow setup worst slack -187.0 ps, total negative slack -14262.0 ps
+    SUMMARY func fast hold worst slack 3.0 ps, total negative slack 0.0 ps
+
+     9    8.9   18.0   32.0 1044.6 ^ skid/place5497/Y (BUFx10_ASAP7_75t_SL)
+    24   25.2  404.7  200.8 1245.4 ^ skid/fanout6210/Y (HB3xp67_ASAP7_75t_SL)
+
+One of the new fanout buffers on the select ended as an ``HB3xp67`` delay
+cell, which the flow lets in for hold repair after the tree. The limit was
+taken out again and the second pass stands. A select tree needs its buffers
+kept out of hold repair, and is still to be tried.
