@@ -141,6 +141,11 @@ $(TOP_REPORTS)/checks.txt: $(TOP_RESULTS)/3_place.odb checks/floorplan.py
 	} 2>&1 | tee $@.log
 	mv $@.log $@
 
+$(TOP_REPORTS)/vt_share.txt: $(TOP_RESULTS)/6_final.odb checks/vt_share.py
+	$(TOP_PYTHON_ODB) checks/vt_share.py $< 2>&1 | grep "^vt_share" > $@.log; cat $@.log
+	grep -q "^vt_share PASS" $@.log
+	mv $@.log $@
+
 # BAD INPUT
 # The top's section of the floorplan check, shown failing on a broken copy of
 # the placed top and a configuration that routes too high.
@@ -161,7 +166,7 @@ $(TOP_WORK)/depth_merge_placed.png: $(TOP_RESULTS)/3_place.odb flow/depth_merge/
 		openroad -no_splash -no_init -threads 1 -exit flow/depth_merge/images.tcl
 
 # TARGETS
-.PHONY: top-synth top-floorplan top-gp top-place top-cts top-global-route top-clock-report top-power-sources top-route top-final top-grt top-checks top-pictures
+.PHONY: top-synth top-floorplan top-gp top-place top-cts top-global-route top-clock-report top-power-sources top-vt-share top-route top-final top-grt top-checks top-pictures
 top-synth: $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-gp: $(TOP_REPORTS)/gate.txt
@@ -170,6 +175,7 @@ top-cts: $(TOP_RESULTS)/4_cts.odb
 top-global-route: $(TOP_RESULTS)/5_1_grt.odb
 top-clock-report: $(TOP_REPORTS)/clock_tree_cts.txt
 top-power-sources: signoff/depth_merge_power.toml
+top-vt-share: $(TOP_REPORTS)/vt_share.txt
 top-route: $(TOP_RESULTS)/5_route.odb
 top-final: $(TOP_RESULTS)/6_final.gds
 top-grt: $(TOP_RESULTS)/grt.odb
