@@ -99,9 +99,9 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_ste
 # The route leaves overflow at the north end of the wall strip, where the
 # quad inputs meet the trunk's turn west and south, and detailed routing of
 # run 11 had 111,641 violations at 80% of its first pass. The route stops
-# after three passes so that a database, a GDS and a sign-off run exist, and
+# after two passes so that a database, a GDS and a sign-off run exist, and
 # what remains is counted there.
-export DETAILED_ROUTE_END_ITERATION = 3
+export DETAILED_ROUTE_END_ITERATION = 2
 
 # The kit has no antenna diode (GRT-0246), and the flow's antenna step after
 # global routing left no route behind for the parasitics (EST-0005).
