@@ -2,8 +2,9 @@ Depth merge unit integration notes
 ==================================
 
 The depth merge unit (``depth_merge``) is one hard block per GPU core. It is
-an L-shaped block of about 575 x 261 um (estimate, fixed at RTL freeze), and
-the rasterizer sits in its northeast notch. It is delivered in two revisions,
+an L-shaped block of 636.12 x 289.17 um less a northeast notch of
+254.448 x 130.14 um (150,833 um2, to be fixed at RTL freeze), and the rasterizer
+sits in the notch. It is delivered in two revisions,
 base and final, with the same outline and the same pins. The first SoC takes
 the base revision and the second takes the final one. The function, packet
 formats and ordering are given in *Depth merge unit interface*.

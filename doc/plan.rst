@@ -715,7 +715,28 @@ make applies to a copy, so the base still builds unchanged.
 RTL freeze
 ----------
 
-RTL freeze of the base revision has not been declared. At freeze the base
-netlist is placed at 52% utilization, and the slice and top outlines derived
-from it are fixed and join the sign-off limits. The final revision must then
-fit them near 56%.
+RTL freeze of the base revision has not been declared. The slice has been
+routed to a GDS on RTL 3835372 and signed off with its misses listed, but
+the top has a routed database without a GDS or a sign-off run yet. At freeze
+the outlines below, which the current runs use, are fixed and join the
+sign-off limits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die (um)
+     - area (um2)
+     - notes
+   * - ``depth_slice``
+     - 106.11 x 106.11
+     - 11,259
+     - placed at 52.35% of the core outside the macros
+   * - ``depth_merge``
+     - 636.12 x 289.17, less the notch of 254.448 x 130.14 from
+       x = 381.672, y = 159.03
+     - 150,833
+     - a 2.2:1 L, notch 40% of the width and 45% of the height; slice rows at
+       10.80 and 123.12 um
+
+The final revision must then fit them near 56%.

@@ -294,3 +294,32 @@ on to detailed routing.
 
 Run 12 also showed the hold cost again: 6,483 hold buffers, and setup
 -417.5 ps at ``slice7/scan_in[3]`` after the tree.
+
+Run 11 detailed route
+~~~~~~~~~~~~~~~~~~~~~
+
+The route is capped at iteration 2 (``DETAILED_ROUTE_END_ITERATION``), on 14
+threads. The first pass took 34 minutes and ended with 154,478 violations,
+against 206,858 on run 10::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0   4023      0   4094      0    607      0    524      0
+    EOL                  0   3498      0   4122      0   2688      0   1535      0    370      0    186
+    Metal Spacing       82   3153      0   5463      0   1843      0   2319      0   1612      0    200
+    Short                0  17121   1802  13110    480  10352    657   3958    192   2553    152    631
+    eolKeepOut           0  15084      0  13527      0  18722      0   8758      0   2406      0    585
+
+Iteration 1 left 146,400. At this rate the route does not converge within a
+session, and the count is spread over the lower layers rather than held in
+the overflow spot alone: 898 violations at 10% of the first pass, 38,315 at
+20%. Where the rest lie has not been mapped yet; the router's report
+``5_route_drc.rpt`` holds them.
+
+Iteration 2 ended with 153,035 violations after 65 minutes in all. The
+flow's final report then stopped before writing the DEF::
+
+    [ERROR ODB-1111] You cannot delete a system created obstruction (isSystemReserved).
+
+and the GDS merge found no ``6_final.def``. Run 11 therefore has
+``6_final.odb`` but no GDS, and no sign-off run, IR drop, flat timing or
+final-database simulations.

@@ -99,8 +99,8 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_ste
 # The route leaves overflow at the north end of the wall strip, where the
 # quad inputs meet the trunk's turn west and south, and detailed routing of
 # run 11 had 111,641 violations at 80% of its first pass. The route stops
-# after two passes so that a database, a GDS and a sign-off run exist, and
-# what remains is counted there.
+# after iteration 2 (three passes) so that a database, a GDS and a sign-off
+# run exist, and what remains is counted there.
 export DETAILED_ROUTE_END_ITERATION = 2
 
 # The kit has no antenna diode (GRT-0246), and the flow's antenna step after

@@ -16,10 +16,11 @@ along the north edge.
 
 **Status: not signed off.** The slice is routed (second pass, RTL
 3835372), has a GDS and hand-off views, and its whole sign-off run is OPEN
-with every miss in `signoff/pending`. The top (run 10) is placed, has its
-clock tree and a global route with 13,128 overflow. Its detailed routing
-was stopped after the first pass with 206,858 violations, so it has no GDS
-and no sign-off run yet (see "Open" below). RTL freeze has not been declared.
+with every miss in `signoff/pending`. The top (run 11) has a routed
+database from a detailed route capped at three passes, with 153,035 router
+violations left. The flow's final report stopped before writing the DEF
+(ODB-1111), so the top has no GDS and no sign-off run yet. RTL freeze has
+not been declared (see "Open" below).
 
 ## Targets and results
 
@@ -34,16 +35,16 @@ typical-only view and are estimates.
 | slice setup, routed (sign-off, func, SS) | no negative slack | -39.9 ps, 41 endpoints, missed (was -54.5 ps, 1,971 endpoints, at RTL 8ed14c6) | slice sign-off run `signoff_slice3`, RTL 3835372 (runs/slice_route.rst) |
 | slice hold, routed (sign-off, FF) | no negative slack | +1.6 ps | slice sign-off run `signoff_slice3`, RTL 3835372 |
 | compare loop reserve | at least 95 ps at placement | +159.7 ps placed, +72.7 ps routed | slice second pass, RTL 3835372 |
-| top setup at 943 ps, placed | WNS no worse than -47 ps | -249.5 ps, all on slice 6 and 7 scan ports in the functional mode | top placement run 10, RTL 3835372, flow 5afe9a1 (runs/top_route.rst) |
-| top setup after the tree | no negative slack at sign-off | -547.4 ps (scan ports of slices 6 and 7, and ingress inputs behind hold buffers); hold -121.0 ps at FF | top run 10, estimated wires |
-| top clock tree | balanced with the slice's insertion delay | insertion 947 to 1,220 ps, register skew 273.2 ps; slice clock pins 320 to 418 ps before the register mean | `checks/clock_tree.py` on top run 10 |
-| top global route | no overflow | 13,128, of it 10,100 in the south-west corner; missed | top run 10, flow 8a9ceb0 |
-| top detailed route | no violations | 206,858 after the first pass, stopped | top run 10 |
+| top setup at 943 ps, placed | WNS no worse than -47 ps | -222.5 ps, all on slice 6 and 7 scan ports in the functional mode | top run 11, RTL 3835372, flow 1925ffb (runs/top_route.rst) |
+| top setup after the tree | no negative slack at sign-off | -391.8 ps (scan ports of slices 6 and 7); after global route, func SDC on estimated wires: -354.8 ps, ingress `fits` -289.6 ps; hold -80.6 ps after 6,709 hold buffers | top run 11 |
+| top clock tree | balanced with the slice's insertion delay | register skew 163.7 ps SS, 98.4 ps FF; slices -60.5 to +114.5 ps from the register mean at SS (run 10: skew 273.2 ps, slices -415 ps) | `checks/clock_tree.py` on top run 11 `4_cts` |
+| top global route | no overflow | 6,564, about 6,400 of it at the north end of the wall strip; missed (run 10: 13,128) | top run 11 |
+| top detailed route | no violations | 153,035 after three passes (capped); missed | top run 11 |
 | quads accepted per cycle | at least 2.0 | 2.000 | bench `+test=workload`, c271e5d |
 | accept to pass mask, uncontended | at most 10 cycles | 7 | bench `+test=latency`, c271e5d |
 | slice utilization at placement | 52% | 52.35% | slice final placement, a663896 |
 | channels between slices | at most 10 um | 4.9 to 6.2 um | top placement run 9, 6de8fa7 |
-| SLVT share | at most 35% of cells | slice 1.9% placed; top not measured | slice final placement, a663896 |
+| SLVT share | at most 35% of cells | slice 2.9% routed; top 13.6% at global route (run 11) | `checks/vt_share.py` on the slice's second-pass `6_final` and top run 11 `5_1_grt` |
 | scan chains | 8 per slice and 8 at the top, at most 700 flops | slice 8 x 608/609, top 8 x 622/623; all 72 shift in simulation | `make scan-shift` on the placed databases, 2e37f7f |
 | static IR drop | 0.5% slice, 1.5% top | slice 1.01%, missed; top not run | slice sign-off run `signoff_slice3`, RTL 3835372 |
 | mutants caught (top bench) | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | `signoff run signoff/depth_merge.toml --only design,bench,mutants`, RTL 3835372 |
@@ -52,32 +53,39 @@ typical-only view and are estimates.
 
 Slice at first synthesis: 31,031 cells (29,002 logic cells without
 buffers), 4,868 flops, 55 clock gates, at `LANES = 8`. Slice die
-106.11 x 106.11 um. Top outline 627.48 x 285.39 um with the notch from
-x = 376.49 um, y = 156.87 um (runs 9 and 10).
+106.11 x 106.11 um. Top outline 636.12 x 289.17 um with the notch from
+x = 381.672 um, y = 159.03 um, 150,833 um2 (run 11).
 
 ## Open
 
-- Top routing: run 10's global route left 13,128 overflow, 10,100 of it in
-  the south-west corner, where 61 cells of the south band's output logic
-  spilled into the west margin beside slice 0 (the floorplan check fails on
-  them), together with 298 hold delay cells. The lane registers there need
-  to reach the register mean so that hold repair adds few cells to the
-  8.64 um band. Detailed routing on this route ended its first pass with
-  206,858 violations over the whole die and was stopped. No top GDS, top
-  sign-off, top IR drop or flat timing on the final netlists exists yet.
-- Top timing after the tree: -547.4 ps at SS. Hold repair (6,691 buffers)
-  put delay cells on input paths with no setup margin, and the scan ports
-  of slices 6 and 7 miss their half-period budget in the functional mode.
-  The plan's port table gives the scan ports a scan-mode budget only, while
-  the sign-off limits time them in both modes; this stands open against the
-  limit.
-- The top's global route treats M7 over the slices with its full track
-  count (`flow/depth_merge/global_route.tcl`); the router's own model
-  halves it there.
+- Top routing: run 11's global route left 6,564 overflow, about 6,400 of
+  it at the north end of the wall strip, where the quad inputs meet the
+  trunk's turn west and south. Spreading the quad pins (run 12) made it
+  worse. Detailed routing, capped at three passes, left 153,035
+  violations spread over the lower layers. The band at the strip's north
+  end needs room for both the inputs and the trunk.
+- Top finish: the flow's final report stopped on ODB-1111 when deleting
+  routing obstructions, before it wrote the DEF, so the GDS merge found no
+  DEF. No top GDS, top sign-off run, top IR drop, flat timing on the final
+  netlists, or scan and four-state simulations on the final top exist yet.
+- Top timing: every input needs about 65 ps of hold delay at FF on a
+  680 ps tree (5% derates on both clock paths, no common-path credit for
+  the mean-arrival reference), so hold repair put 6,709 cells in, many on
+  input paths with logic; the ingress `fits` and `head_select` registers
+  then miss setup by up to 290 ps. A shorter top tree is the fix. The scan
+  ports of slices 6 and 7 miss their half-period budget in the functional
+  mode; the plan budgets them in the scan mode only, and this stands open
+  against the limit.
+- Top clock tree: after the balance step, skew 163.7 ps at SS and 98.4 ps
+  at FF against 47 ps. Buffer chains and the tree's long wires scale
+  differently between corners.
 - Slice misses, each in `signoff/pending`: setup -39.9 ps on the skid
-  buffer's port select from `cmd_take[0]` (an RTL or repair change), slew
-  up to 0.38 ns on the same net, IR 1.01% against 0.5%, and the project's
-  own clock report (register skew 70.8 ps against 47 ps).
+  buffer's port select from `cmd_take[0]`, slew up to 0.38 ns on the same
+  net, IR 1.01% against 0.5%, and the project's own clock report (register
+  skew 70.8 ps against 47 ps). A fanout limit at placement made the path
+  worse (third pass, -187.0 ps) and was taken out.
+- RTL freeze is not declared; the outlines in `doc/plan.rst` are the ones
+  the current runs use.
 - Five mutant survivors are argued equivalent in `doc/verification.rst`,
   not proved.
 - The final revision is specified in `doc/interface.rst` but not built.
@@ -95,7 +103,8 @@ protocol models.
 | `make signoff` | both levels to GDS, each level's sign-off run (only SIGNOFF PASS counts), and the scan shift, four-state reset and flat timing checks on the final databases |
 | `make slice-place` | the slice from synthesis to placement, with its timing report, checks and picture |
 | `make slice-final`, `make slice-views` | the slice to GDS, and its hand-off views (LEF, Liberty per corner, netlist, SPEF, GDS) |
-| `make top-place`, `make top-route`, `make top-final` | the top to placement, through routing, and to GDS |
+| `make top-place`, `make top-global-route`, `make top-route`, `make top-final` | the top to placement, global route, detailed route, and GDS |
+| `make top-clock-report`, `make top-vt-share`, `make top-power-sources` | the top's clock report, SLVT share, and sign-off's feed point table |
 | `make scan-shift`, `make xprop`, `make flat-timing` | the project's own checks |
 | `make model` | the Murphi models of the tile protocol and the slice pipeline (outside CI) |
 | `signoff run signoff/depth_slice.toml` | the slice's sign-off |
