@@ -36,6 +36,17 @@ model = ["sim/fakeregfile_64x64.sv"]
 name = "fakeram7_64x256"
 model = ["sim/fakeram7_64x256.sv"]
 
+# CROSSINGS
+# The skid buffer frees at most one entry a cycle, so the upper bit of each
+# slice's two-bit credit count is tied low in the slice, and the slice's
+# timing view has no arc on that pin. The top reads it into its credit
+# counters as the interface defines it (0 to 2).
+[[crossing]]
+scheme = "static"
+from = ["slice*.cmd_credit[1]"]
+to = ["quad_ingress.credit", "quad_ingress.fits"]
+reason = "constant 0: the slice ties cmd_credit[1] low (one skid entry freed a cycle at most), so its view has no timing arc"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
