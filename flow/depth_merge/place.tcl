@@ -55,17 +55,24 @@ proc move_into {name cells box} {
     [expr {[lindex $box 3] - [lindex $box 1]}] $scale_x $scale_y]
 }
 
-# A box's length gives its unit's cells half of its area.
+# A box's length gives its unit's cells a share of its area. On run 11 both
+# boxes were filled to half, and the tree's hold and balance buffers then
+# took the ingress box past 80%: the router's violations stood almost all
+# in the two boxes (x 300 to 381 um, y 225 to 289 um). The ingress box keeps
+# room for about 3.5 hold buffers at each quad input, and the reorder box
+# for the wires between the pass pins and the slices' result pins.
+set ingress_share 0.30
+set reorder_share 0.35
 set wall_x0 [expr {[lindex $column_x 2] + $slice_width + 1.0}]
 set wall_x1 [expr {$notch_x - 2.0}]
 set top_y [expr {$outline_height - 2.0}]
 set cells [unit_cells {quad_ingress quad_router}]
-set length [expr {[cell_area $cells] / 0.5 / ($wall_x1 - $wall_x0)}]
+set length [expr {[cell_area $cells] / $ingress_share / ($wall_x1 - $wall_x0)}]
 move_into ingress $cells [list $wall_x0 [expr {$top_y - $length}] $wall_x1 $top_y]
 
 set north_y0 [expr {$upper_row_y + $slice_height + 1.0}]
 set cells [unit_cells pass_reorder]
-set length [expr {[cell_area $cells] / 0.5 / ($top_y - $north_y0)}]
+set length [expr {[cell_area $cells] / $reorder_share / ($top_y - $north_y0)}]
 move_into reorder $cells [list [expr {$wall_x0 - 2.0 - $length}] $north_y0 [expr {$wall_x0 - 2.0}] $top_y]
 
 set south_x1 [expr {[lindex $column_x 4] + $slice_width}]
