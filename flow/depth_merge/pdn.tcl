@@ -24,7 +24,12 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # SLICES
 # Each slice brings VDD and VSS straps on M6; the top's M7 straps land on them.
+# The grid's halo is one row, half of the rows' halo (MACRO_ROWS_HALO_X/Y):
+# with both at 0.54 um, the first rail outside each slice lay on the halo's
+# edge, got no vias to M7, and fed its row only from the rail's far end, so
+# sign-off read 110% drop on VDD above the upper slices and 72% on VSS below
+# the lower ones (run 11).
 # The default V6 arrays stand 34 nm apart where the deck wants 45.
 define_pdn_grid -name slices -macro -cells depth_slice -voltage_domains CORE \
-  -halo {0.54 0.54 0.54 0.54}
+  -halo {0.27 0.27 0.27 0.27}
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
