@@ -165,8 +165,13 @@ $(TOP_WORK)/depth_merge_placed.png: $(TOP_RESULTS)/3_place.odb flow/depth_merge/
 	IMAGE_ODB=$< IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 		openroad -no_splash -no_init -threads 1 -exit flow/depth_merge/images.tcl
 
+# The routed top, from its final database.
+$(TOP_WORK)/depth_merge_routed.png: $(TOP_RESULTS)/6_final.odb flow/depth_merge/images.tcl
+	IMAGE_ODB=$< IMAGE_PNG=$@ QT_QPA_PLATFORM=offscreen \
+		openroad -no_splash -no_init -threads 1 -exit flow/depth_merge/images.tcl
+
 # TARGETS
-.PHONY: top-synth top-floorplan top-gp top-place top-cts top-global-route top-clock-report top-power-sources top-vt-share top-route top-final top-grt top-checks top-pictures
+.PHONY: top-synth top-floorplan top-gp top-place top-cts top-global-route top-clock-report top-power-sources top-vt-share top-route top-final top-grt top-checks top-pictures top-routed-picture
 top-synth: $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-gp: $(TOP_REPORTS)/gate.txt
@@ -181,3 +186,4 @@ top-final: $(TOP_RESULTS)/6_final.gds
 top-grt: $(TOP_RESULTS)/grt.odb
 top-checks: $(TOP_REPORTS)/checks.txt
 top-pictures: $(TOP_WORK)/depth_merge_placed.png $(TOP_RESULTS)/grt.odb
+top-routed-picture: $(TOP_WORK)/depth_merge_routed.png
