@@ -518,8 +518,8 @@ more logic then comes near 56% in the same outline.
 The figures below are the estimates made before synthesis. The first
 synthesis replaced them: placed at 52.35%, the slice has 4,352 um2 of cells
 with taps and scan flops over 8,313 um2 of core outside the macros, in a
-106.11 x 106.11 um die (core 1.08 um inside it). This outline is not frozen
-yet: it is derived again at RTL freeze.
+106.11 x 106.11 um die (core 1.08 um inside it). This outline is frozen
+with the RTL (see "RTL freeze").
 
 .. list-table::
    :header-rows: 1
@@ -715,11 +715,12 @@ make applies to a copy, so the base still builds unchanged.
 RTL freeze
 ----------
 
-RTL freeze of the base revision has not been declared. The slice has been
-routed to a GDS on RTL 3835372 and signed off with its misses listed, but
-the top has a routed database without a GDS or a sign-off run yet. At freeze
-the outlines below, which the current runs use, are fixed and join the
-sign-off limits.
+RTL freeze of the base revision is declared at RTL 3835372. The slice
+(second pass) and the top (run 11) have been routed to a GDS on it, and each
+has had a whole sign-off run with every miss listed in the pending list:
+the slice is OPEN, the top FAIL on routing, supply rails and clock skew.
+None of those misses has called for an RTL change. A later RTL change needs
+a reason from a report, and the outlines below are fixed.
 
 .. list-table::
    :header-rows: 1

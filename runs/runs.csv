@@ -26,3 +26,7 @@ depth_merge,run 11 south band 10.8 um and clock balance,3835372,placement,-222.5
 depth_merge,run 11 south band 10.8 um and clock balance,3835372,clock tree,-391.8,-7874.8,-80.6,not run,not run,150833,flow 1925ffb; 795 balance buffers and 6709 hold buffers; register skew 163.7 ps SS and 98.4 ps FF (checks/clock_tree.py); slices -60.5 to +114.5 ps from the register mean at SS
 depth_merge,run 11 south band 10.8 um and clock balance,3835372,global route,-730.2,not recorded,not recorded,6564,not run,150833,flow 1925ffb; about 6400 of the overflow at the north end of the wall strip (x 350 to 381 um; y 250 to 289 um); south-west corner clear
 depth_merge,run 12 quad pins on every third track,3835372,global route,-855.9,not recorded,not recorded,9631,not run,150833,floorplan change not kept; the same spot overflowed more
+depth_merge,run 11 south band 10.8 um and clock balance,3835372,detailed route,not recorded,not recorded,not recorded,6564,153035,150833,flow 071bc8a; capped at iteration 2; router violations almost all in the ingress and reorder boxes (x 300 to 381 um; y 225 to 289 um)
+depth_merge,run 11 south band 10.8 um and clock balance,3835372,sign-off,-969.9,-732900,-154.3,6564,385 shorts; 22 drc rules,150833,flow a5456af; build/signoff_top FAIL; hold -92.4 ps at FF; IR 110.6% VDD and 72.3% VSS on the rails at the slices' grid halo edge; flat timing func SS -982.4 ps; scan shift and four-state simulation PASS; SLVT 13.6%
+depth_merge,run 13 ingress box 30% and reorder box 35%,3835372,clock tree,-392.2,-7865.9,-72.6,not run,not run,150833,flow 8658d6c; 698 balance buffers and 6542 hold buffers
+depth_merge,run 13 ingress box 30% and reorder box 35%,3835372,global route,-871.1,not recorded,not recorded,1040,not run,150833,flow 8658d6c; rest at x 350 to 400 um and y 275 to 289 um and the south edge near x 325 um; first detailed pass 57512 violations (run 11: 154478)

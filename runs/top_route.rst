@@ -323,3 +323,87 @@ flow's final report then stopped before writing the DEF::
 and the GDS merge found no ``6_final.def``. Run 11 therefore has
 ``6_final.odb`` but no GDS, and no sign-off run, IR drop, flat timing or
 final-database simulations.
+
+Run 11 finish and sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The die is an L, and the database keeps the notch as system-reserved
+obstructions on every layer. The flow's final report deletes every
+obstruction before it writes the DEF, and the database refused to delete
+those. ``flow/depth_merge/final.tcl`` now skips them, and the finish wrote
+``6_final.def``, the SPEF and the GDS (10 minutes on 8 threads). The flow's
+own drop analysis read 19.4% worst and 0.07% on average, the first sign of
+the rail fault below.
+
+The whole sign-off run (``signoff run signoff/depth_merge.toml -j 8``, 76
+minutes, 44 of them in drc) ended FAIL: 20 checks passed, and crossings,
+routing, ir, drc, lvs, slack, clocks, electrical and record failed. The
+excerpt is ``runs/excerpts/top_run11_signoff.txt``. By cause:
+
+- Routing in the ingress and reorder boxes (x 300 to 381 um, y 225 to
+  289 um). The router's violations stood almost all there, and sign-off
+  found 385 shorts (VDD to VSS among them), 38 failing routing rules and
+  22 failing drc rules in the same place. The detours there give the worst
+  setup, -969.9 ps at SS from ``quad0_data[175]`` to
+  ``quad_ingress/head_data0[175]``, and slews up to 1.47 ns.
+- Supply rails. Drop read 110.6% on VDD at (228.8, 229.8) um and 72.3% on
+  VSS at (267.1, 10.3) um. Every terminal below 0.68 V lay on the first rail
+  outside a slice: y 229.77 over the upper slices, y 117.45 in the row
+  channel and y 10.26 under the lower slices. The slices' grid had the same
+  halo as the rows (0.54 um), so that rail lay on the halo's edge and got
+  no vias to M7; it was fed only from its far end. The halo is now one row
+  (``flow/depth_merge/pdn.tcl``). On the floorplan of run 14 the rail at
+  y 229.77 has 181 VDD vias (36 before) and the one at y 10.26 has 306 VSS
+  vias (66). Away from those rails the slices' supply pins read 0.670 to
+  0.684 V, 2.3 to 4.3% against the top's 1.5%.
+- Clock. Port skew 198.3 ps at SS, 113.4 ps at FF; the reset synchronizer
+  is clocked about 200 ps after the mean. Removal from ``rst_n`` misses by
+  163.0 ps and hold by up to 154.3 ps at SS.
+- Crossings. The slice ties ``cmd_credit[1]`` low (one skid entry freed a
+  cycle), so its view has no arc on the pin, and sign-off took it as
+  asynchronous into ``quad_ingress``. It is now listed as a static crossing,
+  and ``signoff run --only crossings`` passes 5 of 5 on this run.
+- Record: ``runs/signoff.csv`` has no top row yet.
+
+Equivalence, RTL comparison, gate simulation, bench, coverage, mutants,
+grid, macros, placement, parasitics, power, corners and the SDC checks
+passed. Every miss is in ``signoff/pending``.
+
+Project checks on the final databases:
+
+- Flat timing (``make flat-timing`` with both levels' sign-off runs,
+  ``runs/excerpts/top_run11_flat.txt``): func SS setup -982.4 ps (22,427
+  endpoints), hold -156.2 ps; func FF setup -381.2 ps, hold -115.0 ps
+  (1,721 endpoints); scan mode setup met, hold -156.2 ps at SS. Inside the
+  slices the flat setup is -44.9 ps at SS and the hold -14.3 ps at FF
+  (bank write data).
+- Scan shift on the final netlists: PASS, 72 chains, 43,948 flops, longest
+  623.
+- Four-state simulation of the top's synthesized netlist: PASS, 6 control
+  outputs known in all 113 samples after reset.
+- SLVT share of ``6_final``: 13.6% (4,776 of 35,214 cells), PASS.
+
+The routed picture is ``doc/images/depth_merge_routed.png``.
+
+Run 13
+~~~~~~
+
+Run 13 is run 11 from global placement with one change: the ingress box
+holds its cells at 30% and the reorder box at 35%, instead of 50%
+(``flow/depth_merge/place.tcl``), so that the tree's hold and balance
+buffers find room there. The boxes came to 45.3 x 68.5 um and
+46.3 x 56.9 um. The balance took 698 buffers and hold repair 6,542.
+
+Global route overflow fell from 6,564 to 1,040, the rest at the strip's
+north-east corner (x 350 to 400 um, y 275 to 289 um) and along the south
+edge near x 325 um::
+
+    M2             1975193        618377           31.31%             4 /  0 / 150
+    M3             2335244        550734           23.58%             0 /  5 / 344
+    M4             1839967        440959           23.97%             3 /  1 / 106
+    M5             1686539        236475           14.02%             1 /  4 / 228
+    Total         12954834       2558207           19.75%            12 / 14 / 1040
+
+Setup after the tree was -392.2 ps, still at ``slice7/scan_in[3]``.
+Detailed routing (7 threads, capped at iteration 2) ended its first pass at
+57,512 violations, against 154,478 on run 11.

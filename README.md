@@ -14,13 +14,20 @@ The picture shows one routed slice: the four depth banks in two facing
 columns, the summary store in the south-east corner, and the skid buffer
 along the north edge.
 
-**Status: not signed off.** The slice is routed (second pass, RTL
-3835372), has a GDS and hand-off views, and its whole sign-off run is OPEN
-with every miss in `signoff/pending`. The top (run 11) has a routed
-database from a detailed route capped at three passes, with 153,035 router
-violations left. The flow's final report stopped before writing the DEF
-(ODB-1111), so the top has no GDS and no sign-off run yet. RTL freeze has
-not been declared (see "Open" below).
+**Status: not signed off.** Both levels are routed to a GDS on RTL
+3835372 and have had a whole sign-off run. The slice (second pass) is OPEN
+with every miss in `signoff/pending`. The top (run 11) is FAIL: routing in
+the ingress and reorder boxes at the wall strip's north end left 385 shorts,
+and the first rail outside each slice had no vias to M7 (IR 110.6%). Every
+top miss is listed in `signoff/pending` as well; the fixes for both causes
+are in the flow and have not yet been through a routed run. RTL freeze of
+the base revision is declared (see "RTL freeze").
+
+<img src="doc/images/depth_merge_routed.png" width="640" alt="routed depth_merge, run 11">
+
+The routed top of run 11: the eight slices, the north band and wall strip
+with `quad_ingress` and `pass_reorder` at the strip's north end, the notch
+band and the south band.
 
 ## Targets and results
 
@@ -38,15 +45,18 @@ typical-only view and are estimates.
 | top setup at 943 ps, placed | WNS no worse than -47 ps | -222.5 ps, all on slice 6 and 7 scan ports in the functional mode | top run 11, RTL 3835372, flow 1925ffb (runs/top_route.rst) |
 | top setup after the tree | no negative slack at sign-off | -391.8 ps (scan ports of slices 6 and 7); after global route, func SDC on estimated wires: -354.8 ps, ingress `fits` -289.6 ps; hold -80.6 ps after 6,709 hold buffers | top run 11 |
 | top clock tree | balanced with the slice's insertion delay | register skew 163.7 ps SS, 98.4 ps FF; slices -60.5 to +114.5 ps from the register mean at SS (run 10: skew 273.2 ps, slices -415 ps) | `checks/clock_tree.py` on top run 11 `4_cts` |
-| top global route | no overflow | 6,564, about 6,400 of it at the north end of the wall strip; missed (run 10: 13,128) | top run 11 |
-| top detailed route | no violations | 153,035 after three passes (capped); missed | top run 11 |
+| top global route | no overflow | 6,564, about 6,400 of it at the north end of the wall strip; missed (run 10: 13,128). Run 13, with the ingress and reorder boxes at 30% and 35%: 1,040 | top runs 11 and 13 (runs/top_route.rst) |
+| top detailed route | no violations | 153,035 after three passes (capped); missed. Run 13: 57,512 after the first pass (run 11: 154,478) | top runs 11 and 13 |
+| top setup, routed (sign-off, func) | no negative slack | -969.9 ps SS, -345.6 ps FF; missed | top sign-off run `signoff_top`, run 11, RTL 3835372 |
+| top hold, routed (sign-off) | no negative slack | -154.3 ps SS, -92.4 ps FF; missed | top sign-off run `signoff_top`, run 11 |
+| flat timing, both levels | no negative slack | func SS setup -982.4 ps, hold -156.2 ps; func FF setup -381.2 ps, hold -115.0 ps; inside the slices -44.9 ps setup (SS), -14.3 ps hold (FF) | `make flat-timing` on `signoff_slice3` and `signoff_top`, run 11 (runs/excerpts/top_run11_flat.txt) |
 | quads accepted per cycle | at least 2.0 | 2.000 | bench `+test=workload`, c271e5d |
 | accept to pass mask, uncontended | at most 10 cycles | 7 | bench `+test=latency`, c271e5d |
 | slice utilization at placement | 52% | 52.35% | slice final placement, a663896 |
 | channels between slices | at most 10 um | 4.9 to 6.2 um | top placement run 9, 6de8fa7 |
-| SLVT share | at most 35% of cells | slice 2.9% routed; top 13.6% at global route (run 11) | `checks/vt_share.py` on the slice's second-pass `6_final` and top run 11 `5_1_grt` |
-| scan chains | 8 per slice and 8 at the top, at most 700 flops | slice 8 x 608/609, top 8 x 622/623; all 72 shift in simulation | `make scan-shift` on the placed databases, 2e37f7f |
-| static IR drop | 0.5% slice, 1.5% top | slice 1.01%, missed; top not run | slice sign-off run `signoff_slice3`, RTL 3835372 |
+| SLVT share | at most 35% of cells | slice 2.9% routed; top 13.6% routed (run 11) | `checks/vt_share.py` on the slice's second-pass `6_final` and top run 11 `6_final` |
+| scan chains | 8 per slice and 8 at the top, at most 700 flops | slice 8 x 608/609, top 8 x 622/623; all 72 shift in simulation, 43,948 flops, on the placed databases and on the final ones | `make scan-shift` at 2e37f7f; `make scan-shift-top` on the routed slice and top run 11 |
+| static IR drop | 0.5% slice, 1.5% top | slice 1.01%, missed; top 110.6% VDD, 72.3% VSS on the first rail outside each slice, which had no vias to M7 (fixed in the flow since); the slices' supply pins 2.3 to 4.3%; missed | slice sign-off run `signoff_slice3`; top sign-off run `signoff_top`, run 11 |
 | mutants caught (top bench) | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | `signoff run signoff/depth_merge.toml --only design,bench,mutants`, RTL 3835372 |
 | RTL coverage (top bench) | 90% of lines and branches | 100% and 100% | `make coverage`, 2e37f7f |
 | slice coverage and mutants, judged at the slice | 90%; 26 of 30, 14 of 20 | 99.4% lines, 99.3% branches; 28 of 30, 18 of 20 | slice sign-off run `signoff_slice3`, RTL 3835372 |
@@ -58,37 +68,56 @@ x = 381.672 um, y = 159.03 um, 150,833 um2 (run 11).
 
 ## Open
 
-- Top routing: run 11's global route left 6,564 overflow, about 6,400 of
-  it at the north end of the wall strip, where the quad inputs meet the
-  trunk's turn west and south. Spreading the quad pins (run 12) made it
-  worse. Detailed routing, capped at three passes, left 153,035
-  violations spread over the lower layers. The band at the strip's north
-  end needs room for both the inputs and the trunk.
-- Top finish: the flow's final report stopped on ODB-1111 when deleting
-  routing obstructions, before it wrote the DEF, so the GDS merge found no
-  DEF. No top GDS, top sign-off run, top IR drop, flat timing on the final
-  netlists, or scan and four-state simulations on the final top exist yet.
-- Top timing: every input needs about 65 ps of hold delay at FF on a
-  680 ps tree (5% derates on both clock paths, no common-path credit for
-  the mean-arrival reference), so hold repair put 6,709 cells in, many on
-  input paths with logic; the ingress `fits` and `head_select` registers
-  then miss setup by up to 290 ps. A shorter top tree is the fix. The scan
-  ports of slices 6 and 7 miss their half-period budget in the functional
-  mode; the plan budgets them in the scan mode only, and this stands open
-  against the limit.
-- Top clock tree: after the balance step, skew 163.7 ps at SS and 98.4 ps
-  at FF against 47 ps. Buffer chains and the tree's long wires scale
-  differently between corners.
+- Top routing: run 11's router violations (153,035 after three capped
+  passes) stood almost all in the ingress and reorder boxes at the wall
+  strip's north end, which were filled to half before the tree's hold and
+  balance buffers went in. Sign-off found 385 shorts (VDD to VSS among
+  them) and failing routing and drc rules there. Run 13, with the boxes at
+  30% and 35%, cut the global-route overflow from 6,564 to 1,040 and the
+  first detailed pass from 154,478 to 57,512 violations; that is still far
+  from clean, and the rest lies at the strip's north-east corner.
+- Top supply: the first rail outside each slice got no vias to M7, since
+  it lay on the edge of the slices' grid halo, and sign-off read 110.6% drop
+  on VDD and 72.3% on VSS there. The halo is now one row; the floorplan
+  shows the vias, but no routed run has it yet. Away from those rails the
+  slices' supply pins read 2.3 to 4.3% against the top's 1.5%, so the
+  M7 to M9 grid needs more metal as well.
+- Top timing (sign-off run 11): setup -969.9 ps at SS in the routing-damaged
+  boxes. Every input needs about 65 ps of hold delay at FF on a 680 ps tree
+  (5% derates on both clock paths, no common-path credit for the
+  mean-arrival reference), so hold repair put about 6,600 cells in, many on
+  input paths with logic; a shorter top tree is the fix. The scan ports of
+  slices 6 and 7 miss their half-period budget in the functional mode; the
+  plan budgets them in the scan mode only, and this stands open against the
+  limit. Hold -154.3 ps at SS and removal -163.0 ps at the reset
+  synchronizer follow from the port skew below.
+- Top clock tree: port skew 198.3 ps at SS and 113.4 ps at FF against
+  47.15 ps. Buffer chains and the tree's long wires scale differently
+  between corners.
+- Top electrical: slews up to 1.47 ns and 68 hold buffers over their load,
+  in the same boxes; no ECO round has run.
 - Slice misses, each in `signoff/pending`: setup -39.9 ps on the skid
   buffer's port select from `cmd_take[0]`, slew up to 0.38 ns on the same
   net, IR 1.01% against 0.5%, and the project's own clock report (register
   skew 70.8 ps against 47 ps). A fanout limit at placement made the path
   worse (third pass, -187.0 ps) and was taken out.
-- RTL freeze is not declared; the outlines in `doc/plan.rst` are the ones
-  the current runs use.
+- `runs/signoff.csv` has no top row yet (listed under `record`).
 - Five mutant survivors are argued equivalent in `doc/verification.rst`,
   not proved.
 - The final revision is specified in `doc/interface.rst` but not built.
+
+## RTL freeze
+
+RTL freeze of the base revision is declared at RTL 3835372. Both levels
+have been routed to a GDS on it and have had a whole sign-off run with every
+miss listed. The misses lie in the layout, the clock tree and the supply
+grid, and none has called for an RTL change. A later RTL change needs a
+reason from a report. The outlines are fixed:
+
+| level | die (um) | area (um2) | notes |
+|---|---|---|---|
+| `depth_slice` | 106.11 x 106.11 | 11,259 | placed at 52.35% of the core outside the macros |
+| `depth_merge` | 636.12 x 289.17, less the notch of 254.448 x 130.14 from x = 381.672, y = 159.03 | 150,833 | a 2.2:1 L; slice rows at y = 10.80 and 123.12 um |
 
 ## Using it
 
