@@ -101,7 +101,6 @@ x = 381.672 um, y = 159.03 um, 150,833 um2 (run 11).
   net, IR 1.01% against 0.5%, and the project's own clock report (register
   skew 70.8 ps against 47 ps). A fanout limit at placement made the path
   worse (third pass, -187.0 ps) and was taken out.
-- `runs/signoff.csv` has no top row yet (listed under `record`).
 - Five mutant survivors are argued equivalent in `doc/verification.rst`,
   not proved.
 - The final revision is specified in `doc/interface.rst` but not built.
