@@ -30,3 +30,5 @@ depth_merge,run 11 south band 10.8 um and clock balance,3835372,detailed route,n
 depth_merge,run 11 south band 10.8 um and clock balance,3835372,sign-off,-969.9,-732900,-154.3,6564,385 shorts; 22 drc rules,150833,flow a5456af; build/signoff_top FAIL; hold -92.4 ps at FF; IR 110.6% VDD and 72.3% VSS on the rails at the slices' grid halo edge; flat timing func SS -982.4 ps; scan shift and four-state simulation PASS; SLVT 13.6%
 depth_merge,run 13 ingress box 30% and reorder box 35%,3835372,clock tree,-392.2,-7865.9,-72.6,not run,not run,150833,flow 8658d6c; 698 balance buffers and 6542 hold buffers
 depth_merge,run 13 ingress box 30% and reorder box 35%,3835372,global route,-871.1,not recorded,not recorded,1040,not run,150833,flow 8658d6c; rest at x 350 to 400 um and y 275 to 289 um and the south edge near x 325 um; first detailed pass 57512 violations (run 11: 154478)
+depth_merge,run 14 run 13 with the grid halo at one row,3835372,clock tree,-334.8,-6505.6,-71.8,not run,not run,150833,flow 4522a8f; 709 balance buffers and 6984 hold buffers
+depth_merge,run 14 run 13 with the grid halo at one row,3835372,global route,-771.6,not recorded,not recorded,5,not run,150833,flow 4522a8f; the first run of the flow as committed; detailed route started uncapped

@@ -407,3 +407,23 @@ edge near x 325 um::
 Setup after the tree was -392.2 ps, still at ``slice7/scan_in[3]``.
 Detailed routing (7 threads, capped at iteration 2) ended its first pass at
 57,512 violations, against 154,478 on run 11.
+Its second iteration was under way when run 14 was queued behind it;
+iteration 1 ended at 39,579.
+
+Run 14
+~~~~~~
+
+Run 14 is run 13 from the floorplan with the slices' grid halo at one row
+(``flow/depth_merge/pdn.tcl``), so it is the first run of the flow as it
+now stands. Global placement ran again from the start, so the reorder box
+took 7,404 cells (7,213 in run 13). After the tree, setup read -334.8 ps
+(``slice7/scan_in[0]``), with 709 balance buffers and 6,984 hold buffers.
+Global route left an overflow of 5, all on M6::
+
+    M2             1975158        559419           28.32%             0 /  0 /  0
+    M4             1839892        473835           25.75%             0 /  0 /  0
+    M6             1455044        154446           10.61%             1 /  0 /  5
+    Total         12953994       2480359           19.15%             1 /  0 /  5
+
+This is the first top placement that comes near a clean global route, and
+its detailed route is run without the iteration cap.
