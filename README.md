@@ -74,12 +74,14 @@ x = 381.672 um, y = 159.03 um, 150,833 um2 (run 11).
   balance buffers went in. Sign-off found 385 shorts (VDD to VSS among
   them) and failing routing and drc rules there. Run 13, with the boxes at
   30% and 35%, cut the global-route overflow from 6,564 to 1,040 and the
-  first detailed pass from 154,478 to 57,512 violations; that is still far
-  from clean, and the rest lies at the strip's north-east corner.
+  first detailed pass from 154,478 to 57,512 violations (39,579 after
+  iteration 1). Run 14, the flow as committed (the boxes and the grid halo
+  below), reaches global route with an overflow of 5; its detailed route
+  has not finished yet.
 - Top supply: the first rail outside each slice got no vias to M7, since
   it lay on the edge of the slices' grid halo, and sign-off read 110.6% drop
-  on VDD and 72.3% on VSS there. The halo is now one row; the floorplan
-  shows the vias, but no routed run has it yet. Away from those rails the
+  on VDD and 72.3% on VSS there. The halo is now one row; run 14's
+  floorplan shows the vias, but no routed run has it yet. Away from those rails the
   slices' supply pins read 2.3 to 4.3% against the top's 1.5%, so the
   M7 to M9 grid needs more metal as well.
 - Top timing (sign-off run 11): setup -969.9 ps at SS in the routing-damaged
