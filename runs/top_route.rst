@@ -407,8 +407,8 @@ edge near x 325 um::
 Setup after the tree was -392.2 ps, still at ``slice7/scan_in[3]``.
 Detailed routing (7 threads, capped at iteration 2) ended its first pass at
 57,512 violations, against 154,478 on run 11.
-Its second iteration was under way when run 14 was queued behind it;
-iteration 1 ended at 39,579.
+Iteration 1 ended at 39,579 and iteration 2 at 39,670; the violations no
+longer fall, and run 14 was routed next.
 
 Run 14
 ~~~~~~

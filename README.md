@@ -74,8 +74,8 @@ x = 381.672 um, y = 159.03 um, 150,833 um2 (run 11).
   balance buffers went in. Sign-off found 385 shorts (VDD to VSS among
   them) and failing routing and drc rules there. Run 13, with the boxes at
   30% and 35%, cut the global-route overflow from 6,564 to 1,040 and the
-  first detailed pass from 154,478 to 57,512 violations (39,579 after
-  iteration 1). Run 14, the flow as committed (the boxes and the grid halo
+  first detailed pass from 154,478 to 57,512 violations (39,670 after
+  the third, capped pass). Run 14, the flow as committed (the boxes and the grid halo
   below), reaches global route with an overflow of 5; its detailed route
   has not finished yet.
 - Top supply: the first rail outside each slice got no vias to M7, since
