@@ -427,3 +427,10 @@ Global route left an overflow of 5, all on M6::
 
 This is the first top placement that comes near a clean global route, and
 its detailed route is run without the iteration cap.
+
+The first detailed pass of run 14 (8 threads, 73 minutes) ended at 42,221
+violations, against 57,512 on run 13 and 154,478 on run 11, although global
+route left almost no overflow. So the rest is local crowding, most likely in
+the ingress box beside the quad pins as before, and not a lack of tracks
+between the boxes. Iteration 1 was running at the end of the session; where
+the violations lie has not been mapped.

@@ -76,8 +76,8 @@ x = 381.672 um, y = 159.03 um, 150,833 um2 (run 11).
   30% and 35%, cut the global-route overflow from 6,564 to 1,040 and the
   first detailed pass from 154,478 to 57,512 violations (39,670 after
   the third, capped pass). Run 14, the flow as committed (the boxes and the grid halo
-  below), reaches global route with an overflow of 5; its detailed route
-  has not finished yet.
+  below), reaches global route with an overflow of 5, and its first detailed
+  pass ended at 42,221 violations; it has not finished yet.
 - Top supply: the first rail outside each slice got no vias to M7, since
   it lay on the edge of the slices' grid halo, and sign-off read 110.6% drop
   on VDD and 72.3% on VSS there. The halo is now one row; run 14's
