@@ -8,10 +8,11 @@ from layout import Verdict, area, macros, open_block, standard_cells
 # Utilization is standard-cell area, taps included, over the core outside the
 # macros. The base netlist fixed the outline at 52% at RTL freeze (52.35%).
 # A base RTL change after the freeze may raise it only as far as leaves the
-# final revision's 8% more logic within the final's 58%, that is 58 / 1.08.
+# final revision within its 58%. The base has 8% less logic than the final,
+# so its ceiling is 58 x 0.92.
 FINAL_CEILING = 58.0
 LIMITS = {
-    ("depth_slice", "base"): (51.0, round(FINAL_CEILING / 1.08, 1)),
+    ("depth_slice", "base"): (51.0, round(FINAL_CEILING * 0.92, 2)),
     ("depth_slice", "final"): (0.0, FINAL_CEILING),
 }
 

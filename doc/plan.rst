@@ -654,8 +654,8 @@ synthesis replaced them: placed at 52.35%, the slice has 4,352 um2 of cells
 with taps and scan flops over 8,313 um2 of core outside the macros, in a
 106.11 x 106.11 um die (core 1.08 um inside it). This outline is frozen
 with the RTL (see "RTL freeze"). A base RTL change after the freeze may raise
-the utilization only as far as leaves the final revision's 8% under its 58%,
-that is to 53.7%. The skid buffer's change (review row R29) brought 53.25%.
+the utilization only as far as leaves the final revision under its 58%.
+The base has 8% less logic than the final, so that is 58 x 0.92 = 53.36%. The skid buffer's change (review row R29) brought 53.25%.
 
 .. list-table::
    :header-rows: 1

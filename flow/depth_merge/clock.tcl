@@ -49,6 +49,13 @@ puts [format "clock: register mean %.1f ps at SS, %.1f ps at FF after legalizati
 # whose second output stopped hold repair (ODB-1200 on HAxp5's SN). As in the
 # slice, the delay cells that the platform bars are let in for hold.
 unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+
+# LONG WIRES
+# The estimate takes M4 to M7, but global routing puts band nets on M2 and
+# M3 as well. On run 20 a column buffer drove 215 um to the reorder box
+# unbuffered (337 ps of wire, 1.0 ns slew after global routing). Nets
+# longer than 100 um get repeaters here, whatever their estimate.
+repair_design -max_wire_length 100 -slew_margin 20 -cap_margin 20
 repair_timing_helper
 detailed_placement
 global_connect

@@ -94,12 +94,9 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/global_route.tcl
 # the congestion map can be read.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
 
-# The route leaves overflow at the north end of the wall strip, where the
-# quad inputs meet the trunk's turn west and south, and detailed routing of
-# run 11 had 111,641 violations at 80% of its first pass. The route stops
-# after iteration 2 (three passes) so that a database, a GDS and a sign-off
-# run exist, and what remains is counted there.
-export DETAILED_ROUTE_END_ITERATION = 2
+# Detailed routing runs to the router's own end (64 iterations). Runs 11 to
+# 14 stopped after iteration 2 so that a database and a sign-off run existed
+# while the wall strip's north end still overflowed.
 
 # The kit has no antenna diode (GRT-0246), and the flow's antenna step after
 # global routing left no route behind for the parasitics (EST-0005).

@@ -20,3 +20,5 @@ if {[info commands ::depth_merge_obstruction_destroy] eq ""} {
     ::depth_merge_obstruction_destroy $obstruction
   }
 }
+
+source [file join [file dirname [info script]] .. lib via_resistance.tcl]

@@ -33,13 +33,16 @@ proc move_into {name cells box} {
 
   # The spread is taken between the 5th and 95th percentiles, so that a few
   # cells far away do not squeeze the rest; those few land on the box's edge.
+  # It is stretched as well as shrunk to fill the box: on run 19 the reorder
+  # cells kept their narrow spread in y, and one 25 um tile of the box was
+  # filled to 73% before the tree, where run 15 left 8,592 router violations.
   set xs [lsort -integer [lmap inst $cells {lindex [$inst getLocation] 0}]]
   set ys [lsort -integer [lmap inst $cells {lindex [$inst getLocation] 1}]]
   set low [expr {[llength $cells] / 20}]
   set high [expr {[llength $cells] - 1 - $low}]
   lassign [list [lindex $xs $low] [lindex $xs $high] [lindex $ys $low] [lindex $ys $high]] ux0 ux1 uy0 uy1
-  set scale_x [expr {min(1.0, double($x1 - $x0) / max(1, $ux1 - $ux0))}]
-  set scale_y [expr {min(1.0, double($y1 - $y0) / max(1, $uy1 - $uy0))}]
+  set scale_x [expr {double($x1 - $x0) / max(1, $ux1 - $ux0)}]
+  set scale_y [expr {double($y1 - $y0) / max(1, $uy1 - $uy0)}]
   set shift_x [expr {min(max($ux0, $x0), $x1 - $scale_x * ($ux1 - $ux0))}]
   set shift_y [expr {min(max($uy0, $y0), $y1 - $scale_y * ($uy1 - $uy0))}]
   foreach inst $cells {

@@ -104,4 +104,4 @@ export PRE_GLOBAL_ROUTE_TCL = $(SLICE_FLOW)/derates.tcl
 # FINISH
 # The banks have no layout, only an abstract, as has the summary store.
 export GDS_ALLOW_EMPTY = fake.*
-export PRE_FINAL_REPORT_TCL = $(SLICE_FLOW)/derates.tcl
+export PRE_FINAL_REPORT_TCL = $(SLICE_FLOW)/final_report.tcl

@@ -25,10 +25,13 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 }
 define_process_corner -ext_model_index 0 X
 
+set ::via_resistance [file join [file dirname [file normalize [info script]]] via_resistance.tcl]
+
 # PARASITICS
 # Each corner reads the SPEF on its own, because a single read for all
 # corners leaves the fast corner's hold a few ps off sign-off's.
 proc extract {spef} {
+  source $::via_resistance
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
   foreach corner $::env(CORNERS) {
@@ -110,6 +113,91 @@ proc gains {state best} {
   return [expr {$better || $step < 0}]
 }
 
+# SKEW TRIM
+# The tree builder leaves a few leaf buffers a little early. While the spread
+# of register arrivals at the slow or the fast corner is above ECO_SKEW_PS, the buffer
+# that drives the earliest register tries each smaller drive, and the one
+# with the smallest spread is kept if it narrows the spread. A smaller
+# buffer also unloads the net above it, so one size down can make its
+# neighbours earlier and widen the spread.
+set ::buffer_steps {BUFx24 BUFx16f BUFx12f BUFx10 BUFx8 BUFx6f}
+proc register_arrivals {property} {
+  set arrivals {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match ICG* [get_property $cell ref_name]]} {
+      continue
+    }
+    set arrival [get_property $pin $property]
+    if {$arrival eq "" || $arrival eq "INF"} {
+      continue
+    }
+    lappend arrivals [list $arrival $pin]
+  }
+  return [lsort -real -index 0 $arrivals]
+}
+
+# The session holds the slow and the fast corner, so the latest arrival of a
+# pin is the slow corner's and the earliest the fast corner's. The wider of
+# the two spreads counts, with that corner's arrivals.
+proc arrival_spread {} {
+  set result {}
+  foreach property {arrival_max_rise arrival_min_rise} {
+    set arrivals [register_arrivals $property]
+    set spread [expr {[lindex $arrivals end 0] - [lindex $arrivals 0 0]}]
+    if {![llength $result] || $spread > [lindex $result 0]} {
+      set result [list $spread $arrivals]
+    }
+  }
+  return $result
+}
+
+proc trim_skew {target} {
+  set steps 0
+  set tried {}
+  lassign [arrival_spread] spread arrivals
+  while {$spread > $target && [llength $tried] < 8} {
+    set driver ""
+    foreach entry $arrivals {
+      set net [get_nets -of_objects [lindex $entry 1]]
+      set candidate [get_cells -of_objects [get_pins -of_objects $net -filter "direction==output"]]
+      if {[get_full_name $candidate] ni $tried} {
+        set driver $candidate
+        break
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    lappend tried [get_full_name $driver]
+    set master [get_property $driver ref_name]
+    set size [lsearch $::buffer_steps [lindex [split $master _] 0]]
+    if {$size < 0} {
+      puts "ECO skew trim stops at [get_full_name $driver] ($master)"
+      break
+    }
+    set best_master $master
+    set best_spread $spread
+    foreach step [lrange $::buffer_steps $size+1 end] {
+      set smaller [string map [list [lindex $::buffer_steps $size] $step] $master]
+      replace_cell $driver $smaller
+      set trial [lindex [arrival_spread] 0]
+      if {$trial < $best_spread - 0.1} {
+        set best_master $smaller
+        set best_spread $trial
+      }
+    }
+    replace_cell $driver $best_master
+    if {$best_master ne $master} {
+      puts [format "ECO skew trim: %s %s to %s, spread %.1f to %.1f ps" [get_full_name $driver] $master \
+        $best_master $spread $best_spread]
+      incr steps
+    }
+    lassign [arrival_spread] spread arrivals
+  }
+  return $steps
+}
+
 # SNAPSHOT
 proc placements {} {
   set found [dict create]
@@ -149,11 +237,18 @@ set done 0
 puts [figures round0 $best]
 
 # ROUNDS
-for {set round 1} {$round <= $rounds && ![clean $best]} {incr round} {
+set trims 0
+set skew_target [expr {[env_var_exists_and_non_empty ECO_SKEW_PS] ? $::env(ECO_SKEW_PS) : 1e9}]
+set spread [lindex [arrival_spread] 0]
+puts [format "ECO round0 register spread %.1f ps, the wider of the slow and fast corners" $spread]
+for {set round 1} {$round <= $rounds && (![clean $best] || ($round == 1 && $spread > $skew_target))} {incr round} {
   set round_start [clock seconds]
   set done $round
   remove_fillers
   global_route -start_incremental
+  if {$round == 1 && $spread > $skew_target} {
+    set trims [trim_skew $skew_target]
+  }
   set before_cells [placements]
 
   # REPAIR
@@ -166,7 +261,7 @@ for {set round 1} {$round <= $rounds && ![clean $best]} {incr round} {
   repair_design {*}$margins
 
   set margins {}
-  append_env_var margins SETUP_SLACK_MARGIN -setup_margin 1
+  append_env_var margins ECO_SETUP_MARGIN -setup_margin 1
   append_env_var margins TNS_END_PERCENT -repair_tns 1
   repair_timing -setup {*}$margins
 
@@ -231,7 +326,7 @@ for {set round 1} {$round <= $rounds && ![clean $best]} {incr round} {
   set state [judge $odb $spef round$round]
   set minutes [expr {([clock seconds] - $round_start) / 60.0}]
   puts "[figures round$round $state], router markers $markers, [format %.1f $minutes] min"
-  if {$markers || ![gains $state $best]} {
+  if {$markers || (![gains $state $best] && !($round == 1 && $trims && [clean $state]))} {
     puts "ECO round$round is not kept"
     break
   }

@@ -66,7 +66,7 @@ yet; its targets are those of the base, in the same outlines.
 | flat timing, both levels | no negative slack | func SS setup -982.4 ps, hold -156.2 ps; inside the slices -44.9 ps setup, -14.3 ps hold | `make flat-timing`, run 11 |
 | quads accepted per cycle | at least 2.0 | 2.000 | bench `+test=workload`, RTL 6d8de7b |
 | accept to pass mask, uncontended | at most 10 cycles | 7 | bench `+test=latency`, RTL 6d8de7b |
-| slice utilization at placement | 52% at RTL freeze | 52.35% at freeze (RTL 3835372); 53.25% after the skid change, within the 53.7% that leaves the final revision's 8% under 58% | `checks/floorplan.py`, RTL 3835372 and 6d8de7b |
+| slice utilization at placement | 52% at RTL freeze | 52.35% at freeze (RTL 3835372); 53.25% after the skid change, within the 53.36% (58 x 0.92) that leaves the final revision under 58% | `checks/floorplan.py`, RTL 3835372 and 6d8de7b |
 | channels between slices | at most 10 um | 4.9 to 6.2 um | top placement run 9, 6de8fa7 |
 | SLVT share | at most 35% of cells | slice 2.9% routed; top 13.6% routed (run 11) | `checks/vt_share.py` |
 | scan chains | 8 per slice and 8 at the top, at most 700 flops | slice 8 x 608/609, top 8 x 622/623, each top port through one `test_mode` gate | `checks/floorplan.py` on run 15 and the routed slice |
