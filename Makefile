@@ -193,8 +193,14 @@ include flow/depth_merge/block.mk
 -include flow/depth_slice/backend.mk flow/verify.mk flow/flat.mk
 -include verify/proofs/proofs.mk
 
+# GEOMETRY AND HAND-OFF
+include flow/geometry.mk flow/handoff.mk
+
 # MODELS
 -include flow/model.mk $(wildcard murphi/*.mk)
+
+# FINAL REVISION
+include flow/final.mk
 
 # CONTINUOUS INTEGRATION
 # The README's test command: bench and mutants, the slice through global

@@ -385,3 +385,67 @@ plan alone.
        port, and passes.
      - ``checks/floorplan.py`` on the trial's ``4_cts.odb``; scan shift on
        the final netlists
+   * - R38
+     - Drivers for the clock pins of slices 2 and 4 placed in the channel
+       between the slice rows, to cut the 145 ps pin slew, find no site
+       there: the channel is under a hard placement blockage from x = 5.2 to
+       333.3 um, and the top's rails run only in the bands. The nearest row
+       would be about 100 um away, and the 106 um drop from the north band
+       would still be one unbuffered wire.
+     - serious
+     - Change not taken. Proposed: a small row island with its own rails and
+       vias to the nearest M7 straps at each channel crossing west of the
+       slice corner, made in the floorplan before the taps, the driver fixed
+       on it, and the drop routed down the column channel. Until then the
+       slew of slices 2 and 4 stays open.
+     - open; rows and blockages queried on run 20's floorplan
+   * - R39
+     - The final revision's loop reserve (95 ps) is measured at placement on
+       the typical-only bank model, and the two new pass terms are not
+       costed against it; scaled as the slice's cells scale from TT to SS,
+       the bank read is about 60 ps slower than the model gives.
+     - moderate
+     - The reversed order is folded into the registered compare-function
+       decode, and the bound compares run beside the depth compare and join
+       the pass term at the level of coverage. The loop's slack is reported
+       from the routed final slice against the reserve, and the figures that
+       rest on the typical-only bank model are marked as estimates.
+     - final slice's routed timing report on the loop path groups
+   * - R40
+     - ``SET_BOUNDS`` neither drains nor waits, and the plan does not say on
+       which edge it takes effect. Decoded at the skid head, it reaches a
+       quad accepted before it (a full quad on port 0 beside ``SET_BOUNDS``
+       on port 1 gets mask 0x0000 or 0x00FF for 0xFFFF).
+     - moderate
+     - The specification states which quad sees which setting when a packet
+       stands beside it. The RTL writes the bounds while the issue register
+       holds the packet, on an edge where no operation enters the compare
+       stage, so no drain is needed.
+     - final-revision bench ``bounds``: ``SET_BOUNDS`` beside quads on
+       either port and on adjacent edges (passes, ``build/so_final_bench``)
+   * - R41
+     - The base's utilization ceiling after freeze was taken as 58 / 1.08 =
+       53.7%; with the base at 8% less logic than the final it is
+       58 x 0.92 = 53.36%.
+     - minor
+     - Corrected in the plan and in ``checks/utilization.py``. The base
+       stands at 53.25%.
+     - ``checks/utilization.py`` on the placed slice
+   * - R42
+     - The specification does not say that reload beats are counted afresh
+       after a reset, so a source that keeps offering beat 100 of a tile
+       through a reset would have it merged as word 0 of the next reload.
+     - moderate
+     - Open. Proposed: the specification states that the first beat
+       accepted after reset belongs to the first reload opened after it,
+       and that the sources and receivers restart with the unit; a bench run
+       resets in mid-reload and in mid-flush.
+     - open
+   * - R43
+     - The stated latency without contention does not say whether a
+       configuration packet queued ahead of a quad counts as contention; a
+       depth-mode change beside a quad delays it by the drain.
+     - minor
+     - Open. Proposed: contention includes any transfer ahead in the slice,
+       and the drain's cost is stated.
+     - open

@@ -3,19 +3,21 @@ Depth merge unit integration notes
 
 The depth merge unit (``depth_merge``) is one hard block per GPU core. It is
 an L-shaped block of 636.12 x 289.17 um less a northeast notch of
-254.448 x 130.14 um (150,833 um2, to be fixed at RTL freeze), and the rasterizer
-sits in the notch. It is delivered in two revisions,
-base and final, with the same outline and the same pins. The first SoC takes
-the base revision and the second takes the final one. The function, packet
-formats and ordering are given in *Depth merge unit interface*.
+254.448 x 130.14 um (150,833 um2), fixed at RTL freeze of the base revision,
+and the rasterizer sits in the notch. It holds eight hardened slices
+(``depth_slice``, 106.11 x 106.11 um each). The unit is delivered in two
+revisions, base and final, with the same outline, the same pins and the
+slices in the same places. The first SoC takes the base revision and the
+second takes the final one. The function, packet formats and ordering are
+given in *Depth merge unit interface*.
 
 Ports
 -----
 
 Every port is synchronous to ``clk``. The delays below are the share of the
-943 ps cycle taken outside the unit, at the pin, in mode ``func``. The timing
-views assume that every input is driven by ``BUFx4_ASAP7_75t_R`` and that
-every output drives 5 fF.
+cycle taken outside the unit, at the pin. They count from the mean clock
+arrival at the unit's registers. The timing views assume that every input is
+driven by ``BUFx4_ASAP7_75t_R`` and that every output drives 5 fF.
 
 .. list-table::
    :header-rows: 1
@@ -23,62 +25,128 @@ every output drives 5 fF.
    * - ports
      - dir
      - width
-     - delay outside
-     - edge
+     - outside, mode ``func`` (943 ps)
+     - outside, mode ``scan`` (10 ns)
    * - ``quad0_valid``, ``quad0_data``, ``quad1_valid``, ``quad1_data``
      - in
      - 1, 417 each
      - 375 ps
-     - notch west wall, north end
+     - 40%
    * - ``quad0_ready``, ``quad1_ready``
      - out
      - 1 each
      - 375 ps
-     - notch west wall, north end
+     - 40%
    * - ``pass0_valid``, ``pass0_mask``, ``pass1_valid``, ``pass1_mask``
      - out
      - 1, 16 each
      - 425 ps
-     - north edge of the west arm
+     - 45%
    * - ``pass0_ready``, ``pass1_ready``
      - in
      - 1 each
      - 425 ps
-     - north edge of the west arm
+     - 45%
    * - ``reload_valid``, ``reload_data``
      - in
      - 1, 512
      - 520 ps
-     - south edge, in bit order
+     - 55%
    * - ``reload_ready``
      - out
      - 1
      - 520 ps
-     - south edge
+     - 55%
    * - ``writeback_valid``, ``writeback_data``
      - out
      - 1, 512
      - 520 ps
-     - south edge, in bit order
+     - 55%
    * - ``writeback_ready``
      - in
      - 1
      - 520 ps
-     - south edge
-   * - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``
+     - 55%
+   * - ``rst_n``
      - in
-     - 1 each
+     - 1
+     - 50%
+     - 50%
+   * - ``scan_en``
+     - in
+     - 1
+     - tied low
+     - 50%
+   * - ``scan_in``
+     - in
+     - 72
+     - ignored
+     - 50%
+   * - ``scan_out``
+     - out
+     - 72
+     - held at 0
+     - 50%
+   * - ``test_mode``
+     - in
+     - 1
+     - tied low
+     - tied high
+   * - ``clk``
+     - in
+     - 1
      -
-     - notch west wall, south of the quad pins
-   * - ``scan_in``, ``scan_out``
-     - in, out
-     - 72 each
-     - scan mode only
-     - west edge
+     -
 
 Bit ``64s + j`` of the reload and writeback data belongs to slice ``s``, and
 the pins of each 64-bit lane lie under that slice on the south edge. The tile
 memory should keep this bit order in its routing.
+
+Pins
+----
+
+The pins are placed by the floorplan script, and the final revision keeps
+every one of them in the same shape and place. Positions below are pin
+centres in um from the unit's lower left corner, as placed in top run 19.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - layer
+     - along the edge (um)
+   * - ``quad0_*``
+     - notch west wall, x = 381.672
+     - M4
+     - y 247.020 to 287.148
+   * - ``quad1_*``
+     - notch west wall, x = 381.672
+     - M4
+     - y 206.796 to 246.924
+   * - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``
+     - notch west wall, x = 381.672
+     - M4
+     - y 162.012, 163.020, 164.028 and 165.036
+   * - ``pass0_*``, ``pass1_*``
+     - north edge of the west arm, y = 289.17
+     - M5
+     - x 323.436 to 330.156
+   * - ``reload_*``, ``writeback_*``
+     - south edge, y = 0
+     - M5
+     - x 10.188 to 548.124
+   * - ``scan_in``, ``scan_out``
+     - west edge, x = 0
+     - M4
+     - y 39.084 to 287.148
+   * - ``VDD``, ``VSS``
+     - over the whole outline
+     - M7 to M9
+     - straps
+
+Signal pins are 0.024 um wide and 0.3 um deep, on the layer's routing
+tracks.
 
 Rules for the neighbours
 ------------------------
@@ -141,14 +209,14 @@ The unit has full scan with 72 chains, each from ``scan_in[c]`` to
    * - ``8 + 8s + k``
      - chain ``k`` of slice ``s`` (``s`` from 0 to 7, ``k`` from 0 to 7)
 
-Each chain holds at most 700 flops. The exact lengths are known once the
-chains are stitched after placement. With ``test_mode`` at 1 the reset
-synchronizer is bypassed, so ``rst_n`` controls the reset directly from the
-tester. ``scan_en`` at 1 shifts the chains and also opens every clock gate.
-Shift and capture both run ``clk`` at up to 100 MHz. Every chain is gated
-by ``test_mode`` at both ports, so with ``test_mode`` low ``scan_out`` is
-held at 0 and ``scan_in`` is ignored. The scan ports have timing budgets in
-the scan mode only.
+Each chain holds at most 700 flops. In the base revision a slice chain holds
+608 or 609 flops (the routed slice) and a top chain 622 or 623 (top run 15).
+The final revision adds its new slice registers to the slice chains. With
+``test_mode`` at 1 the reset synchronizer is bypassed, so ``rst_n`` controls
+the reset directly from the tester. ``scan_en`` at 1 shifts the chains and
+also opens every clock gate. Shift and capture both run ``clk`` at up to
+100 MHz. Every chain is gated by ``test_mode`` at both ports, so with
+``test_mode`` low ``scan_out`` is held at 0 and ``scan_in`` is ignored.
 
 Clocking
 --------
@@ -156,52 +224,147 @@ Clocking
 ``clk`` is the only clock, 943 ps (1.06 GHz) in functional use, with 30 ps of
 setup and 10 ps of hold uncertainty. The unit has no other clock, no divided
 clock and no clock output. The ``clk`` pin is near the inner corner of the L.
-The clock insertion delay of the unit is in its timing views, and the chip
-tree is balanced to it. The final revision keeps the slice insertion delay
-within 10 ps of the base.
+
+The unit's own tree runs from the pin to the eight slices and the top's
+registers, and is balanced with each slice's own insertion delay. The chip
+tree should be balanced to the unit's insertion delay, which the Liberty
+views give as their clock tree path arcs. The views also give the mean
+register arrival in a ``.latency`` file per corner, the point from which the
+port budgets count. On run 19 (global route, estimated wires) the mean is
+805.1 ps at SS, 682.6 ps at TT and 615.0 ps at FF. The figure of the
+signed-off layout replaces it.
+
+The final revision holds the slice's mean register arrival within 10 ps of
+the base slice's at every corner, so the top's tree stays balanced.
 
 Power and layers
 ----------------
 
 The unit routes signals on M1 to M7 and uses M8 and M9 for its supply mesh,
-so no chip signal should be routed over it. Its static drop budget is 0.8% of
-the supply in the top mesh and 1.2% in the slices. This budget holds only if
-the chip grid feeds the M9 straps of the unit every 40 um in both directions
-over the whole outline. A coarser feed must be agreed with the block team,
-because the top mesh would then need more of the drop.
+so no chip signal should be routed over it. ``VDD`` and ``VSS`` have pins on
+M7 to M9. The static drop limit of 2% per rail is shared out as 0.8% in the
+top mesh and 1.2% in the slices, because the two drops add. Sign-off feeds
+the mesh on M9 under the bumps of a 40 um pitch that fall on the unit (104
+for ``VDD`` and 94 for ``VSS``, at 1,415 and 1,410 points). This budget
+holds only if the chip grid feeds the M9 straps of the unit every 40 um in
+both directions over the whole outline. A coarser feed must be agreed with
+the block team, because the top mesh would then need more of the drop.
 
-Hand-off views
---------------
+The slice's drop is 0.77% in its base sign-off. The top's share has not yet
+been met on a routed top.
 
-The Makefile builds these views for each revision under
-``build/depth_merge/REVISION/views/``. None of them has been built yet.
+Revisions
+---------
+
+Both revisions have the same ports and behave alike until a configuration
+packet with opcode 5 (``SET_BOUNDS``) or 6 (``SET_DEPTH_MODE``) arrives,
+which the base revision ignores. The final revision is an ECO on the base.
 
 .. list-table::
    :header-rows: 1
 
-   * - view
+   * - item
+     - base
+     - final
+   * - outline, pins, pin order, slice places and orientations
+     - as fixed at RTL freeze
+     - the same, checked by ``make geometry`` and sign-off's frozen comparison
+   * - slice logic
+     - compare lanes with the eight compare functions
+     - adds the depth-bounds test and the reversed floating-point compare
+   * - slice layout and views
+     - routed slice
+     - the base slice with the added logic, placed in the same floorplan
+   * - slice insertion delay
+     - the top's tree is balanced to it
+     - within 10 ps of the base at SS, TT and FF
+   * - top logic
+     - the top's units around the eight slices
+     - unchanged
+   * - top layout
+     - routed top
+     - the base layout with the final slice views and added hold buffers
+   * - slice scan chains
+     - 608 or 609 flops
+     - longer by the added registers, at most 700
+   * - sign-off configuration
+     - ``signoff/depth_slice.toml``, ``signoff/depth_merge.toml``
+     - ``signoff/depth_slice_final.toml``, ``signoff/depth_merge_final.toml``
+
+The timing views of the two revisions differ, so each SoC must use the views
+of its own revision.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of both revisions and both levels, each
+from its level's signed-off database, under
+``build/handoff/REVISION/LEVEL/`` (``make handoff-base`` and
+``make handoff-final`` write one revision). The core needs the top's views
+(``depth_merge``). The slice's views serve flat timing of the whole unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
      - content
+   * - ``LEVEL.gds``
+     - full layout (the top's includes the slices)
+   * - ``LEVEL.lef``
+     - abstract with the pins, every used layer blocked over the die
+   * - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
+     - timing model at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V,
+       0 C), in mode ``func``
+   * - ``LEVEL_slow.latency`` and the same for typ and fast
+     - mean register arrival in ps
+   * - ``LEVEL.v``
+     - netlist of the layout without physical cells, slices as hard blocks
+   * - ``LEVEL.spef``
+     - extracted parasitics, one file for every corner since the PDK has one
+       set of extraction rules
+   * - ``LEVEL_func.sdc``, ``LEVEL_scan.sdc``
+     - the mode's constraints as sign-off reads them, written out whole
+
+Each Liberty model is written in an OpenROAD session with that corner's
+libraries alone, from the mode ``func`` constraints without their driving
+cells. The chip drives every pin from its own cells, and a driving cell in
+the model would be counted into every arc. The top's model is written with
+the slices' Liberty models of the same revision and corner.
+
+The written SDC files set the port delays against a register near the mean
+clock arrival (``-reference_pin``), so they hold only with the netlist of the
+same hand-off.
+
+The top's LEF gives the bounding box as its size, and its blockages follow
+the L, so the notch is free on every layer. The PDK's technology LEF has no
+overlap layer, so a chip placement check must allow the rasterizer inside
+the unit's bounding box.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision and level
      - status
-   * - GDS
-     - full layout, slices included
-     - not built yet
-   * - LEF
-     - abstract with pins, blockages on M1 to M9
-     - not built yet
-   * - Liberty
-     - timing model per corner: SS 0.63 V 100 C, TT 0.7 V 25 C, FF 0.77 V 0 C
-     - not built yet
-   * - netlist
-     - Verilog of the final layout, slices as hard blocks
-     - not built yet
-   * - SPEF
-     - parasitics of the top per corner
-     - not built yet
-   * - SDC
-     - constraints of modes ``func`` and ``scan``
+   * - base ``depth_slice``
+     - built from the routed slice (fourth pass after one ECO round). The
+       Liberty, LEF, netlist and GDS equal the slice flow's own views.
+   * - base ``depth_merge``
+     - not built yet, since no routed top exists. The LEF, the three Liberty
+       models and both SDC files were tried on run 19 at global route.
+   * - final ``depth_slice`` and ``depth_merge``
      - not built yet
 
-The memories inside the slices have typical-only timing models, so timing
-figures that pass through them are estimates. The ports are all registered
-inside the unit, so the port timing in the Liberty views does not depend on
-the memories.
+Estimates
+---------
+
+The banks (``fakeregfile_64x64``) and the summary store
+(``fakeram7_64x256``) inside each slice have typical-only timing models
+(0.7 V, 25 C). They are read at every corner with a 10% derate. The slice's
+internal setup and hold slack on paths through them, the one-cycle compare
+loop among them, is therefore an estimate at every corner. So are the power
+and the static drop, which take 2.0 mW per bank and 3.5 mW per summary store.
+
+No port path of either level passes through a memory. The top's ports are
+registered in its bands, and the slice's ports reach no memory pin without a
+register between, so the port arcs of the Liberty views do not depend on the
+memory models.

@@ -157,10 +157,10 @@ Configuration packet:
      - slot in bits 10:5, flush in bit 11
    * - 5
      - ``SET_BOUNDS`` (final revision)
-     - lower bound in bits 28:5, upper bound in bits 52:29, enable in bit 53
+     - bounds and enable, given under Final revision
    * - 6
      - ``SET_DEPTH_MODE`` (final revision)
-     - reversed floating-point compare in bit 5
+     - depth mode, given under Final revision
    * - 7 to 15
      - reserved
      - none
@@ -502,26 +502,225 @@ quad was accepted.
 Final revision
 --------------
 
-The final revision adds two pass terms to every compare lane. Their settings
-arrive as configuration packets, so no port changes. The base revision
-ignores both opcodes.
+The final revision adds two terms to the pass decision of every compare
+lane, a depth-bounds test and a reversed floating-point compare. Their
+settings arrive in two configuration packets, so no port changes. The base
+revision ignores both opcodes. Latency, throughput and the ordering rules are
+those of the base revision in every setting.
 
-``SET_BOUNDS`` enables the depth-bounds test. A covered sample then passes
-only when the compare function holds and its stored depth lies within the
-lower and upper bound, both included. The stored depth is the one that the
-compare reads, so an unwritten sample is tested as the tile clear value.
+.. list-table::
+   :header-rows: 1
 
-``SET_DEPTH_MODE`` with bit 5 set selects the reversed floating-point
-compare. Depths are then read as unsigned floating-point values (8-bit
-exponent, 16-bit mantissa), whose order is the order of the 24-bit codes, and
-every compare function is evaluated in the reversed order: ``LESS`` passes
-when the new depth is above the stored one, ``GEQUAL`` when it is at or below
-it, and so on. ``EQUAL``, ``NOTEQUAL``, ``NEVER`` and ``ALWAYS`` do not
-change.
+   * - packet
+     - bits
+     - field
+   * - ``SET_BOUNDS`` (opcode 5)
+     - 28:5
+     - lower bound, a 24-bit depth code
+   * -
+     - 52:29
+     - upper bound, a 24-bit depth code
+   * -
+     - 53
+     - enable of the bounds test
+   * - ``SET_DEPTH_MODE`` (opcode 6)
+     - 5
+     - 1 selects the reversed floating-point compare, 0 the normal compare
 
-A change of depth mode drains the slice's pipeline and its summary updates
-first, like a change of compare function. Coarse reject takes its bound and
-its comparison from the effective order: in reversed mode ``LESS`` and
-``LEQUAL`` use the subblock minimum and reject a quad whose maximum is below
-it, and ``GREATER`` and ``GEQUAL`` use the maximum. The bounds test never
-rejects coarsely. Reload words ignore both settings.
+Every ``SET_BOUNDS`` writes all three fields, so a packet with the enable
+clear still loads both bounds. Other bits of both packets are ignored.
+After reset the bounds test is disabled and the depth mode is normal, and
+the unit behaves as the base revision until one of the two packets sets
+them. The bound values after reset are never seen. ``TILE_OPEN`` and
+``TILE_CLOSE`` leave both settings as they are, so they hold across tiles.
+
+Pass decision
+~~~~~~~~~~~~~
+
+A covered sample passes when the compare function holds between its new
+depth and its stored depth, in the order that the depth mode selects, and,
+with the bounds test enabled, its stored depth lies within the bounds. The
+stored depth is defined as in the base revision. It is the written depth
+when the sample's valid bit is set, and the tile clear value when it is
+clear. Depth, tag and valid bit are written for a passing sample when depth
+writes are enabled, as in the base revision, so a sample that fails either
+term is not written.
+
+Bounds test
+~~~~~~~~~~~
+
+The bounds test reads the stored depth, never the new depth, and compares
+it with both bounds as an unsigned 24-bit code. A sample is within the
+bounds when lower <= stored <= upper, so both bounds are included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bounds (lower, upper)
+     - stored depth
+     - bounds test
+   * - 0x400000, 0x7FFFFF
+     - 0x3FFFFF or 0x800000
+     - fails
+   * - 0x400000, 0x7FFFFF
+     - 0x400000 or 0x7FFFFF
+     - passes
+   * - 0x500000, 0x500000
+     - 0x500000
+     - passes
+   * - 0x500001, 0x500000
+     - any
+     - fails
+   * - 0x000000, 0xFFFFFF
+     - any
+     - passes
+
+With the lower bound above the upper bound no sample passes, under
+``ALWAYS`` as well, and nothing is written while that setting stands. An
+unwritten sample is tested as the tile clear value. When the bounds exclude
+the tile clear value, no unwritten sample of the tile can pass, whatever its
+new depth and the compare function. A ``SET_CLEAR`` does not change this
+until the next ``TILE_OPEN`` latches the new clear value.
+
+The bounds are compared in code order in both depth modes. The depth mode
+reverses the compare function and never the bounds test.
+
+Reversed floating-point compare
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In reversed mode a depth is an unsigned floating-point number with an 8-bit
+exponent in bits 23:16 and a 16-bit mantissa in bits 15:0. The format has
+no sign bit, so it has a single zero, the code 0x000000, and no negative
+zero. No code stands for infinity or NaN. Exponent 0 holds the zero and the
+denormals, and codes with exponent 0xFF are ordinary values above all
+others. Since the exponent lies above the mantissa and there is no sign, the
+order of the values is the order of the codes as unsigned integers. For
+example 0x00FFFF lies below 0x010000, and 0x7FFFFF below 0x800000.
+
+The unit therefore compares the codes as unsigned integers in both modes,
+and reversed mode swaps the direction of every compare function:
+
+.. list-table::
+   :header-rows: 1
+
+   * - code
+     - function
+     - normal mode, passes when
+     - reversed mode, passes when
+   * - 0
+     - ``NEVER``
+     - never
+     - never
+   * - 1
+     - ``LESS``
+     - new < stored
+     - new > stored
+   * - 2
+     - ``EQUAL``
+     - new = stored
+     - new = stored
+   * - 3
+     - ``LEQUAL``
+     - new <= stored
+     - new >= stored
+   * - 4
+     - ``GREATER``
+     - new > stored
+     - new < stored
+   * - 5
+     - ``NOTEQUAL``
+     - new != stored
+     - new != stored
+   * - 6
+     - ``GEQUAL``
+     - new >= stored
+     - new <= stored
+   * - 7
+     - ``ALWAYS``
+     - always
+     - always
+
+The clear value and the tile clear value are codes, set and latched as in
+the base revision, and the depth mode does not change them. The clear value
+after reset is 0xFFFFFF in both modes, so a quad under ``LESS`` in reversed
+mode before any ``TILE_OPEN`` never passes, since no code lies above
+0xFFFFFF. A flush sends depths as codes in either mode, and an unwritten
+sample as the tile clear value with tag 0.
+
+Coarse reject
+~~~~~~~~~~~~~
+
+The subblock summary is kept in code order in both modes. Writes and reload
+words widen it as in the base revision, and the depth mode never changes
+it. Coarse reject takes its bound and its comparison from the compare
+function with the reversal applied. The quad's minimum and maximum are those
+of its covered samples' depth bits 23:8, as in the base revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - normal mode, rejected when
+     - reversed mode, rejected when
+   * - ``LESS``, ``LEQUAL``
+     - quad minimum > subblock maximum
+     - quad maximum < subblock minimum
+   * - ``GREATER``, ``GEQUAL``
+     - quad maximum < subblock minimum
+     - quad minimum > subblock maximum
+   * - other functions
+     - never
+     - never
+
+The bounds test never rejects a quad coarsely. A quad that fails only the
+bounds test takes the issue cycles of a quad that is tested in full. A
+rejected quad returns an empty mask, which is what the full test gives, so
+coarse reject is seen at the ports only in timing.
+
+Setting changes beside quads
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both packets take effect for every transfer after them in acceptance order
+and for none before them, like ``SET_COMPARE``. A quad uses the settings of
+its place in that order even when its compare happens after the packet has
+reached the slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - transfers, in acceptance order
+     - settings used
+   * - quad A on port 0 and the packet on port 1, same edge
+     - A uses the old settings
+   * - the packet on port 0 and quad B on port 1, same edge
+     - B uses the new settings
+   * - quad C on the edge before the packet
+     - C uses the old settings
+   * - quad D on the edge after the packet
+     - D uses the new settings
+
+Before a ``SET_DEPTH_MODE`` takes effect, every quad ahead of it has
+completed, including its summary update, since the new order makes coarse
+reject read the other subblock bound. The slice drains its pipeline for it
+as for a change of compare function. A ``SET_BOUNDS`` may be applied without
+a drain, since coarse reject does not read the bounds. Whether the slice
+drains for it is seen only in timing.
+
+Two quads on one sample with a ``SET_DEPTH_MODE`` between them behave as if
+the unit processed one transfer at a time. The later quad compares, in the
+new order, against the depth that the earlier one wrote, and its coarse test
+reads a summary that includes the earlier quad's update. This holds for any
+spacing, including a write, the packet and the next quad on the same pixel
+or subblock on three consecutive edges, and the packet on port 1 beside the
+write with the next quad on the following edge. The failing case is row R15
+of the Depth merge unit design review.
+
+Reload words
+~~~~~~~~~~~~
+
+Reload words ignore both settings. Each word writes the depth and tag of
+both its samples and sets both valid bits, and widens the summary, exactly
+as in the base revision. A ``SET_BOUNDS`` or ``SET_DEPTH_MODE`` behind a
+``TILE_OPEN`` with reload is applied only after the merge, like every packet
+behind it. A tile flushed in one mode can be reloaded in the other, since
+the saved depths and summary are codes and are restored unchanged.

@@ -271,6 +271,55 @@ plan, and each is described in the row of the run that covers it.
 Case 4 concerns the reversed floating-point compare of the final revision.
 It belongs to the final revision's test changes and is not run on the base.
 
+Final revision
+--------------
+
+The final revision's bench is the base bench with ``eco/final/bench.patch``
+applied by ``make final-sources`` to a copy under ``build/final/src``. The
+patch gives the model a revision switch (``DepthMergeModel(revision=...)``,
+base by default), teaches ``model/make_cases.py`` the new packets and adds a
+``+cases=`` argument to the bench, so that the final runs read the cases that
+the patched generator writes into the copy. The committed base cases stay as
+they are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it adds
+   * - ``+test=compare_functions +seed=8``
+     - The base part, then every function in reversed mode at 0x7FFFFF,
+       0x800000 and 0x800001, with and without writes; the zero, the
+       exponent edges and 0xFFFFFF back to back on one pixel from both ports;
+       reversed coarse reject, including the wrong-rule and wrong-bound cases
+       of review row R15; ``SET_DEPTH_MODE`` beside a quad and on the edges
+       before and after; a write, a mode change and a quad on the written
+       sample with 0 to 3 idle cycles between them (R15).
+   * - ``+test=bounds +seed=12``
+     - Both bounds at and beside every bit of a stored code, lower above
+       upper, single-code and full-range bounds, the clear value, bounds in
+       reversed mode, ``SET_BOUNDS`` beside quads on either port and on
+       adjacent edges (R40), and reload words under both settings.
+   * - ``+test=random_final +seed=13``
+     - The base random mix with bounds (edges and lower above upper) and
+       depth-mode changes, 1,400 steps.
+
+The sign-off configuration of the final revision allows twelve runs, so
+``random_a`` and ``random_b`` are left out of its list; ``random_final``
+carries the same traffic. ``signoff run signoff/depth_slice_final.toml --only
+design,bench`` passed 14 of 14 design and 15 of 15 bench items on the patched
+RTL (``build/so_final_bench``). On the base RTL the three runs above fail at
+their first final-revision step, so they reach the new logic.
+
+Mutants drawn on the patched RTL (``signoff run signoff/depth_slice_final.toml
+--only mutants,coverage``, ``build/so_final_mut``) meet their bars. Every
+mutant placed in the new lane and settings logic was killed. Four survive,
+all in base logic: 15 (bank 1's inverted write clock, proved equivalent on
+the base), 18 (``issue.sv`` ``held_started`` in ``pop_on_reject``) and 91 and
+96 (``depth_slice.sv`` bank write enable held on with an all-zero write mask,
+the base's zero-mask write). They stay listed until a test or a proof on the
+final revision settles them.
+
 Results
 -------
 
@@ -688,7 +737,8 @@ add failures, and none of the runs above has one.
 Not covered
 -----------
 
-- The final revision's bounds test and reversed compare (case 4, R15).
+- The final revision's bounds test and reversed compare on the base bench
+  (case 4, R15). They run in the final revision's own bench.
 - Scan shift and ``scan_en``, which the scan shift simulation covers. The
   bench holds ``scan_en`` and ``scan_in`` at 0, and ``test_mode`` at 0
   except in ``reset_long``.
