@@ -30,6 +30,12 @@ step model_tests python3 -m pytest -q model
 step bench signoff run signoff/depth_merge.toml --only lock,design,bench,mutants --out build/ci/signoff_bench
 step coverage make coverage
 
+# FINAL REVISION
+# The patched copy of the sources, its model tests and its bench.
+step final_sources make final-sources
+step final_model_tests python3 -m pytest -q build/final/src/model
+step final_bench signoff run signoff/depth_slice_final.toml --only lock,design,bench --out build/ci/signoff_final_bench
+
 # SLICE THROUGH GLOBAL PLACEMENT
 step slice_flow make ci-flow
 step slice_early signoff run signoff/depth_slice.toml --early "$(make -s print-slice-gp-odb)" --out build/ci/early_slice
