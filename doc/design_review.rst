@@ -371,10 +371,11 @@ plan alone.
      - The derivation table of the top tree does not follow from the plan's
        own unit costs (slice 0 works out at about 195 ps, not 351 ps).
      - minor
-     - Open. The table holds measured arrivals; the unit costs in the text are
-       per stage and per um of detour only and leave out the gate and leaf
-       stages. The text is to be corrected.
-     - open
+     - The text now says that the unit costs hold for a stage that drives
+       only the next one, gives the measured stage costs of the west line
+       (61 to 98 ps at SS on run 20), and that the table holds measured
+       arrivals.
+     - plan, section Top clock tree; run 20 global-route timing report
    * - R37
      - Restitching the top's chains after the tree might take in the
        synchronizer's flops or add a second pair of ``test_mode`` gates.
@@ -436,16 +437,17 @@ plan alone.
        after a reset, so a source that keeps offering beat 100 of a tile
        through a reset would have it merged as word 0 of the next reload.
      - moderate
-     - Open. Proposed: the specification states that the first beat
-       accepted after reset belongs to the first reload opened after it,
-       and that the sources and receivers restart with the unit; a bench run
-       resets in mid-reload and in mid-flush.
-     - open
+     - The specification now states that the first beat accepted after
+       reset is beat 0 of the first reload opened after it, and that the
+       source and the receiver restart with the unit. A bench run that
+       resets in mid-reload and in mid-flush is still to be written.
+     - open (bench run)
    * - R43
      - The stated latency without contention does not say whether a
        configuration packet queued ahead of a quad counts as contention; a
        depth-mode change beside a quad delays it by the drain.
      - minor
-     - Open. Proposed: contention includes any transfer ahead in the slice,
-       and the drain's cost is stated.
-     - open
+     - The specification now counts any transfer ahead of the quad in its
+       slice, and a drain, as contention. The drain's length in cycles is
+       not stated.
+     - bench ``latency`` (lone quads only)

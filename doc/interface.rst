@@ -382,7 +382,10 @@ to an output fits in one cycle. A pulse that no rising edge sees still
 resets the unit, since the synchronizer is cleared asynchronously, and the
 outputs fall on the next edge. Transfers accepted up to and including that
 edge are discarded. No pass mask returns for them, a writeback in progress stops,
-and accepted reload beats are dropped. After the release, the ready outputs
+and accepted reload beats are dropped. Beats are counted afresh: the first
+reload beat accepted after reset is beat 0 of the first ``TILE_OPEN`` with
+reload accepted after it, so the reload source and the writeback receiver
+must restart with the unit. After the release, the ready outputs
 rise once every slice's buffers are empty and the top's credit counters are
 full, within 12 cycles. A transfer accepted on the first edge on which ready is
 high is processed normally, against the state after reset given above. The
@@ -396,7 +399,9 @@ A fully covered quad takes ``16 / LANES`` issue cycles in its slice, one
 cycle for each half-quad at ``LANES = 8``. A half-quad without coverage is
 skipped, and a coarse-rejected quad takes one cycle. Without contention the
 pass mask is offered ``5 + 16 / LANES`` cycles after the edge that accepted
-the quad: 7 at ``LANES = 8``. The unit accepts two quads per cycle as long as
+the quad: 7 at ``LANES = 8``. A transfer ahead of the quad in its slice is
+contention, and so is a drain: a configuration packet that drains the
+pipeline delays the quads behind it by the drain. The unit accepts two quads per cycle as long as
 no slice is offered more than ``LANES`` samples per cycle on average and the
 outputs are ready. Each port has 16 pass mask entries, so a port can have at
 most 16 quads between acceptance and pass mask transfer.

@@ -343,6 +343,12 @@ Derivation
 Port budgets and the slice views count arrivals midway between the early
 and the late arrival, and so does the balance. One trunk stage with 90 um
 of M5 wire (estimated at 19 ohm/um) costs about 30 ps at SS and 19 ps at FF.
+That is the cost of a stage that drives only the next one over that
+distance. The stages of the west line drive 130 to 150 um and the taps of
+the branches as well, and on run 20 at global route they took 61 to 98 ps
+each at SS, with 117 to 149 ps of slew at their inputs. The table below
+therefore holds arrivals measured on the trial, not sums of the unit costs,
+and slice 0's pin arrived at 455.8 ps at SS on run 20's global route.
 A um of detour wire adds about 0.36 ps at SS and 0.33 ps at FF. The slice's
 own latency is 261.8, 205.1 and 174.1 ps at SS, TT and FF (a ratio of 0.665
 from SS to FF).

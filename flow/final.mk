@@ -28,3 +28,6 @@ $(FINAL_WORK)/sources.done: $(FINAL_WORK)/sources.stamp
 
 .PHONY: final-sources
 final-sources: $(FINAL_WORK)/sources.done
+
+# FINAL SLICE
+include flow/depth_slice/final.mk

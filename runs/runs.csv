@@ -46,3 +46,11 @@ depth_merge,run 17 old grid with the false paths at placement,6d8de7b,global rou
 depth_merge,run 18 old grid without the false paths at placement,6d8de7b,global route,-405.5,not recorded,not recorded,2,not run,150833,"flow 170b48b with the grid of 16a1689 (false paths after the tree only); flow SDC figure"
 depth_merge,run 19 designed tree and new grid,6d8de7b,clock tree,not recorded,not recorded,not recorded,not run,not run,150833,"flow 170b48b; register skew 52.5 ps SS; 11 pass_reorder port registers at +31.5 to +34.3 ps (checks/clock_tree.py, limit 30 ps); 3,891 hold cells"
 depth_merge,run 19 designed tree and new grid,6d8de7b,global route,-353.1,-110501.6,not recorded,8,not run,150833,flow 170b48b; flow SDC
+depth_slice,fourth pass ECO with via resistance,6d8de7b,sign-off,-5.2,-22.6,6.5,0,0,11259,"flow 23ae6ef^ (build/slice_eco2.log); judge read +8.7 ps after one round; sign-off run signoff_slice6 OPEN: setup -5.2 ps on 13 endpoints, 28 checks pass; clock report SS 45.5 ps PASS, FF 47.3 ps over 47"
+depth_slice,ECO with the SDC read after the parasitics,6d8de7b,detailed route,-1.4,-1.4,7.3,0,0,11259,"build/slice_eco3.log; round 1 (17 cells) read -1.4 ps; round 2 crashed in repair_timing (rsz stitchTrees from UnbufferMove)"
+depth_slice,ECO with 10 ps margin and no buffer removal,6d8de7b,detailed route,-0.5,-0.9,5.3,0,0,11259,"build/slice_eco4.log; round 1 (25 cells, 50 resized) read -0.5 ps after the reroute, where repair had reached +10 ps on estimates; not kept"
+depth_merge,run 20 boxes filled and long wires buffered,6d8de7b,clock tree,-121.3,-1136.3,-45.9,not run,not run,150833,"flow 23ae6ef; clock report PASS at SS, TT and FF (skew 37.6 / 39.9 / 39.7 ps); 5,944 repeaters on nets over 100 um"
+depth_merge,run 20 boxes filled and long wires buffered,6d8de7b,global route,-230.7,-58727.1,not recorded,13,not run,150833,"flow 23ae6ef, flow SDC (worst test_mode into slice2, held constant in the mode SDCs; next -35.7 ps)"
+depth_merge,run 20 boxes filled and long wires buffered,6d8de7b,detailed route,not run,not run,not run,13,"33,937 after the first pass, 15,550 / 15,917 / 7,436 after iterations 1 to 3 (killed)",150833,"8 threads; killed by the kernel's out-of-memory killer in iteration 4 (24.5 GB) while two slice ECO runs held 25 GB"
+depth_slice,ECO with 20 ps margin,6d8de7b,detailed route,-6.4,-36.4,5.7,0,0,11259,"build/slice_eco5.log; round 1 (40 cells, 542 resized) read -6.4 ps on the skid's cmd_take paths after the reroute; not kept; the stage keeps the fourth pass"
+depth_slice,final revision first ECO,final patch,final,-257.8,-53070,1.9,0,0,11259,"make slice-final-eco, 4 threads; 7,130 gates copied, 51 flops; loop to write mask +6.9 ps; sign-off --only timing,clocks,placement,goals FAIL slack, electrical (335 slew pins), parasitics (61 nets); runs/final_slice.rst"

@@ -254,3 +254,79 @@ is to read sign-off's parasitics instead, as the round in the ECO notes of
 ``signoff help closing`` does. The lines are in
 ``runs/excerpts/slice_pass4_eco.txt``. The project's clock report reads
 register skew 48.2 ps at SS and 48.5 ps at FF, against 47 ps.
+
+Why the ECO's judge disagreed
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two causes were found, one after the other.
+
+The technology LEF gives the cut layers no resistance, so the flow's
+extraction counted every via as a short. Sign-off sets the kit's via values
+first. The flow now does the same before every extraction
+(``flow/lib/via_resistance.tcl``, from the platform's ``setRC.tcl``). The
+second ECO run (``build/slice_eco2.log``) judged its first state at -0.5 ps,
+against sign-off's -0.7 ps on that database. Its round then read +8.7 ps,
+and sign-off (``signoff_slice6``) still read -5.2 ps on 13 endpoints, on the
+same path. So via resistance was not the 14 ps.
+
+The paths differ at the launch of the input delay::
+
+    judge      315.9  315.9   clock network delay (propagated)
+               565.8  881.7 v input external delay
+    sign-off   0.3299 ^ merge/buffer/entries[2].stored[53]$_DFF_P_/CLK
+               0.5658 0.8957 v input external delay
+
+The SDC takes the register nearest the mean clock arrival as the
+reference of its port delays when it is read. Sign-off reads the SPEF first.
+The flow's timing script and the ECO session read the SDC before any
+parasitics, so they picked a register whose routed arrival is 14 ps before
+the mean, and every input budget looked 14 ps longer than it is. Both now
+read the SDC after the parasitics. With that, the ECO's first round
+(``build/slice_eco3.log``) read -1.4 ps after its reroute and a second round
+crashed in repair (``rsz::Resizer::stitchTrees`` from ``UnbufferMove``). The
+stage now repairs with ``-skip_buffer_removal`` and a margin of 10 ps.
+
+The same ``signoff_slice6`` run read register skew 45.5 ps at SS and 47.3
+ps at FF in the project's clock report, after one leaf buffer was trimmed
+(``clkbuf_leaf_8_issue_stage/held_clk``, BUFx24 to BUFx8). At FF the
+earliest registers stand in a dozen groups within 1 ps of each other, so
+the trim now also tries larger drives on the clock path of the latest
+register, up to its clock gate.
+
+Rounds with the judge aligned
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the SDC read after the parasitics, the ECO's first judgement of the
+fourth pass reads -0.5 ps, against sign-off's -0.7 ps. Two more runs of the
+stage followed, each with one round:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - repair margin
+     - repair
+     - after the reroute
+   * - ``build/slice_eco4.log``
+     - 10 ps
+     - 25 cells added, 50 resized; +10.0 ps on estimated wires
+     - -0.5 ps, -0.9 ps in all; not kept
+   * - ``build/slice_eco5.log``
+     - 20 ps
+     - 40 cells added, 542 resized
+     - -6.4 ps, -36.4 ps in all; not kept
+
+Both rounds end on the same path, from ``cmd_take[0]`` through the skid's
+select buffer (a BUFx24 with 66 loads) into entry 2::
+
+     66   66.6   46.6   33.7 1066.0 ^ skid/place6362/Y (BUFx24_ASAP7_75t_SL)
+      1    0.8   34.2   75.0 1141.0 v skid/_14415_/Y (NOR2x1_ASAP7_75t_R)
+
+Repair reads the new and changed nets from placement, where this path met
+its margin, and every round routes every wire again, which moves the
+routed slack of the skid's input paths by 7 to 10 ps either way. The stage
+therefore keeps the fourth pass as it stands, and the slice's sign-off
+stays at -0.7 ps on 3 endpoints. The next fix belongs at the cause: an
+incremental reroute of the changed nets only, and a select buffer per
+bit group placed by the group's registers rather than one net over the
+group's whole spread.

@@ -595,3 +595,75 @@ from the mean against 30 ps (sign-off's own limit is 47.15 ps). The tree's
 rounds were tuned on run 15's placement, where the same script passed, so
 the north taps that feed ``pass_reorder`` need another round on each new
 placement. Detailed routing has not run.
+
+Run 20
+~~~~~~
+
+Run 20 is the flow of 23ae6ef from synthesis, with the views of the
+slice's fourth pass after its first ECO round (``slice_views_pass4``, latency
+267.1, 207.5 and 173.4 ps at SS, TT and FF). Two changes follow from run 19.
+
+Each unit box is now filled by its cells' spread, stretched as well as
+shrunk. On run 19 the reorder cells kept a narrow spread in y, and the
+25 um tile at x 300, y 250 um held 73% of its area in cells after global
+route, where run 15 left 8,592 router violations. On run 20 the same tile
+holds 50% and its neighbours 18 to 39%::
+
+    [INFO FLW-0005] reorder: 7378 cells, 947 um2 into 47.5 x 56.9 um, scaled by 0.33 x 1.36
+
+The worst path at global route of the first run 20 build went from the
+column buffer above slice 1 to the reorder box, 215 um with no repeater::
+
+     7   59.23   56.60   58.82 1026.91 ^ column0_north_849/Y (BUFx4_ASAP7_75t_SL)
+               1012.82  337.62 1364.53 ^ pass_reorder/_08774_/C (AND4x2_ASAP7_75t_SL)
+
+The estimate takes M4 to M7 at about 60 ps for that wire, but global route
+puts band nets on M2 and M3 too. The tree stage now runs ``repair_design
+-max_wire_length 100`` before timing repair, which put 5,944 repeaters on
+3,527 nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 19
+     - run 20
+   * - register skew, SS / TT / FF (project's clock report)
+     - 52.5 / 49.6 / 49.5 ps
+     - 37.6 / 39.9 / 39.7 ps, PASS at every corner
+   * - worst port register from the mean
+     - +34.3 ps
+     - +24.7 ps
+   * - global route overflow
+     - 8
+     - 13 (M4 2, M6 7)
+   * - setup at global route, flow SDC
+     - -353.1 ps
+     - -230.7 ps (``test_mode`` into ``slice2``, a port that the mode SDCs
+       hold constant); -35.7 ps on the next, ``slice0`` into ``pass_reorder``
+   * - hold after the tree's repair, FF
+     - not recorded
+     - -45.9 ps at ``quad_ingress/skid_data1[0]``, TNS -135.9 ps
+
+The hold miss at the quad inputs comes from the port budget's reference
+register, which is clocked 56 ps before the mean at FF (398 against 454 ps),
+while the ingress registers stand 15 ps after it. Detailed routing runs
+uncapped on 8 threads.
+
+Its detailed route ran uncapped on 8 threads::
+
+    [INFO DRT-0199]   Number of violations = 33937.    first pass, 29.5 min
+    [INFO DRT-0199]   Number of violations = 15550.    iteration 1, 35.1 min
+    [INFO DRT-0199]   Number of violations = 15917.    iteration 2, 12.2 min
+    [INFO DRT-0199]   Number of violations = 7436.     iteration 3
+
+Run 15 had 29,803 and 16,910 after its first two passes. In iteration 4,
+at 6,313 violations and 60%, the kernel's out-of-memory killer stopped the
+router (24.5 GB), because two slice ECO runs held another 25 GB of the
+machine's 47 GB::
+
+    Out of memory: Killed process 11628 (openroad.bin) total-vm:25102888kB, anon-rss:24537784kB
+
+The router writes its violation report only every fifth iteration, so no
+map of run 20 exists. The top's detailed route needs the machine to itself,
+or at least 26 GB.

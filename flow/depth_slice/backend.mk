@@ -31,13 +31,13 @@ $(SLICE_RESULTS)/5_route_unrepaired.odb: $(SLICE_RESULTS)/5_1_grt.odb
 # ECO
 # Rounds of repair on extracted parasitics with incremental placement and a
 # new detailed route, kept while they gain (flow/lib/eco.tcl). Repair aims
-# 5 ps past zero, and the leaf buffers are trimmed to a register spread 2 ps
+# 20 ps past zero, and clock buffers and gates are resized to a register spread 2 ps
 # inside the project's skew limit, to leave room for the reroute.
 $(eval $(call slice_stamp,eco,flow/lib/eco.tcl flow/lib/via_resistance.tcl $(SLICE_FLOW_DIR)/final_timing.tcl $(SLICE_TCL_COMMON) $(SLICE_SDC) $(SLICE_MODE_SDC) --config $(SLICE_CONFIG) --section LIBRARIES --section PLACEMENT --section "CLOCK TREE"))
 
 $(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_route_unrepaired.odb $(SLICE_STAMPS)/eco
 	ECO_INPUT=$(CURDIR)/$< ECO_OUTPUT=$(CURDIR)/$@ ECO_SDC=constraints/depth_slice/flow.sdc \
-		ECO_SETUP_MARGIN=5 ECO_SKEW_PS=45 \
+		ECO_SETUP_MARGIN=20 ECO_SKEW_PS=45 \
 		ECO_TIMING_SCRIPT=$(CURDIR)/$(SLICE_FLOW_DIR)/final_timing.tcl ECO_TIMING_SDC="$(SLICE_MODE_SDC)" \
 		$(SLICE_RUN) RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=eco > /dev/null
 	grep "^ECO" $(SLICE_LOGS)/eco.log | tee $(SLICE_REPORTS)/eco.txt

@@ -3,15 +3,17 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 source [file join [file dirname [file normalize [info script]]] setup.tcl]
 read_db $::env(TIMING_ODB)
 
+# ASAP7 has one set of extraction rules, so both corners read one SPEF. It
+# is read ahead of the SDC, which picks the register nearest the mean arrival
+# as it is read, as sign-off does.
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(TIMING_SPEF)
+}
+
 # The SDC sees a built tree, so port budgets count from the mean arrival.
 set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
 set_propagated_clock [all_clocks]
-
-# ASAP7 has one set of extraction rules, so both corners read one SPEF.
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(TIMING_SPEF)
-}
 set mode [file rootname [file tail $::env(TIMING_SDC)]]
 
 # SUMMARY

@@ -11,10 +11,6 @@ set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 3}]
 set threads $::env(NUM_CORES)
 read_db $::env(ECO_INPUT)
 
-# The routed tree is built, so port budgets count from the mean arrival.
-set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
-set_propagated_clock [all_clocks]
 if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
   source $::env(LAYER_PARASITICS_FILE)
 } else {
@@ -114,12 +110,13 @@ proc gains {state best} {
 }
 
 # SKEW TRIM
-# The tree builder leaves a few leaf buffers a little early. While the spread
-# of register arrivals at the slow or the fast corner is above ECO_SKEW_PS, the buffer
-# that drives the earliest register tries each smaller drive, and the one
-# with the smallest spread is kept if it narrows the spread. A smaller
-# buffer also unloads the net above it, so one size down can make its
-# neighbours earlier and widen the spread.
+# The tree builder leaves a few leaf buffers a little early and a few
+# subtrees a little late. While the spread of register arrivals at the slow
+# or the fast corner is above ECO_SKEW_PS, the leaf buffer of the earliest
+# register tries each smaller drive, and the clock path of the latest one
+# each larger drive up to its clock gate; a size is kept if it narrows the
+# spread. A smaller buffer also unloads the net above it, so one size down
+# can make its neighbours earlier and widen the spread.
 set ::buffer_steps {BUFx24 BUFx16f BUFx12f BUFx10 BUFx8 BUFx6f}
 proc register_arrivals {property} {
   set arrivals {}
@@ -152,47 +149,101 @@ proc arrival_spread {} {
   return $result
 }
 
+# The cells that clock a register, from its leaf buffer up to the first
+# clock gate, nearest first.
+proc clock_drivers {pin} {
+  set drivers {}
+  while {[llength $drivers] < 6} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      break
+    }
+    set driver_pin [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {$driver_pin eq ""} {
+      break
+    }
+    set cell [get_cells -of_objects $driver_pin]
+    set master [get_property $cell ref_name]
+    if {[string match ICG* $master]} {
+      lappend drivers $cell
+      break
+    }
+    if {![string match BUF* $master]} {
+      break
+    }
+    lappend drivers $cell
+    set pin [get_pins -of_objects $cell -filter "direction==input"]
+  }
+  return $drivers
+}
+
+# Tries the masters in sizes for a cell and keeps the one with the smallest
+# spread, if it narrows the spread by more than 0.1 ps.
+proc try_sizes {cell sizes spread} {
+  set master [get_property $cell ref_name]
+  set best_master $master
+  set best_spread $spread
+  foreach size $sizes {
+    set other [regsub {^[A-Za-z0-9]+?_} $master "${size}_"]
+    if {$other eq $master || [get_lib_cells -quiet */$other] eq ""} {
+      continue
+    }
+    replace_cell $cell $other
+    set trial [lindex [arrival_spread] 0]
+    if {$trial < $best_spread - 0.1} {
+      set best_master $other
+      set best_spread $trial
+    }
+  }
+  replace_cell $cell $best_master
+  if {$best_master ne $master} {
+    puts [format "ECO skew trim: %s %s to %s, spread %.1f to %.1f ps" [get_full_name $cell] $master \
+      $best_master $spread $best_spread]
+    return 1
+  }
+  return 0
+}
+
+# The earliest register's leaf buffer tries each smaller drive, and the
+# clock path of the latest register each larger one, up to its clock gate.
 proc trim_skew {target} {
   set steps 0
   set tried {}
   lassign [arrival_spread] spread arrivals
-  while {$spread > $target && [llength $tried] < 8} {
-    set driver ""
-    foreach entry $arrivals {
-      set net [get_nets -of_objects [lindex $entry 1]]
-      set candidate [get_cells -of_objects [get_pins -of_objects $net -filter "direction==output"]]
-      if {[get_full_name $candidate] ni $tried} {
-        set driver $candidate
-        break
+  while {$spread > $target && [llength $tried] < 12} {
+    set changed 0
+    set early [lindex [clock_drivers [lindex $arrivals 0 1]] 0]
+    if {$early ne "" && [get_full_name $early] ni $tried} {
+      lappend tried [get_full_name $early]
+      set master [get_property $early ref_name]
+      set size [lsearch $::buffer_steps [lindex [split $master _] 0]]
+      if {$size >= 0} {
+        set changed [try_sizes $early [lrange $::buffer_steps $size+1 end] $spread]
       }
     }
-    if {$driver eq ""} {
-      break
-    }
-    lappend tried [get_full_name $driver]
-    set master [get_property $driver ref_name]
-    set size [lsearch $::buffer_steps [lindex [split $master _] 0]]
-    if {$size < 0} {
-      puts "ECO skew trim stops at [get_full_name $driver] ($master)"
-      break
-    }
-    set best_master $master
-    set best_spread $spread
-    foreach step [lrange $::buffer_steps $size+1 end] {
-      set smaller [string map [list [lindex $::buffer_steps $size] $step] $master]
-      replace_cell $driver $smaller
-      set trial [lindex [arrival_spread] 0]
-      if {$trial < $best_spread - 0.1} {
-        set best_master $smaller
-        set best_spread $trial
+    if {!$changed} {
+      foreach cell [clock_drivers [lindex $arrivals end 1]] {
+        if {[get_full_name $cell] in $tried} {
+          continue
+        }
+        lappend tried [get_full_name $cell]
+        set master [get_property $cell ref_name]
+        if {[string match ICG* $master]} {
+          set sizes {ICGx2 ICGx3 ICGx4 ICGx5}
+        } else {
+          set size [lsearch $::buffer_steps [lindex [split $master _] 0]]
+          set sizes [lreverse [lrange $::buffer_steps 0 [expr {$size - 1}]]]
+        }
+        if {[try_sizes $cell $sizes $spread]} {
+          set changed 1
+          break
+        }
       }
     }
-    replace_cell $driver $best_master
-    if {$best_master ne $master} {
-      puts [format "ECO skew trim: %s %s to %s, spread %.1f to %.1f ps" [get_full_name $driver] $master \
-        $best_master $spread $best_spread]
-      incr steps
+    if {!$changed && $early ne "" && [get_full_name $early] in $tried} {
+      break
     }
+    incr steps $changed
     lassign [arrival_spread] spread arrivals
   }
   return $steps
@@ -230,6 +281,14 @@ proc route {report} {
 set start [clock seconds]
 set spef [file join $::env(RESULTS_DIR) eco_round0.spef]
 extract $spef
+
+# The routed tree is built, so port budgets count from the mean arrival. The
+# SDC picks the register nearest the mean as it is read, so it comes after
+# the parasitics: read before them, it took a register 14 ps early, and the
+# input paths that the round repaired missed by 5 ps at sign-off.
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
 set best [judge $::env(ECO_INPUT) $spef round0]
 set best_odb $::env(ECO_INPUT)
 set best_round 0
@@ -246,10 +305,10 @@ for {set round 1} {$round <= $rounds && (![clean $best] || ($round == 1 && $spre
   set done $round
   remove_fillers
   global_route -start_incremental
+  set before_cells [placements]
   if {$round == 1 && $spread > $skew_target} {
     set trims [trim_skew $skew_target]
   }
-  set before_cells [placements]
 
   # REPAIR
   # Nets that repair creates or changes are estimated from placement, and the
@@ -263,7 +322,10 @@ for {set round 1} {$round <= $rounds && (![clean $best] || ($round == 1 && $spre
   set margins {}
   append_env_var margins ECO_SETUP_MARGIN -setup_margin 1
   append_env_var margins TNS_END_PERCENT -repair_tns 1
-  repair_timing -setup {*}$margins
+
+  # Buffer removal crashed repair in a second round (rsz stitchTrees, from
+  # UnbufferMove), and a routed database has no buffers worth removing.
+  repair_timing -setup -skip_buffer_removal {*}$margins
 
   set margins {}
   append_env_var margins HOLD_SLACK_MARGIN -hold_margin 1
@@ -336,7 +398,10 @@ for {set round 1} {$round <= $rounds && (![clean $best] || ($round == 1 && $spre
 }
 
 # RESULT
+# A copy keeps its source's date, and a kept first state would leave the
+# output older than its prerequisites, so make would run the stage again.
 file copy -force $best_odb $::env(ECO_OUTPUT)
+file mtime $::env(ECO_OUTPUT) [clock seconds]
 puts [figures final $best]
 puts [format "ECO kept round%d of %d, %.1f min in all" $best_round $done \
   [expr {([clock seconds] - $start) / 60.0}]]
