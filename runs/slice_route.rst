@@ -330,3 +330,22 @@ stays at -0.7 ps on 3 endpoints. The next fix belongs at the cause: an
 incremental reroute of the changed nets only, and a select buffer per
 bit group placed by the group's registers rather than one net over the
 group's whole spread.
+
+Flavour round
+~~~~~~~~~~~~~
+
+The kit's L, R and SL cells share one layout apart from the implant, so a
+cell can change flavour on the routed database without moving a wire, and
+the extraction stays valid. The ECO stage now begins with such a round
+(``build/slice_eco6.log``)::
+
+    ECO flavour trim: clkbuf_leaf_8_issue_stage/held_clk BUFx24_ASAP7_75t_L to BUFx24_ASAP7_75t_R, spread 47.6 to 45.8 ps
+    ECO flavour trim: clkbuf_leaf_7_issue_stage/compare_clk BUFx24_ASAP7_75t_L to BUFx24_ASAP7_75t_SL, spread 45.8 to 44.5 ps
+    ECO flavour pass 1: 500 endpoints under 20 ps, 1114 cells to SL
+    ECO flavours: 2633 cells changed flavour or drive, 0 width changes undone, register spread 44.5 ps
+    ECO flavours setup    20.0 ps (total      0.0), hold    3.3 ps (total     0.0), limit misses 0, 2.4 min
+
+Repair's own size-up crashed in this session, in the global router's
+callback (``addDirtyNet`` from ``swapMaster``), so the swaps are made by the
+stage's own loop over the paths under the 20 ps margin. The round took 4.7
+minutes in all, against 45 for a reroute round.

@@ -29,10 +29,11 @@ $(SLICE_RESULTS)/5_route_unrepaired.odb: $(SLICE_RESULTS)/5_1_grt.odb
 	mv $(SLICE_RESULTS)/5_route.odb $@
 
 # ECO
-# Rounds of repair on extracted parasitics with incremental placement and a
-# new detailed route, kept while they gain (flow/lib/eco.tcl). Repair aims
-# 20 ps past zero, and clock buffers and gates are resized to a register spread 2 ps
-# inside the project's skew limit, to leave room for the reroute.
+# A flavour round first: cells on paths under the margin take the SL flavour
+# of their own layout, and clock buffers change flavour to narrow the
+# register spread to 2 ps inside the project's 47 ps, so no wire moves.
+# Rounds of repair with incremental placement and a new detailed route
+# follow only while timing is missed (flow/lib/eco.tcl).
 $(eval $(call slice_stamp,eco,flow/lib/eco.tcl flow/lib/via_resistance.tcl $(SLICE_FLOW_DIR)/final_timing.tcl $(SLICE_TCL_COMMON) $(SLICE_SDC) $(SLICE_MODE_SDC) --config $(SLICE_CONFIG) --section LIBRARIES --section PLACEMENT --section "CLOCK TREE"))
 
 $(SLICE_RESULTS)/5_route.odb: $(SLICE_RESULTS)/5_route_unrepaired.odb $(SLICE_STAMPS)/eco

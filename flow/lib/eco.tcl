@@ -249,6 +249,122 @@ proc trim_skew {target} {
   return $steps
 }
 
+# FLAVOURS
+# The kit's L, R and SL cells share one layout apart from the implant, so a
+# cell can change flavour on a routed database without moving a wire.
+proc flavour {master suffix} {
+  if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $master -> stem]} {
+    return ""
+  }
+  set other $stem$suffix
+  if {$other eq $master || [get_lib_cells -quiet */$other] eq ""} {
+    return ""
+  }
+  return $other
+}
+
+proc try_masters {cell masters spread} {
+  set master [get_property $cell ref_name]
+  set best_master $master
+  set best_spread $spread
+  foreach other $masters {
+    replace_cell $cell $other
+    set trial [lindex [arrival_spread] 0]
+    if {$trial < $best_spread - 0.1} {
+      set best_master $other
+      set best_spread $trial
+    }
+  }
+  replace_cell $cell $best_master
+  if {$best_master ne $master} {
+    puts [format "ECO flavour trim: %s %s to %s, spread %.1f to %.1f ps" [get_full_name $cell] $master \
+      $best_master $spread $best_spread]
+    return 1
+  }
+  return 0
+}
+
+# The leaf buffer of the earliest register tries the slower flavours, and
+# the clock path of the latest register the faster ones.
+proc trim_flavours {target} {
+  set steps 0
+  set tried {}
+  lassign [arrival_spread] spread arrivals
+  while {$spread > $target && [llength $tried] < 16} {
+    set changed 0
+    set early [lindex [clock_drivers [lindex $arrivals 0 1]] 0]
+    if {$early ne "" && [get_full_name $early] ni $tried} {
+      lappend tried [get_full_name $early]
+      set master [get_property $early ref_name]
+      set slower [lsearch -all -inline -not [list [flavour $master L] [flavour $master R]] ""]
+      if {[string match *_SL $master] || [string match *_L $master]} {
+        set changed [try_masters $early $slower $spread]
+      }
+    }
+    if {!$changed} {
+      foreach cell [clock_drivers [lindex $arrivals end 1]] {
+        if {[get_full_name $cell] in $tried} {
+          continue
+        }
+        lappend tried [get_full_name $cell]
+        set master [get_property $cell ref_name]
+        set faster [lsearch -all -inline -not [list [flavour $master SL] [flavour $master L]] ""]
+        if {[string match *_R $master]} {
+          set faster [lsearch -all -inline -not [list [flavour $master L] [flavour $master SL]] ""]
+        } elseif {[string match *_L $master]} {
+          set faster [lsearch -all -inline -not [list [flavour $master SL]] ""]
+        } else {
+          set faster {}
+        }
+        if {[llength $faster] && [try_masters $cell $faster $spread]} {
+          set changed 1
+          break
+        }
+      }
+    }
+    if {!$changed && ($early eq "" || [get_full_name $early] in $tried)} {
+      break
+    }
+    incr steps $changed
+    lassign [arrival_spread] spread arrivals
+  }
+  return $steps
+}
+
+# Repair's own size-up crashed here in the global router's callback
+# (addDirtyNet from swapMaster), so the cells of the paths under the margin
+# take the fastest flavour of their own layout by this loop instead.
+proc swap_paths {margin} {
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    set swapped 0
+    set ends [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max $margin]
+    foreach end $ends {
+      foreach point [get_property $end points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port]} {
+          continue
+        }
+        set cell [get_cells -of_objects $pin]
+        set master [get_property $cell ref_name]
+        if {[string match ICG* $master] || [string match *DFF* $master] || [string match SDF* $master]
+            || [string match DHL* $master] || [string match DLL* $master]} {
+          continue
+        }
+        set faster [flavour $master SL]
+        if {$faster eq "" || [get_property $pin direction] ne "output"} {
+          continue
+        }
+        replace_cell $cell $faster
+        incr swapped
+      }
+    }
+    puts "ECO flavour pass $pass: [llength $ends] endpoints under $margin ps, $swapped cells to SL"
+    if {!$swapped} {
+      break
+    }
+  }
+}
+
 # SNAPSHOT
 proc placements {} {
   set found [dict create]
@@ -295,11 +411,67 @@ set best_round 0
 set done 0
 puts [figures round0 $best]
 
-# ROUNDS
 set trims 0
 set skew_target [expr {[env_var_exists_and_non_empty ECO_SKEW_PS] ? $::env(ECO_SKEW_PS) : 1e9}]
 set spread [lindex [arrival_spread] 0]
 puts [format "ECO round0 register spread %.1f ps, the wider of the slow and fast corners" $spread]
+
+# FLAVOUR ROUND
+# Every full reroute moved the skid's input paths by 7 to 10 ps either way,
+# so a round first changes only cell flavours and drives of the same
+# footprint, which leaves every wire where it is and the extraction valid.
+if {![clean $best] || $spread > $skew_target} {
+  set round_start [clock seconds]
+  set before_cells [placements]
+  set flavours [trim_flavours $skew_target]
+  set margin [expr {[env_var_exists_and_non_empty ECO_SETUP_MARGIN] ? $::env(ECO_SETUP_MARGIN) : 0.0}]
+  swap_paths $margin
+
+  # A change of width would need legalization and routing, so it is undone.
+  set swapped 0
+  set undone 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before_cells $name]} {
+      error "eco: the flavour round added $name"
+    }
+    set old [[ord::get_db] findMaster [lindex [dict get $before_cells $name] 0]]
+    if {[$old getName] eq [[$inst getMaster] getName]} {
+      continue
+    }
+    if {[$old getWidth] != [[$inst getMaster] getWidth]} {
+      $inst swapMaster $old
+      incr undone
+    } else {
+      incr swapped
+    }
+  }
+  set odb [file join $::env(RESULTS_DIR) eco_flavours.odb]
+  write_db $odb
+  set spef [file join $::env(RESULTS_DIR) eco_flavours.spef]
+  extract $spef
+  set state [judge $odb $spef flavours]
+  set spread [lindex [arrival_spread] 0]
+  puts [format "ECO flavours: %d cells changed flavour or drive, %d width changes undone, register spread %.1f ps" \
+    $swapped $undone $spread]
+  puts "[figures flavours $state], [format %.1f [expr {([clock seconds] - $round_start) / 60.0}]] min"
+  if {[gains $state $best] || ([clean $state] && ![clean $best])} {
+    set best $state
+    set best_odb $odb
+    set best_round flavours
+  } else {
+    puts "ECO flavour round is not kept"
+    foreach inst [[ord::get_db_block] getInsts] {
+      set master [lindex [dict get $before_cells [$inst getName]] 0]
+      if {[[$inst getMaster] getName] ne $master} {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+      }
+    }
+    set spread [lindex [arrival_spread] 0]
+  }
+}
+
+# ROUNDS
 for {set round 1} {$round <= $rounds && (![clean $best] || ($round == 1 && $spread > $skew_target))} {incr round} {
   set round_start [clock seconds]
   set done $round
@@ -403,5 +575,5 @@ for {set round 1} {$round <= $rounds && (![clean $best] || ($round == 1 && $spre
 file copy -force $best_odb $::env(ECO_OUTPUT)
 file mtime $::env(ECO_OUTPUT) [clock seconds]
 puts [figures final $best]
-puts [format "ECO kept round%d of %d, %.1f min in all" $best_round $done \
+puts [format "ECO kept round %s of %d, %.1f min in all" $best_round $done \
   [expr {([clock seconds] - $start) / 60.0}]]

@@ -14,24 +14,24 @@ The picture shows one routed slice: the four depth banks in two facing
 columns, the summary store in the south-east corner, and the skid buffer
 along the north edge.
 
-**Status: not signed off.** Neither level of the base revision has SIGNOFF
-PASS, and the final revision is not built. The figures below name the run
-and the commit they come from. The slice's last sign-off run (fourth pass
-with one ECO round, RTL 6d8de7b) misses only setup, by 5.2 ps on 13
-endpoints. The top's last
-sign-off run is still run 11 (RTL 3835372, FAIL). Since then the design has
-changed in four ways; at the top they are shown at the clock tree or global
-route and not yet in a signed-off database:
+**Status: not signed off.** Neither level of either revision has SIGNOFF
+PASS. The figures below name the run and the commit they come from.
 
-- The scan ports are gated by `test_mode` at the top, so the functional mode
-  holds them constant. The limits budget them in the scan mode only.
-- The slice's skid buffer decodes its port select per bit group and opens
-  its entry clock gates from a registered free-entry enable, at the cause of
-  the slice's last setup and slew misses.
-- Both levels restitch their scan chains by clock leaf after the tree, and
-  the top has a designed clock tree (`flow/depth_merge/trunk.tcl`) in place
-  of the stock tree and its balance chains.
-- The top grid is sized for the top's 0.8% share of the static drop.
+- **Slice (base).** The last sign-off run on the database that the flow now
+  builds (fourth pass, RTL 6d8de7b) misses only setup, by 0.7 ps on 3
+  endpoints (`signoff_slice4`). Three ECO attempts did not close it: each
+  round routes every wire again, which moves the skid's input paths by 7 to
+  10 ps either way (runs/slice_route.rst). The project's clock report reads
+  register skew 47.6 / 48.9 ps against 47 ps.
+- **Top (base).** The last sign-off run is still run 11 (RTL 3835372, FAIL).
+  Run 20, the flow as committed, passes the project's clock report at SS,
+  TT and FF and reached 7,436 router violations after three iterations of
+  detailed routing, before the router was stopped for lack of memory.
+- **Final revision.** The RTL, bench, model and cases are patches in
+  `eco/final`. On the patched RTL the bench and mutants pass in the final
+  revision's own sign-off configuration. The physical ECO of the slice
+  (`make slice-final-eco`) routes clean but misses setup by 257.8 ps
+  (runs/final_slice.rst); the top's ECO is not written.
 
 <img src="doc/images/depth_merge_routed.png" width="640" alt="routed depth_merge, run 11">
 
@@ -44,22 +44,22 @@ band and the south band.
 Figures at SS with scan flops, clock gates, 5% OCV, 10% on the typical-only
 memories and 30 ps of setup uncertainty. Placement, tree and global-route
 figures use estimated wires. Figures that pass through the memories rest on
-their typical-only view and are estimates. The final revision has no figures
-yet; its targets are those of the base, in the same outlines.
+their typical-only view and are estimates. The final revision's figures
+follow the base table.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| slice setup, routed (sign-off, func, SS) | no negative slack | -5.2 ps, 13 endpoints, after one ECO round; -0.7 ps, 3 endpoints, before it; missed (second pass: -39.9 ps, 41 endpoints) | slice sign-off runs `signoff_slice5` and `signoff_slice4`, fourth pass, RTL 6d8de7b, flow 309254c (runs/slice_route.rst) |
+| slice setup, routed (sign-off, func, SS) | no negative slack | -0.7 ps, 3 endpoints (fourth pass); ECO rounds after it read -5.2, -0.5 and -6.4 ps and are not kept; missed (second pass: -39.9 ps, 41 endpoints) | slice sign-off runs `signoff_slice4` and `signoff_slice6`, RTL 6d8de7b, flow ad95a12 (runs/slice_route.rst) |
 | slice hold, routed (sign-off, FF) | no negative slack | met | `signoff_slice4` |
 | slice slew, routed | 0.32 ns | met (second pass: 0.380 ns at FF on the skid select) | `signoff_slice4` |
 | slice hold cells | | 1,016 (second pass: 4,685) | fourth pass |
-| slice register skew | 47 ps (project's clock report) | 47.6 ps SS, 48.9 ps FF, missed (second pass: 70.8 ps); port registers within +22.7 ps | `make slice-clock-report`, fourth pass |
+| slice register skew | 47 ps (project's clock report) | 47.6 ps SS, 48.9 ps FF, missed; one trimmed leaf buffer gave 45.5 / 47.3 ps (`signoff_slice6` database) | `make slice-clock-report`, fourth pass |
 | compare loop reserve | at least 95 ps at placement | +161.1 ps placed (trial of the split select), +115.3 ps routed (fourth pass) | RTL 6d8de7b |
 | slice static IR drop | 1.2% | 0.77%, met | `signoff_slice4` |
-| top clock tree | port registers within 47.15 ps of the mean at SS, TT and FF; clock slew 60 ps at TT | designed tree: skew 41.1 / 39.0 / 40.2 ps, port registers within -18.7 / +22.2 / +24.8 ps, PASS; slew 39.3 ps at the top's registers, 145.5 ps at the pins of slices 2 and 4 (missed). Run 11 (stock tree): port skew 198.3 / 145.9 / 113.4 ps Run 19 (flow as committed, new placement): skew 52.5 / 49.6 / 49.5 ps and up to +34.3 ps at the `pass_reorder` port registers against 30 ps, missed | `make top-clock-report` on the trial `build/depth_merge/clk2`, flow 16a1689, and on run 19, flow 170b48b; run 11 sign-off |
-| top timing after the tree | no negative slack at sign-off | func setup -27.0 ps, hold -3.5 ps at FF, 4,192 hold cells (run 15, stock tree: 6,599) | trial `clk2`, flow 16a1689 |
-| top global route | no overflow | 8 in run 19, the flow as committed; 2 with the designed tree (trial on run 15's placement, and run 18 on the old grid); 1,380 and 1,164 in runs 16 and 17, placed with the scan-port false paths, which the flow now reads only after the tree | `clk2`; runs 16 to 18 (runs/top_route.rst) |
-| top detailed route | no violations | run 15: 29,803 after the first pass and 16,910 after the second, 8,592 of them in one 25 um tile of the reorder box (x 300 to 325, y 250 to 275 um); stopped | run 15, flow 7c6820b |
+| top clock tree | port registers within 47.15 ps of the mean at SS, TT and FF; clock slew 60 ps at TT | run 20: skew 37.6 / 39.9 / 39.7 ps, port registers within +24.7 ps of the mean, PASS at every corner; 145.5 ps of slew at the pins of slices 2 and 4 (missed, review row R38). Run 11 (stock tree): port skew 198.3 / 145.9 / 113.4 ps | `make top-clock-report`, run 20, flow 23ae6ef; run 11 sign-off |
+| top timing after the tree | no negative slack at sign-off | run 20, flow SDC: setup -121.3 ps, hold -45.9 ps at FF on the quad inputs | run 20 |
+| top global route | no overflow | 13 in run 20 (M4 2, M6 7); 8 in run 19 | runs/top_route.rst |
+| top detailed route | no violations | run 20: 33,937 after the first pass, 7,436 after iteration 3, stopped by the out-of-memory killer in iteration 4; run 15: 16,910 after iteration 1 | run 20, flow 23ae6ef |
 | top setup, routed (sign-off, func) | no negative slack | -969.9 ps SS, -345.6 ps FF; missed | top sign-off run `signoff_top`, run 11, RTL 3835372 |
 | top hold, routed (sign-off) | no negative slack | -154.3 ps SS, -92.4 ps FF; missed | `signoff_top`, run 11 |
 | top static IR drop | 0.8% | estimate on the new grid: 0.95% VDD, 0.94% VSS at the slice pins, 0.74% and 0.73% on the band rails (old grid: 4.25% and 5.26%); sign-off last read 110.6% on run 11's grid | `analyze_power_grid` on the floorplan, flow aaca8ac; `signoff_top` |
@@ -73,6 +73,18 @@ yet; its targets are those of the base, in the same outlines.
 | mutants caught (top bench) | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 (RTL before the skid change) | doc/verification.rst |
 | RTL coverage (top bench) | 90% of lines and branches | 100% and 100% | `make coverage`, 2e37f7f |
 
+Final revision, in the base outlines and pins:
+
+| target | specification | measured | run, commit |
+|---|---|---|---|
+| bench on the patched RTL | every run passes | 12 of 12 runs, bounds, reversed compare and R15 cases among them | `signoff run signoff/depth_slice_final.toml --only design,bench`, 1ec2e2b |
+| mutants on the patched RTL | the bars of the limits | met; every mutant in the new logic killed, 4 survivors in base logic | `build/so_final_mut`, 1ec2e2b |
+| slice setup, routed | no negative slack | -257.8 ps SS, 648 endpoints (first ECO run); missed | runs/final_slice.rst, ad95a12 |
+| loop reserve | 95 ps | +6.9 ps bank to write mask, +96.8 ps bank to forward register; missed | `final_loop.txt`, first ECO run |
+| clock insertion delay against the base | within 10 ps | +0.8 / +0.5 / +0.3 ps at SS / TT / FF | `clock_insertion.txt`, first ECO run |
+| utilization | near 56%, under 58% at placement | 61.54% of the routed database without fillers (base 58.70%) | first ECO run |
+| geometry against the base | no difference | not run on a final database; the compare fails on a pin moved by one track | `make geometry-cases` |
+
 Slice at first synthesis: 31,031 cells (29,002 logic cells without
 buffers), 4,868 flops, 55 clock gates, at `LANES = 8`. Slice die
 106.11 x 106.11 um. Top outline 636.12 x 289.17 um with the notch from
@@ -80,44 +92,35 @@ x = 381.672 um, y = 159.03 um, 150,833 um2.
 
 ## Open
 
-- **Top routing.** Run 15's detailed route was mapped by iteration: after
-  the second pass, 16,910 violations, mostly end-of-line keep-outs, shorts
-  and spacing on M2 to M4, and half of them in one tile of the
-  `pass_reorder` box at the east end of the north band, where the trunk
-  from the wall strip turns west. The box density and the trunk's path
-  through it are the next change. Runs 16 and 17 overflowed global route in
-  the south band because the scan-port false paths were read at placement;
-  run 18, placed without them, left 2. Run 19, the flow as it now stands
-  with the new grid, left 8, with setup -353.1 ps on the flow SDC at global
-  route (run 14: -771.6 ps); its tree missed the project's clock limits by
-  a few picoseconds at the `pass_reorder` taps (skew 52.5 ps, port registers
-  up to +34.3 ps against 30 ps).
-- **Top clock tree.** The pins of slices 2 and 4 stand 128 um from the
-  nearest row, so their stubs give 145.5 ps of slew at TT against 60 ps.
-  A buffer site in the row channel above each pin would fix it, but the plan
-  keeps top logic out of the channels, so it needs a plan change and a
-  review. The clock report (`checks/clock_tree.py`) reads the late arrival
-  for both its early and late figure, about 7% above the midway arrival
-  that sign-off takes.
-- **Top supply.** The new grid reads 0.95% at the slice pins in the
-  estimate, since the tool draws each slice's current at the centres of its
-  supply pin rectangles. The slice's abstract could present its straps in
-  pieces. Sign-off's ir and drc have not run on the new grid.
-- **Slice.** The fourth pass missed setup by 0.7 ps on 3 endpoints. Its
-  ECO round, judged by the flow's own extraction (+8.8 ps), left sign-off at
-  -5.2 ps on 13 endpoints; every other sign-off check passes. The ECO stage
-  is to judge with sign-off's parasitics. Register skew is 48.2 and 48.5 ps
-  against the project's 47 ps.
-- **Verification.** Of the five mutant survivors, bank 1's inverted write
-  clock is proved equivalent (`make mutant-proofs`); the other four stay
-  listed in `doc/verification.rst` because their proofs ended without a
-  verdict. The mutant score has not been run on the new skid RTL. The top
-  chains' `test_mode` gates are added by the stitcher, not the RTL (review
-  row R22).
-- **Other.** The slice's ECO stage (`flow/lib/eco.tcl`, between detailed
-  route and finish) routes every wire again, about 40 minutes a round. The
-  top has no ECO stage yet, and the final revision
-  and the hand-off views are not built.
+- **Slice setup.** -0.7 ps on 3 endpoints, `cmd_take[0]` into skid entry 2
+  through one select buffer that spreads 66 loads over the group. The ECO
+  stage's full reroute moves these paths by 7 to 10 ps, so a round cannot
+  fix them reliably; a flavour round (threshold-voltage swaps that move no
+  wire) is the current attempt. Register skew is 0.6 and 1.9 ps over the
+  project's 47 ps.
+- **Top routing.** Run 20's detailed route was stopped in iteration 4 by
+  the out-of-memory killer; it needs about 26 GB on its own. No routed top
+  exists with the designed tree, so the top's sign-off figures are still
+  run 11's.
+- **Top clock.** The pins of slices 2 and 4 have 145.5 ps of slew at TT.
+  The reviewed fix (R38) needs row islands with their own rails in the
+  channel between the slice rows. The clock report reads the late arrival
+  for both its early and late figure.
+- **Top timing.** Hold at the quad inputs (-45.9 ps at FF after the tree)
+  comes from the port budget's reference register, clocked 56 ps before the
+  mean at FF. The top has no ECO stage yet.
+- **Top supply.** Sign-off's ir and drc have not run on the new grid (the
+  estimate is 0.95% against 0.8%).
+- **Final revision.** The slice's ECO keeps the base's extracted load on
+  the 1,908 base nets that now also feed copied logic, so repair missed
+  567 ps slews there; the copied cones also lack the base flow's buffering.
+  The top's ECO, the final sign-off runs, the geometry compare on final
+  databases and `make handoff` on signed-off databases have not run.
+- **Verification.** Four mutant survivors of the base draws stay listed in
+  `doc/verification.rst` (proofs without a verdict), and the final draws
+  leave four in base logic. The top chains' `test_mode` gates are added by
+  the stitcher, not the RTL (R22); the skid has no assertions yet (R33); no
+  bench run resets in mid-reload (R42).
 
 ## RTL freeze
 
@@ -147,7 +150,10 @@ protocol models.
 | `make ci` | the test command (about 30 minutes from a clean checkout on 8 threads): model tests, bench, mutants and coverage, the slice through global placement with the floorplan checks, trial views of the placed slice, the top's synthesis and the early sign-off runs of both levels |
 | `make signoff` | both levels to GDS, each level's sign-off run (only SIGNOFF PASS counts), and the scan shift, four-state reset and flat timing checks on the final databases |
 | `make slice-place` | the slice from synthesis to placement, with its timing report, checks and picture |
-| `make slice-final`, `make slice-views` | the slice to GDS, and its hand-off views (LEF, Liberty per corner, netlist, SPEF, GDS) |
+| `make slice-final`, `make slice-views` | the slice to GDS, and its views for the top (LEF, Liberty per corner, netlist, SPEF, GDS) |
+| `make final-sources`, `make slice-final-eco` | the final revision's patched sources, and its slice as an ECO on the base's routed slice |
+| `make geometry`, `make geometry-cases` | the compare of pins, outlines and slice placements between the revisions, and its bad-input case |
+| `make handoff` | the hand-off views of both revisions and levels (GDS, LEF, Liberty per corner, netlist, SPEF, SDC by mode, and the top's own abstract and timing models) |
 | `make top-place`, `make top-global-route`, `make top-route`, `make top-final` | the top to placement, global route, detailed route, and GDS |
 | `make top-clock-report`, `make top-vt-share`, `make top-power-sources` | the top's clock report, SLVT share, and sign-off's feed point table |
 | `make scan-shift`, `make xprop`, `make flat-timing` | the project's own checks |
