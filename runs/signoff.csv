@@ -18,10 +18,10 @@ depth_slice-base,core_area_um2,10805.6
 depth_slice-base,die_area_um2,11259.3
 depth_slice-base,excepted_endpoints,0
 depth_slice-base,exceptions,1
-depth_slice-base,hold_slack_ns,0.004788
+depth_slice-base,hold_slack_ns,0.003252
 depth_slice-base,period_ns,0.943
-depth_slice-base,power_mw,48.9628
-depth_slice-base,setup_slack_ns,-0.000717
+depth_slice-base,power_mw,49.121751
+depth_slice-base,setup_slack_ns,0.019877
 depth_slice-base,synth_cells,31377
 depth_slice-base,timed_endpoints,26648
 depth_slice-base,wire_length_um,217309

@@ -446,10 +446,29 @@ if {![clean $best] || $spread > $skew_target} {
       incr swapped
     }
   }
+  # This session's database holds the first extraction's RC network, and
+  # a database written from it failed sign-off's routing and GDS checks
+  # (3,191 spacing markers, 6 wires missing), so the swaps are applied to
+  # the input in a session of their own. No wire moved, so the first
+  # extraction still holds.
   set odb [file join $::env(RESULTS_DIR) eco_flavours.odb]
-  write_db $odb
-  set spef [file join $::env(RESULTS_DIR) eco_flavours.spef]
-  extract $spef
+  set script [file join $::env(RESULTS_DIR) eco_flavours.tcl]
+  set channel [open $script w]
+  puts $channel "read_db {$::env(ECO_INPUT)}"
+  puts $channel "set block \[ord::get_db_block\]"
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master ne [lindex [dict get $before_cells [$inst getName]] 0]} {
+      puts $channel "\[\$block findInst {[$inst getName]}\] swapMaster \[\[ord::get_db\] findMaster $master\]"
+    }
+  }
+  puts $channel "write_db {$odb}"
+  close $channel
+  set log [file join $::env(LOG_DIR) eco_flavours_write.log]
+  if {[catch {exec [info nameofexecutable] -no_splash -no_init -exit $script >& $log} message]} {
+    error "eco: writing the flavour round failed, see $log: $message"
+  }
+  set spef [file join $::env(RESULTS_DIR) eco_round0.spef]
   set state [judge $odb $spef flavours]
   set spread [lindex [arrival_spread] 0]
   puts [format "ECO flavours: %d cells changed flavour or drive, %d width changes undone, register spread %.1f ps" \
