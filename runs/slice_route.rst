@@ -349,3 +349,39 @@ Repair's own size-up crashed in this session, in the global router's
 callback (``addDirtyNet`` from ``swapMaster``), so the swaps are made by the
 stage's own loop over the paths under the 20 ps margin. The round took 4.7
 minutes in all, against 45 for a reroute round.
+
+The first flavour run wrote the ECO session's database, which still held
+the first extraction's RC network. Sign-off (``signoff_slice7``) then failed
+routing (3,191 corner-spacing markers on M2 to M6) and LVS (6 wires of the
+database missing from the GDS), on a database whose wires had not moved.
+The swaps are now written by a session of their own on the input database
+(``eco_flavours.tcl`` in the results), and the round is judged on the first
+extraction. Sign-off run ``signoff_slice8`` on that database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - fourth pass (``signoff_slice4``)
+     - flavour round (``signoff_slice8``)
+   * - setup at SS
+     - -0.7 ps, 3 endpoints
+     - +19.9 ps
+   * - hold at FF
+     - +4.8 ps
+     - +3.3 ps
+   * - cells changed
+     -
+     - 2,633 to SL, 2 clock buffers (one to R, one to SL)
+   * - register skew, SS / FF (project's clock report)
+     - 47.6 / 48.9 ps
+     - 44.5 / 47.4 ps
+   * - power
+     - 49.0 mW
+     - 49.1 mW
+
+Every sign-off check passed except the pending row that no longer had a
+miss under it and the run record, both updated after the run. The fast
+corner's register skew stays 0.4 ps over the project's limit: the trim
+reads the fast corner from early arrivals, which come out narrower than the
+midway arrivals that the report takes.

@@ -76,8 +76,8 @@ keep = ["pins", "pin_order", "outline"]
 # The top's tree is balanced to the base slice, so the mean clock arrival at
 # the final slice's registers stays within 10 ps of the base slice's at every
 # corner. The base figures are 304.9, 228.2 and 186.3 ps at SS, TT and FF, from
-# the base slice's sign-off run on its fourth pass after one ECO round, at
-# RTL 6d8de7b. A rebuilt base database needs them measured again.
+# the base slice's sign-off run after the ECO's flavour round
+# (signoff_slice8), at RTL 6d8de7b. A rebuilt base database needs them measured again.
 [[goal]]
 figure = "clock_arrival_clk_func_SS_ns"
 min = 0.2949

@@ -17,12 +17,12 @@ along the north edge.
 **Status: not signed off.** Neither level of either revision has SIGNOFF
 PASS. The figures below name the run and the commit they come from.
 
-- **Slice (base).** The last sign-off run on the database that the flow now
-  builds (fourth pass, RTL 6d8de7b) misses only setup, by 0.7 ps on 3
-  endpoints (`signoff_slice4`). Three ECO attempts did not close it: each
-  round routes every wire again, which moves the skid's input paths by 7 to
-  10 ps either way (runs/slice_route.rst). The project's clock report reads
-  register skew 47.6 / 48.9 ps against 47 ps.
+- **Slice (base).** Sign-off run `signoff_slice8` (RTL 6d8de7b, flow
+  4040d66) met every check once the stale pending row and the run record
+  were updated; a whole confirming run is listed in the run records. The ECO
+  stage's flavour round swaps 2,633 cells to SL without moving a wire:
+  setup +19.9 ps, hold +3.3 ps. The project's clock report reads register
+  skew 44.5 ps at SS and 47.4 ps at FF against 47 ps, a miss of 0.4 ps.
 - **Top (base).** The last sign-off run is still run 11 (RTL 3835372, FAIL).
   Run 20, the flow as committed, passes the project's clock report at SS,
   TT and FF and reached 7,436 router violations after three iterations of
@@ -49,13 +49,13 @@ follow the base table.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| slice setup, routed (sign-off, func, SS) | no negative slack | -0.7 ps, 3 endpoints (fourth pass); ECO rounds after it read -5.2, -0.5 and -6.4 ps and are not kept; missed (second pass: -39.9 ps, 41 endpoints) | slice sign-off runs `signoff_slice4` and `signoff_slice6`, RTL 6d8de7b, flow ad95a12 (runs/slice_route.rst) |
-| slice hold, routed (sign-off, FF) | no negative slack | met | `signoff_slice4` |
-| slice slew, routed | 0.32 ns | met (second pass: 0.380 ns at FF on the skid select) | `signoff_slice4` |
+| slice setup, routed (sign-off, func, SS) | no negative slack | +19.9 ps after the ECO's flavour round (fourth pass: -0.7 ps, 3 endpoints; reroute rounds read -5.2, -0.5 and -6.4 ps and are not kept); met | `signoff_slice8`, RTL 6d8de7b, flow 4040d66 (runs/slice_route.rst) |
+| slice hold, routed (sign-off, FF) | no negative slack | +3.3 ps, met | `signoff_slice8` |
+| slice slew, routed | 0.32 ns | met (second pass: 0.380 ns at FF on the skid select) | `signoff_slice8` |
 | slice hold cells | | 1,016 (second pass: 4,685) | fourth pass |
-| slice register skew | 47 ps (project's clock report) | 47.6 ps SS, 48.9 ps FF, missed; one trimmed leaf buffer gave 45.5 / 47.3 ps (`signoff_slice6` database) | `make slice-clock-report`, fourth pass |
+| slice register skew | 47 ps (project's clock report) | 44.5 ps SS, met; 47.4 ps FF, missed by 0.4 ps (fourth pass: 47.6 / 48.9 ps); port registers within +22.7 ps | `make slice-clock-report`, flow 4040d66 |
 | compare loop reserve | at least 95 ps at placement | +161.1 ps placed (trial of the split select), +115.3 ps routed (fourth pass) | RTL 6d8de7b |
-| slice static IR drop | 1.2% | 0.77%, met | `signoff_slice4` |
+| slice static IR drop | 1.2% | met | `signoff_slice8` |
 | top clock tree | port registers within 47.15 ps of the mean at SS, TT and FF; clock slew 60 ps at TT | run 20: skew 37.6 / 39.9 / 39.7 ps, port registers within +24.7 ps of the mean, PASS at every corner; 145.5 ps of slew at the pins of slices 2 and 4 (missed, review row R38). Run 11 (stock tree): port skew 198.3 / 145.9 / 113.4 ps | `make top-clock-report`, run 20, flow 23ae6ef; run 11 sign-off |
 | top timing after the tree | no negative slack at sign-off | run 20, flow SDC: setup -121.3 ps, hold -45.9 ps at FF on the quad inputs | run 20 |
 | top global route | no overflow | 13 in run 20 (M4 2, M6 7); 8 in run 19 | runs/top_route.rst |
@@ -92,12 +92,9 @@ x = 381.672 um, y = 159.03 um, 150,833 um2.
 
 ## Open
 
-- **Slice setup.** -0.7 ps on 3 endpoints, `cmd_take[0]` into skid entry 2
-  through one select buffer that spreads 66 loads over the group. The ECO
-  stage's full reroute moves these paths by 7 to 10 ps, so a round cannot
-  fix them reliably; a flavour round (threshold-voltage swaps that move no
-  wire) is the current attempt. Register skew is 0.6 and 1.9 ps over the
-  project's 47 ps.
+- **Slice clock.** Register skew at FF is 47.4 ps against the project's
+  47 ps. The ECO's trim reads the fast corner from early arrivals, which
+  come out narrower than the report's midway figure.
 - **Top routing.** Run 20's detailed route was stopped in iteration 4 by
   the out-of-memory killer; it needs about 26 GB on its own. No routed top
   exists with the designed tree, so the top's sign-off figures are still
