@@ -54,4 +54,4 @@ depth_merge,run 20 boxes filled and long wires buffered,6d8de7b,global route,-23
 depth_merge,run 20 boxes filled and long wires buffered,6d8de7b,detailed route,not run,not run,not run,13,"33,937 after the first pass, 15,550 / 15,917 / 7,436 after iterations 1 to 3 (killed)",150833,"8 threads; killed by the kernel's out-of-memory killer in iteration 4 (24.5 GB) while two slice ECO runs held 25 GB"
 depth_slice,ECO with 20 ps margin,6d8de7b,detailed route,-6.4,-36.4,5.7,0,0,11259,"build/slice_eco5.log; round 1 (40 cells, 542 resized) read -6.4 ps on the skid's cmd_take paths after the reroute; not kept; the stage keeps the fourth pass"
 depth_slice,final revision first ECO,final patch,final,-257.8,-53070,1.9,0,0,11259,"make slice-final-eco, 4 threads; 7,130 gates copied, 51 flops; loop to write mask +6.9 ps; sign-off --only timing,clocks,placement,goals FAIL slack, electrical (335 slew pins), parasitics (61 nets); runs/final_slice.rst"
-depth_slice,fourth pass with the ECO's flavour round,6d8de7b,sign-off,19.9,0,3.3,0,0,11259,"flow 4040d66; 2,633 cells to SL, no wire moved; signoff_slice8: every check passes after the stale pending row and the record were updated; clock report 44.5 ps SS, 47.4 ps FF (limit 47)"
+depth_slice,fourth pass with the ECO's flavour round,6d8de7b,sign-off,19.9,0,3.3,0,0,11259,"flow 4040d66; 2,633 cells to SL, no wire moved; signoff_slice9 SIGNOFF PASS (29 passed) after the stale pending row and the record were updated; clock report 44.5 ps SS, 47.4 ps FF (limit 47)"

@@ -385,3 +385,8 @@ miss under it and the run record, both updated after the run. The fast
 corner's register skew stays 0.4 ps over the project's limit: the trim
 reads the fast corner from early arrivals, which come out narrower than the
 midway arrivals that the report takes.
+
+A whole sign-off run on the same database after those updates,
+``signoff_slice9`` (commit 3d0ac00)::
+
+    SIGNOFF PASS depth_slice-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

@@ -14,12 +14,11 @@ The picture shows one routed slice: the four depth banks in two facing
 columns, the summary store in the south-east corner, and the skid buffer
 along the north edge.
 
-**Status: not signed off.** Neither level of either revision has SIGNOFF
-PASS. The figures below name the run and the commit they come from.
+**Status: not signed off.** The base slice has SIGNOFF PASS (run
+`signoff_slice9`, commit 3d0ac00); the top and the final revision have not. The figures below name the run and the commit they come from.
 
-- **Slice (base).** Sign-off run `signoff_slice8` (RTL 6d8de7b, flow
-  4040d66) met every check once the stale pending row and the run record
-  were updated; a whole confirming run is listed in the run records. The ECO
+- **Slice (base).** SIGNOFF PASS in run `signoff_slice9` (RTL 6d8de7b,
+  commit 3d0ac00, 29 checks pass, 5 not applicable). The ECO
   stage's flavour round swaps 2,633 cells to SL without moving a wire:
   setup +19.9 ps, hold +3.3 ps. The project's clock report reads register
   skew 44.5 ps at SS and 47.4 ps at FF against 47 ps, a miss of 0.4 ps.
