@@ -119,8 +119,27 @@ $(eval $(call top_stamp,finish,flow/depth_merge/final.tcl flow/lib/via_resistanc
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/route
 	$(TOP_ORFS) do-5_1_grt
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+# DETAILED ROUTE
+# The routed database keeps its own name, and the ECO writes 5_route.odb.
+$(TOP_RESULTS)/5_route_unrepaired.odb: $(TOP_RESULTS)/5_1_grt.odb
 	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	echo "detailed route: $$(grep -c "^violation type" $(TOP_REPORTS)/5_route_drc.rpt || true) markers"
+	mv $(TOP_RESULTS)/5_route.odb $@
+
+# ECO
+# A route of the whole top takes hours, so the top's ECO changes cell
+# flavours only, which moves no wire: cells on setup paths under the margin
+# take SL, and cells on hold paths take a slower flavour where setup allows.
+# Only data cells change, since a clock buffer on the launch side of one path
+# clocks the capture side of others (flow/lib/eco.tcl, no reroute rounds).
+$(eval $(call top_stamp,eco,flow/lib/eco.tcl flow/lib/via_resistance.tcl flow/depth_merge/final_timing.tcl flow/depth_merge/parasitics.tcl $(TOP_SDC) $(TOP_MODE_SDC) --config $(TOP_CONFIG) --section LIBRARIES))
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_route_unrepaired.odb $(TOP_STAMPS)/eco
+	ECO_INPUT=$(CURDIR)/$< ECO_OUTPUT=$(CURDIR)/$@ ECO_SDC=constraints/depth_merge/func.sdc \
+		ECO_ROUNDS=0 ECO_DATA_PATHS=1 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 \
+		ECO_TIMING_SCRIPT=$(CURDIR)/flow/depth_merge/final_timing.tcl ECO_TIMING_SDC="$(TOP_MODE_SDC)" \
+		$(TOP_RUN) RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=eco > /dev/null
+	grep "^ECO" $(TOP_LOGS)/eco.log | tee $(TOP_REPORTS)/eco.txt
 
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_STAMPS)/finish
 	$(TOP_ORFS) SLICE_GDS=$(TOP_SLICE_GDS) do-finish do-gds
@@ -177,7 +196,7 @@ $(TOP_WORK)/depth_merge_routed.png: $(TOP_RESULTS)/6_final.odb flow/depth_merge/
 		openroad -no_splash -no_init -threads 1 -exit flow/depth_merge/images.tcl
 
 # TARGETS
-.PHONY: top-synth top-floorplan top-gp top-place top-cts top-global-route top-clock-report top-power-sources top-vt-share top-route top-final top-grt top-checks top-pictures top-routed-picture
+.PHONY: top-synth top-floorplan top-gp top-place top-cts top-global-route top-clock-report top-power-sources top-vt-share top-route top-eco top-final top-grt top-checks top-pictures top-routed-picture
 top-synth: $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-gp: $(TOP_REPORTS)/gate.txt
@@ -187,7 +206,8 @@ top-global-route: $(TOP_RESULTS)/5_1_grt.odb
 top-clock-report: $(TOP_REPORTS)/clock_tree_cts.txt
 top-power-sources: signoff/depth_merge_power.toml
 top-vt-share: $(TOP_REPORTS)/vt_share.txt
-top-route: $(TOP_RESULTS)/5_route.odb
+top-route: $(TOP_RESULTS)/5_route_unrepaired.odb
+top-eco: $(TOP_RESULTS)/5_route.odb
 top-final: $(TOP_RESULTS)/6_final.gds
 top-grt: $(TOP_RESULTS)/grt.odb
 top-checks: $(TOP_REPORTS)/checks.txt

@@ -334,13 +334,21 @@ proc trim_flavours {target} {
 # Repair's own size-up crashed here in the global router's callback
 # (addDirtyNet from swapMaster), so the cells of the paths under the margin
 # take the fastest flavour of their own layout by this loop instead.
-proc swap_paths {margin} {
+# With data_only, the clock buffers on the launch side keep their flavour,
+# since at the top they also clock the capture side of other paths.
+proc swap_paths {margin {data_only 0}} {
   for {set pass 1} {$pass <= 4} {incr pass} {
     set swapped 0
     set ends [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max $margin]
     foreach end $ends {
+      set start [get_full_name [get_property $end startpoint]]
+      set data [expr {!$data_only}]
       foreach point [get_property $end points] {
         set pin [get_property $point pin]
+        if {!$data} {
+          set data [expr {[get_full_name $pin] eq $start}]
+          continue
+        }
         if {[get_property $pin is_port]} {
           continue
         }
@@ -359,6 +367,86 @@ proc swap_paths {margin} {
       }
     }
     puts "ECO flavour pass $pass: [llength $ends] endpoints under $margin ps, $swapped cells to SL"
+    if {!$swapped} {
+      break
+    }
+  }
+}
+
+# HOLD FLAVOURS
+# Cells on paths that miss hold take the next slower flavour of their own
+# layout (SL to L, L to R), where the setup slack through them is wide enough for the step. A routed
+# top cannot take hold buffers without a detailed route of its own. Each
+# query after a swap would time the whole design again, so the slacks are
+# read for all candidates first, the swaps made together, and those that
+# then miss the setup margin undone together.
+proc slow_hold_paths {hold_margin setup_margin} {
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    set ends [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max $hold_margin]
+    set count [llength $ends]
+
+    # The path ends are read out before any slack query, which rebuilds
+    # the search and leaves them dangling. Their points begin at the clock
+    # root, and only the cells after the startpoint are data.
+    set stages {}
+    foreach end $ends {
+      set start [get_full_name [get_property $end startpoint]]
+      set data 0
+      set previous ""
+      foreach point [get_property $end points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        set step [expr {$previous eq "" ? 0.0 : $arrival - $previous}]
+        set previous $arrival
+        if {!$data} {
+          set data [expr {[get_full_name $pin] eq $start}]
+          continue
+        }
+        if {![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
+          lappend stages [list $pin $step]
+        }
+      }
+    }
+    unset ends
+
+    set candidates [dict create]
+    foreach stage $stages {
+      lassign $stage pin step
+      set cell [get_cells -of_objects $pin]
+      set name [get_full_name $cell]
+      set master [get_property $cell ref_name]
+      if {[dict exists $candidates $name] || [string match ICG* $master] || [string match *DFF* $master]
+          || [string match SDF* $master] || [string match DHL* $master] || [string match DLL* $master]} {
+        continue
+      }
+      set slower [expr {[string match *_SL $master] ? [flavour $master L] : [flavour $master R]}]
+      if {$slower eq "" || [string match *_R $master]} {
+        continue
+      }
+
+      # A step costs about its fast delay again at the slow corner and
+      # half as much once more for the slower flavour.
+      set setup [get_property $pin slack_max]
+      if {$setup ne "" && $setup ne "INF" && $setup - 3.0 * $step >= $setup_margin} {
+        dict set candidates $name [list $cell $master $slower $pin]
+      }
+    }
+    dict for {name candidate} $candidates {
+      replace_cell [lindex $candidate 0] [lindex $candidate 2]
+    }
+    set undo {}
+    dict for {name candidate} $candidates {
+      set setup [get_property [lindex $candidate 3] slack_max]
+      if {$setup eq "" || $setup eq "INF" || $setup < $setup_margin} {
+        lappend undo $candidate
+      }
+    }
+    foreach candidate $undo {
+      replace_cell [lindex $candidate 0] [lindex $candidate 1]
+    }
+    set swapped [expr {[dict size $candidates] - [llength $undo]}]
+    puts "ECO hold pass $pass: $count endpoints under $hold_margin ps, $swapped cells to a slower flavour,\
+      [llength $undo] undone for setup"
     if {!$swapped} {
       break
     }
@@ -425,7 +513,10 @@ if {![clean $best] || $spread > $skew_target} {
   set before_cells [placements]
   set flavours [trim_flavours $skew_target]
   set margin [expr {[env_var_exists_and_non_empty ECO_SETUP_MARGIN] ? $::env(ECO_SETUP_MARGIN) : 0.0}]
-  swap_paths $margin
+  swap_paths $margin [env_var_equals ECO_DATA_PATHS 1]
+  if {[env_var_exists_and_non_empty ECO_HOLD_MARGIN]} {
+    slow_hold_paths $::env(ECO_HOLD_MARGIN) $margin
+  }
 
   # A change of width would need legalization and routing, so it is undone.
   set swapped 0
