@@ -346,11 +346,14 @@ plan alone.
        entries, and opening one more free entry or another reset value cannot
        be seen at the ports.
      - moderate
-     - Open. Proposed: an assertion that a write never clocks an entry the
-       count covers, a run that fills one slice, and coverage of count against
-       take and pop. The bench already fills the buffer (10 of 15 runs fail
-       without the full-buffer terms).
-     - open
+     - Assertions bound into every skid buffer by the testbench: a write
+       never clocks an entry that the count covers, and the count stays
+       within the six entries. The edges at five and six entries are counted
+       by entries taken and pop. Both hold in all twelve runs, and
+       ``config_order`` fills slice 3's buffer alone. Each assertion fails on
+       its own faulty copy of the RTL in ``config_order``, and the open-head
+       fault stops ten of the twelve runs.
+     - ``make skid-checks`` (12 of 12 runs), ``make bench-cases``
    * - R34
      - Top-to-slice paths share only the root of the tree, so 5% OCV costs
        about 45 to 60 ps at SS, and hold on the short lane paths in the 10.8
@@ -439,9 +442,15 @@ plan alone.
      - moderate
      - The specification now states that the first beat accepted after
        reset is beat 0 of the first reload opened after it, and that the
-       source and the receiver restart with the unit. A bench run that
-       resets in mid-reload and in mid-flush is still to be written.
-     - open (bench run)
+       source and the receiver restart with the unit. The reset runs now
+       pulse about 85 words into a reload merge and about 45 words into a
+       flush, then offer the next tile's beats at once, reload it and flush
+       it. A beat on offer stays valid up to the pulse's first edge. Both
+       runs pass on the base and on the final revision's RTL. They fail when
+       the slice's reload word count is left out of the reset, and passed
+       with that fault before.
+     - ``reset_short``, ``reset_long`` (sign-off bench of both revisions,
+       15 of 15 items each), ``make bench-cases``
    * - R43
      - The stated latency without contention does not say whether a
        configuration packet queued ahead of a quad counts as contention; a

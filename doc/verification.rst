@@ -88,6 +88,10 @@ ready again, so an output that falls one edge late fails the run.
 A handshake on the first edge after ``rst_n`` falls is a transfer that the
 unit discards. The bench ignores every transfer on that edge, expects no pass
 mask for a quad taken there and offers the same pair again after the reset.
+A reload beat on offer stays valid up to that edge and is dropped after it.
+The reload source then starts again at beat 0 of the first reload opened
+after the reset, and the writeback receiver expects the first beat of the
+first flush after it.
 
 The power-up reset (16 cycles) is not judged, since registers may start at
 any value. Every reset pulse after it is. A run ends 64 cycles after the last
@@ -123,6 +127,88 @@ follows:
   in one cycle, so a slice fed only such quads takes one per cycle. The
   ``latency`` run feeds two slices and requires 1.8 quads per cycle, which
   leaves room for the credit round trip.
+
+Skid buffer assertions
+~~~~~~~~~~~~~~~~~~~~~~
+
+A wrong open condition of the skid buffer's entry gates shows only while the
+buffer holds five or six entries, and some faults there never reach the
+ports (review row R33). ``tb/skid_checks.sv`` is therefore bound into every
+``skid_buffer`` and checks on every rising edge out of reset:
+
+- the count never exceeds the six entries
+- no entry that is clocked on the edge lies in the range that the count
+  covers from the head
+
+The module samples before the edge's own updates, so ``write_open`` is the
+enable that the entry gates latched for that edge. It also counts the edges
+at five and six entries by entries taken and pop, and prints one ``SKID`` line
+per slice at the end of a run.
+
+Sign-off's bench does not carry the module, since that bench may not reach
+inside the design and its netlists have no ``skid_buffer``. ``make
+skid-checks`` builds the top's bench with it instead (Verilator with
+``--assert``, through ``tb/bench_runs.py``) and runs all twelve runs of
+``design.json`` in about 30 s on three threads. Both assertions hold in
+every run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - highest count
+     - slices that reach six entries
+   * - workload
+     - 2
+     - none
+   * - latency
+     - 3
+     - none
+   * - partial_cover
+     - 6
+     - 1
+   * - same_pixel
+     - 6
+     - 5
+   * - config_order
+     - 6
+     - 3
+   * - flush_reload
+     - 6
+     - all eight
+   * - early_reload
+     - 6
+     - 7
+   * - reset_short, reset_long
+     - 6
+     - all eight
+   * - compare_functions
+     - 6
+     - all but 6
+   * - random_a
+     - 6
+     - 1, 3, 5 and 6
+   * - random_b
+     - 6
+     - 4, 5 and 7
+
+``config_order`` is the run that fills one slice alone. While ``pass0_ready``
+is held low, slice 3's buffer stays full for 449 edges and no other slice
+passes four entries. A full buffer never takes a transfer, and a buffer at
+five entries never takes two on one edge, since the top holds no credit for
+them. A take beside a pop at five entries occurs in eight runs.
+
+``make bench-cases`` shows the assertions failing on copies of the RTL made by
+``tests/cases/verify/break_rtl.py``. With both entries kept open at five held
+entries (``skid_open_head``) and with the top starting each slice at seven
+command credits (``credit_seven``), ``config_order`` stops at:
+
+.. code-block:: text
+
+   %Error: skid_checks.sv:40: Assertion failed in depth_merge_tb.dut.slice3.skid.checks: skid entries 000001 clocked while the count covers 011111 (count 5)
+   %Error: skid_checks.sv:38: Assertion failed in depth_merge_tb.dut.slice3.skid.checks: skid count 7 is above its 6 entries
+
+With the first fault, ten of the twelve runs stop at the first assertion.
 
 Runs
 ----
@@ -220,24 +306,34 @@ plan, and each is described in the row of the run that covers it.
        rejected under ``GREATER`` unless the reload words widen the summary.
        The next tile's beats follow B's at once, ahead of B's flush.
    * - ``+test=reset_short +seed=7``
-     - R7 with pulses shorter than or equal to one cycle. The first pulse,
-       between two rising edges, comes during a writeback with quads in
-       flight, after ``GREATER``, write enable and clear value have been
-       changed. The second, ending just after an edge, comes during a reload
-       merge with the next tile's beats waiting. Three more follow with quads
-       in flight: a one-cycle pulse, one starting just before an edge and
-       another between two edges. Each time a pair is offered during the
-       pulse and accepted on the first edge with ready high, and must see
-       the reset state. A flush and reload after the reset show that the
-       reload and writeback paths start empty.
+     - R7 and R42 with pulses shorter than or equal to one cycle. The first
+       pulse, between two rising edges, comes during a writeback with quads
+       in flight, after ``GREATER``, write enable and clear value have been
+       changed. The second, ending just after an edge, comes during the
+       flush ahead of a reload, with that reload's beats waiting in the
+       reload buffers. Three more follow with quads in flight: a one-cycle
+       pulse, one starting just before an edge and another between two
+       edges. Each time a pair is offered during the pulse and accepted on
+       the first edge with ready high, and must see the reset state. A flush
+       and reload after the reset show that the reload and writeback paths
+       start empty. For R42 two more pulses follow, one ending just after an
+       edge about 85 words into a reload merge, the other between two edges
+       about 49 words into a flush whose next reload has its beats waiting.
+       After each, the next tile's 256 beats are offered at once, a tile is
+       flushed into a slot, reloaded from those beats and flushed again, so
+       the flush shows the merge starting at word 0. In this run a reload
+       beat is taken on the first edge of the mid-reload pulse and must be
+       discarded.
    * - ``+test=reset_long +seed=10 +test_mode=1``
      - R7 as above with two 20-cycle pulses, and ``test_mode`` at 1 so that
        the reset reaches the pipeline without the synchronizer. Three short
        pulses follow: one ending just after an edge, one starting just
-       before an edge and a one-cycle pulse. With the synchronizer bypassed,
-       a pulse ending just after an edge releases the first pipeline stage
-       at once, and the ports must stay closed until every stage has left
-       reset.
+       before an edge and a one-cycle pulse. The R42 part is that of
+       ``reset_short``, with a 20-cycle pulse about 85 words into the merge
+       and one starting just before an edge about 45 words into the flush.
+       With the synchronizer bypassed, a pulse ending just after an edge
+       releases the first pipeline stage at once, and the ports must stay
+       closed until every stage has left reset.
    * - ``+test=compare_functions +seed=8``
      - Every compare function, with and without depth writes, on a tile
        cleared to 0x800000. Each gets untouched samples at 0x7FFFFF,
@@ -317,8 +413,12 @@ mutant placed in the new lane and settings logic was killed. Four survive,
 all in base logic: 15 (bank 1's inverted write clock, proved equivalent on
 the base), 18 (``issue.sv`` ``held_started`` in ``pop_on_reject``) and 91 and
 96 (``depth_slice.sv`` bank write enable held on with an all-zero write mask,
-the base's zero-mask write). They stay listed until a test or a proof on the
-final revision settles them.
+the base's zero-mask write). ``make mutant-proofs-final`` runs the step
+proofs behind them on the patched slice. ``bank_hazard`` (9 s),
+``writable_mask`` (8 s) and ``pop_unchanged`` (81 s) pass there, and
+``hazard_off`` fails as on the base (28 s). The bank proofs need no second
+run, because the final revision leaves ``depth_bank.sv`` unchanged. The
+mutants were not drawn again after these proofs.
 
 Results
 -------
@@ -359,10 +459,10 @@ repeated on the current RTL.
      - 2,905
      - pass
    * - reset_short
-     - 4,390
+     - 7,663
      - pass
    * - reset_long
-     - 4,011
+     - 7,297
      - pass
    * - compare_functions
      - 4,847
@@ -373,6 +473,31 @@ repeated on the current RTL.
    * - random_b
      - 5,477
      - pass
+
+The same twelve runs pass under sign-off (``signoff run
+signoff/depth_merge.toml --only lock,design,bench``, 15 of 15 bench items),
+and the final revision's twelve pass on the patched RTL (``signoff run
+signoff/depth_slice_final.toml --only lock,design,bench``, 15 of 15). The
+README's test command (``bash .ci/run``) was run in a clean clone of this
+state and passed all 11 steps in 1,065 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time
+   * - bench and mutants of the top
+     - 257 s
+   * - coverage
+     - 33 s
+   * - final sources, model tests and bench
+     - 26 s
+   * - slice through global placement with its checks
+     - 561 s
+   * - slice early sign-off
+     - 36 s
+   * - trial views, top synthesis and top early sign-off
+     - 149 s
 
 Mutants
 ~~~~~~~
@@ -385,7 +510,7 @@ the lines that CI runs. The seed 2 and seed 3 draws add ``--seed 2`` and
 mutants are put into the slices of the top and judged by the same twelve
 runs. Mutants that the command's own proof showed to be equivalent, and those
 set aside by its RAM and scan rules, are replaced by new draws and are not
-counted. All six draws below were run on the RTL and bench of this landing.
+counted. All six draws below were run on the RTL of this landing.
 
 .. list-table::
    :header-rows: 1
@@ -396,8 +521,8 @@ counted. All six draws below were run on the RTL and bench of this landing.
      - survivors
    * - top, default
      - 30 of 30
-     - 18 of 20
-     - 2
+     - 19 of 20
+     - 1
    * - top, seed 2
      - 29 of 30
      - 20 of 20
@@ -419,8 +544,13 @@ counted. All six draws below were run on the RTL and bench of this landing.
      - 18 of 20
      - 4
 
-Every draw meets its bars (85% and 70%). No bench change came with the
-proofs below, so these are the figures before and after them.
+Every draw meets its bars (85% and 70%). The top's default row comes from
+the CI run of the current bench (``bash .ci/run`` in a clean clone, step
+``bench``). Its only survivor is 97. The earlier draw also left 109 (see
+below), and the same mutant survives the slice's seed 3 draw, so its proof
+stays. Mutant 109 of the current run is a different one, in
+``reload_fanout.sv``, and ``early_reload`` catches it. The slice rows and the
+seed rows were not run again on the current bench.
 
 Earlier survivors that are now caught:
 
@@ -451,22 +581,39 @@ None of the five survivors of the default draws changes a port in any run
 that we could construct, so no bench check can catch them. We answer them
 with formal proofs instead. ``verify/proofs/mutant_proof.py NAME`` builds a
 harness for one entry of ``verify/proofs/survivors.toml`` and runs it with
-SymbiYosys (k-induction, Yices), and ``make mutant-proofs`` runs them all.
-Every proof starts from zeros, as the command's own proofs do, and holds
-``scan_en`` at 0, as the sign-off configuration does. The banks and the
-summary store are their simulation models in ``sim/``. A clock gate is
-turned into an enable on the root clock, which matches the latch of the gate
-because every enable comes from registers. A proof that ends without a
-verdict is not counted as one.
+SymbiYosys (k-induction, Yices or Z3 as the entry names), and ``make
+mutant-proofs`` runs them all. Every proof starts from zeros, as the
+command's own proofs do, and holds ``scan_en`` at 0, as the sign-off
+configuration does. The banks and the summary store are their simulation
+models in ``sim/``. A clock gate is turned into an enable on the root clock,
+which matches the latch of the gate because every enable comes from
+registers. A proof that ends without a verdict is not counted as one.
 
-Two kinds of proof are used:
+Three kinds of proof are used:
 
 - A step proof on the original slice. It proves a rule of the design that
   makes the mutated net equal to the original net, or makes its difference
-  unread, in every reachable state.
+  unread, in every reachable state. Where an entry names instances to keep,
+  every other register and memory of the slice is cut and drives free
+  values, so the rule holds against any behaviour of the rest of the slice.
 - A bank proof. Two banks, the original and one with the mutant's pins, get
   the same inputs, and their read data and words must match under the rule
-  that the step proof gives.
+  that the step proof gives. The harness (``bank_word.sv``) watches one word
+  and one bit, both free but fixed for the run, so a pass covers every word
+  and bit while the solver sees one pair of bits.
+- An equivalence of a part. Two copies of the issue stage with the result
+  register (``issue_result.sv``), the original and the mutant, get the same
+  free inputs, and every output and register outside the mutated ones must
+  match. The result register is the only reader of ``compare_first`` and
+  ``compare_last``, so a part whose outputs match leaves the slice unchanged.
+
+The earlier bank proofs compared all 64 words of both banks and stopped
+without a verdict. The earlier step proof of survivor 18 and the equivalence
+of survivor 109 ran on whole slices and stopped after 30 minutes. Note that
+the two-copy harness used to build both copies from the mutant, which made
+any equivalence pass. That was fixed, and every proof below was run again
+afterwards. All are settled, with the times below from one run of ``make -k
+mutant-proofs`` (17 minutes, one solver process at a time):
 
 .. list-table::
    :header-rows: 1
@@ -477,38 +624,46 @@ Two kinds of proof are used:
      - status
    * - Bank 1's write clock inverted (slice, 15)
      - ``bank_hazard``, ``bank1_write_clock``
-     - proved. No bank word is read on the edge that may write it (9 s),
+     - proved. No bank word is read on the edge that may write it (8 s),
        and under that rule a bank that writes half a cycle early returns
-       the same data (two clocks, 438 s).
+       the same data (two clocks, 401 s).
    * - ``held_started`` stuck at 0 in ``pop_on_reject`` (slice, 18)
      - ``pop_unchanged``
-     - open. The step proof stopped without a verdict after 30 minutes of
-       induction, so the survivor stays.
+     - proved. With the issue stage and the configuration registers kept and
+       the rest of the slice cut, a held quad that was not rejected on its
+       first cycle is never rejected later, so the mutant's pop never
+       differs (Z3, 131 s).
    * - Bank write enable without its writable term (slice, 91 and 98)
      - ``bank_hazard``, ``writable_mask``, ``bank_zero_mask_write``
-     - open. Both step proofs pass (9 s and 7 s): no word is read while
-       the compare stage holds it, and a pair without writable samples gets
-       an all-zero mask. The bank proof of a zero-mask write stopped at its
-       100 s limit without a verdict, so the survivors stay.
+     - proved. No word is read while the compare stage holds it (8 s), a
+       pair without writable samples gets an all-zero mask (6 s), and under
+       that rule a bank with extra zero-mask writes returns the same data
+       and words (7 s).
    * - Slice 6's bank 0 read address following the writeback index (top,
        97)
      - ``writeback_bank0``, ``bank_idle_address``
-     - open. The step proof passes (7 s): bank 0 is not read while the
-       writeback reads another bank. The bank proof that a disabled read
-       ignores its address stopped at its 100 s limit without a verdict,
-       so the survivor stays.
+     - proved. Bank 0 is not read while the writeback reads another bank
+       (7 s), and a bank returns the same data whatever the address of a
+       disabled read (5 s).
    * - Slice 2's ``held_remaining`` and ``held_started`` advancing while no
        quad is held (top, 109)
-     - ``held_advance``
-     - open. This one needs two copies of the slice. Its induction step ran
-       for 30 minutes without a verdict, so the survivor stays.
+     - ``held_advance``, ``bank_idle_address``
+     - proved. The two parts match in every output, except the bank read
+       addresses while their reads are disabled, which ``bank_idle_address``
+       covers (Z3, 149 s).
 
-The proofs were seen to fail on mutants that do change the ports. With reads
-of the word being written allowed, the early write of
-``bank1_write_clock_unguarded`` gives other read data after three steps.
-The zero-mask write of ``bank_zero_mask_write_unguarded`` fails the same
-way after one step (3 s). The other rejecting entries (``hazard_off`` and
-``first_inverted``) have not been run yet.
+The proofs were seen to fail on mutants that do change the ports, in the
+same run. With reads of the word being written allowed, the early write of
+``bank1_write_clock_unguarded`` gives other read data after three steps
+(28 s). The zero-mask write of ``bank_zero_mask_write_unguarded`` fails the
+same way after one step (3 s), and so does ``bank_idle_address_unguarded``,
+whose read address differs at every read (3 s). With the forward select
+stuck at 0, ``hazard_off`` reads a word on the edge that writes it after six
+steps (12 s). The two-copy harness of ``held_advance`` with ``compare_first``
+inverted (``first_inverted``) gives another ``result_mask`` after four steps
+(Z3, 273 s). The cut slice of ``pop_unchanged``, with a rejected quad kept
+past its first cycle (``reject_held``), breaks the reject rule after three
+steps (9 s).
 
 The top's survivors 97 and 109 are proved on the slice, since a slice whose
 ports are unchanged leaves the top unchanged.
@@ -544,8 +699,9 @@ Coverage
 ~~~~~~~~
 
 ``make coverage`` runs ``signoff run signoff/depth_merge.toml --only
-coverage`` on two cores, in about 70 s. On the RTL of this landing all runs
-together reach 100% of lines (476 of 476) and 100% of branches (218 of 218).
+coverage`` on two cores, in about 35 s. In the CI run of the current bench
+all runs together reach 100% of lines (498 of 498) and 100% of branches (223
+of 223). An earlier run on the same RTL counted 476 lines and 218 branches.
 One point is left out by an exclusion in ``signoff/depth_merge.toml``: the
 ``default`` arm of the tile sequencer's state case. The state register is
 reset to ``IDLE`` and every transition names one of the five encoded states,
@@ -573,6 +729,22 @@ enable, ``reset_short`` and ``reset_long`` both fail:
 
    ERROR cycle 580: a ready output is high just after the first rising edge of the reset
    ERROR cycle 580: an output valid is high just after the first rising edge of the reset
+
+The R42 part of the reset runs is shown failing by ``make bench-cases``, on
+copies of the RTL written by ``tests/cases/verify/break_rtl.py``. With the
+slice's reload word count left out of the reset (``merge_index_unreset``),
+the merge after the mid-reload pulse starts near word 85, where the count
+stood, and both reset runs fail at the first quad that tests the reloaded
+tile:
+
+.. code-block:: text
+
+   ERROR cycle 5608: pass0 mask 284 (quad accepted on cycle 4945): expected 8022, seen a000
+
+Before the R42 part was added, both runs passed with this fault, because
+every earlier pulse falls outside a merge. With the writeback word count left
+out of the reset (``writeback_index_unreset``), both runs fail already at the
+flush after their second pulse, which falls inside a flush.
 
 A missing case folder fails every run.
 

@@ -104,3 +104,38 @@ xprop-cases: $(VERIFY_CELLS)
 	$(VERIFY_EXPECT) "unknown result_valid" "XPROP FAIL slice-unreset" -- \
 		$(VERIFY_XPROP_SLICE) --name slice-unreset --netlists $(VERIFY_WORK)/cases/slice_unreset.v \
 		--work $(VERIFY_WORK)/cases/xprop_slice
+
+# BENCH CHECKS
+# The top's bench with assertions bound into every slice's skid buffer, on
+# every run of design.json. Sign-off's bench stays without them, because its
+# bench may not reach inside the design and its netlists have no skid_buffer.
+BENCH_WORK := build/bench_checks
+BENCH_THREADS := 3
+BENCH_RUN = $(PYTHON) tb/bench_runs.py --models $(VERIFY_MODELS) --threads $(BENCH_THREADS)
+BENCH_BREAK = $(PYTHON) $(VERIFY_CASES)/break_rtl.py
+
+.PHONY: skid-checks bench-cases
+skid-checks: $(VERIFY_CELLS)
+	mkdir -p $(BENCH_WORK)
+	$(BENCH_RUN) --name skid --extra tb/skid_checks.sv --work $(BENCH_WORK)/skid | tee $(BENCH_WORK)/skid.txt
+
+# Copies of the RTL with one fault each: the reload and writeback word counts
+# kept through a reset, which the reset runs must catch, and a skid entry
+# opened over the head and a seventh command credit, which the skid
+# assertions must catch.
+bench-cases: $(VERIFY_CELLS)
+	mkdir -p $(BENCH_WORK)/cases
+	for fault in merge_index_unreset writeback_index_unreset; do \
+		$(BENCH_BREAK) $$fault $(BENCH_WORK)/cases/$$fault/rtl; \
+		$(VERIFY_EXPECT) "reset_short +seed=7: FAIL" "reset_long +seed=10 +test_mode=1: FAIL" -- \
+			$(BENCH_RUN) --name $$fault --rtl $(BENCH_WORK)/cases/$$fault/rtl --runs reset_short reset_long \
+			--work $(BENCH_WORK)/cases/$$fault || exit 1; \
+	done
+	$(BENCH_BREAK) skid_open_head $(BENCH_WORK)/cases/skid_open_head/rtl
+	$(VERIFY_EXPECT) "config_order +seed=11: FAIL" "clocked while the count covers" -- \
+		$(BENCH_RUN) --name skid_open_head --rtl $(BENCH_WORK)/cases/skid_open_head/rtl --extra tb/skid_checks.sv \
+		--runs config_order --work $(BENCH_WORK)/cases/skid_open_head
+	$(BENCH_BREAK) credit_seven $(BENCH_WORK)/cases/credit_seven/rtl
+	$(VERIFY_EXPECT) "config_order +seed=11: FAIL" "is above its 6 entries" -- \
+		$(BENCH_RUN) --name credit_seven --rtl $(BENCH_WORK)/cases/credit_seven/rtl --extra tb/skid_checks.sv \
+		--runs config_order --work $(BENCH_WORK)/cases/credit_seven

@@ -559,7 +559,7 @@ def early_reload():
 
 # R7: RESET IN MID-TRAFFIC
 
-def reset(name, seed, first, second, *more):
+def reset(name, seed, first, second, *more, streams=()):
     case = Case(name)
     rng = random.Random(seed)
 
@@ -610,6 +610,47 @@ def reset(name, seed, first, second, *more):
                   flags=RESET, argument=pulse, idle=2)
         traffic(12, 0x000000, 0xFFFFFF)
         case.step(tile_close(12 + index, flush=True))
+
+    # R42: pulses in mid-reload and in mid-flush. The source and the receiver
+    # start again with the unit, so each pulse is followed by a reload whose
+    # beats are offered at once and must be merged from word 0.
+    def restart(slot):
+        case.reload_tile(random_beats(rng))
+        traffic(6, 0x200000, 0x600000)
+        case.step(tile_close(slot, flush=True))
+        case.step(set_compare(GREATER), tile_open(slot, reload=True))
+        traffic(16, 0x000000, 0xFFFFFF)
+        case.step(tile_close(slot + 1, flush=True))
+
+    if streams:
+        reload_pulse, flush_pulse = streams
+
+        # The quads behind the flush hold the open back until its words are
+        # read, so the merge starts close to the open and the pulse falls
+        # about 100 words into it.
+        case.step(set_compare(LESS), set_clear(0x0F0000))
+        case.step(tile_open(0))
+        traffic(10, 0x100000, 0x300000)
+        case.step(tile_close(20, flush=True))
+        traffic(30, 0x100000, 0x300000)
+        case.reload_tile(random_beats(rng), gate=case.next_step)
+        case.step(tile_open(20, reload=True))
+        x, y = slice_quad(3, 12)
+        case.step(quad(x, y, FULL, 0x7FFFFF, 0x60), quad(x ^ 4, y, 0x00F0, 0x000001, 0x61),
+                  flags=RESET, argument=reload_pulse, idle=120)
+        restart(21)
+
+        # The next tile's beats wait in the reload buffers while the flush
+        # ahead of its open is written back.
+        case.step(set_compare(LEQUAL), set_clear(0xF00000))
+        case.step(tile_open(0))
+        traffic(30, 0x300000, 0xA00000)
+        case.reload_tile(random_beats(rng))
+        case.step(tile_close(23, flush=True), tile_open(23, reload=True))
+        x, y = slice_quad(6, 25)
+        case.step(quad(x, y, 0x0F0F, 0x7FFFFF, 0x62), quad(x ^ 4, y, FULL, 0x000001, 0x63),
+                  flags=RESET, argument=flush_pulse, idle=90)
+        restart(24)
     return case
 
 
@@ -797,8 +838,9 @@ def main():
     cases = [
         workload(), latency(), partial_cover(), same_pixel(), config_order(), flush_reload(),
         early_reload(),
-        reset("reset_short", 72, BETWEEN_EDGES, PAST_AN_EDGE, WHOLE_CYCLES | 1, ACROSS_AN_EDGE, BETWEEN_EDGES),
-        reset("reset_long", 91, 20, 20, PAST_AN_EDGE, ACROSS_AN_EDGE, WHOLE_CYCLES | 1),
+        reset("reset_short", 72, BETWEEN_EDGES, PAST_AN_EDGE, WHOLE_CYCLES | 1, ACROSS_AN_EDGE, BETWEEN_EDGES,
+              streams=(PAST_AN_EDGE, BETWEEN_EDGES)),
+        reset("reset_long", 91, 20, 20, PAST_AN_EDGE, ACROSS_AN_EDGE, WHOLE_CYCLES | 1, streams=(20, ACROSS_AN_EDGE)),
         compare_functions(),
         random_traffic("random_a", 101), random_traffic("random_b", 202),
     ]

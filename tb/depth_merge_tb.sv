@@ -140,6 +140,7 @@ module depth_merge_tb;
 
   int  reload_ptr = 0;
   int  reloads_sent = 0;
+  bit  reload_restart = 1'b0;  // the source starts again at the reset's first edge
 
   bit  hold_pass0 = 1'b0;
   int  hold_low_cycles = 0;
@@ -626,7 +627,7 @@ module depth_merge_tb;
     end
     writeback_hold = 0;
     hold_pass0 = 1'b0;
-    reload_valid <= 1'b0;
+    reload_restart = 1'b1;
     skip_old_phases();
   endtask
 
@@ -678,6 +679,15 @@ module depth_merge_tb;
     logic [551:0] record;
     int gate;
 
+    // A beat on offer stays valid up to the reset's first edge, where the
+    // unit must discard it. From the next edge the source starts again at
+    // beat 0 of the first reload opened after the reset.
+    if (reload_restart) begin
+      if (!reset_edge) return;
+      reload_valid <= 1'b0;
+      reload_restart = 1'b0;
+      return;
+    end
     if (reset_request > 0 || async_reset) return;
     if (reload_valid && !(reload_ready && rst_n)) return;
 

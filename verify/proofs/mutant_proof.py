@@ -18,9 +18,16 @@ PREFIX = "mutant_"
 TIED = {"scan_en": "1'b0", "scan_in": "'0"}
 
 
-def slice_files():
-    design = json.loads((ROOT / "designs/depth_slice.json").read_text())
+def slice_files(design_file):
+    design = json.loads((ROOT / design_file).read_text())
     return design["files"] + MODELS
+
+
+def proof_files(proof, design_file):
+    files = slice_files(design_file)
+    if "wrapper" in proof:
+        files.append(str((HERE / proof["wrapper"]).relative_to(ROOT)))
+    return files
 
 
 def module_names(paths):
@@ -35,13 +42,19 @@ def yosys(script):
 
 
 # MUTATED COPY
+# An edit names its file as in the base, which also finds the file in the
+# final revision's copy of the sources.
 def write_mutant(proof, files, work):
     texts = {path: (ROOT / path).read_text() for path in files}
     for edit in proof.get("edit", []):
-        count = texts[edit["file"]].count(edit["find"])
+        matches = [path for path in files if path == edit["file"] or path.endswith("/" + edit["file"])]
+        if len(matches) != 1:
+            sys.exit(f"error: {proof['name']}: {edit['file']} matches {len(matches)} source files")
+        path = matches[0]
+        count = texts[path].count(edit["find"])
         if count != 1:
-            sys.exit(f"error: {proof['name']}: '{edit['find']}' occurs {count} times in {edit['file']}")
-        texts[edit["file"]] = texts[edit["file"]].replace(edit["find"], edit["replace"])
+            sys.exit(f"error: {proof['name']}: '{edit['find']}' occurs {count} times in {path}")
+        texts[path] = texts[path].replace(edit["find"], edit["replace"])
 
     pattern = re.compile(r"\b(" + "|".join(module_names(files)) + r")\b")
     copies = []
@@ -54,12 +67,12 @@ def write_mutant(proof, files, work):
 
 
 # STATE OF THE ORIGINAL
-def read_state(files, work):
+def read_state(files, work, top):
     netlist = work / "original.json"
     sources = " ".join(str(ROOT / path) for path in files)
-    yosys(f"read_slang {sources} {HERE / 'clock_gate_cell.sv'} --top depth_slice; "
-          f"hierarchy -top depth_slice; proc; flatten; opt_clean; write_json {netlist}")
-    module = json.loads(netlist.read_text())["modules"]["depth_slice"]
+    yosys(f"read_slang {sources} {HERE / 'clock_gate_cell.sv'} --top {top}; "
+          f"hierarchy -top {top}; proc; flatten; opt_clean; write_json {netlist}")
+    module = json.loads(netlist.read_text())["modules"][top]
 
     names = {}
     for name, net in module["netnames"].items():
@@ -78,7 +91,7 @@ def read_state(files, work):
             sys.exit(f"error: no name for the register of cell {cell_name}")
         registers.append(sorted(exact, key=len)[-1])
 
-    memories = {name: int(memory["size"]) for name, memory in module["memories"].items()}
+    memories = {name: int(memory["size"]) for name, memory in module.get("memories", {}).items()}
     ports = {name: (port["direction"], len(port["bits"])) for name, port in module["ports"].items()}
     return registers, memories, ports
 
@@ -118,7 +131,10 @@ def write_harness(proof, registers, memories, ports, work):
                 connections.append(f"    .{name} ({name})")
             else:
                 connections.append(f"    .{name} ({copy}_{name})")
-        module = PREFIX + "depth_slice" if copy == "gate" or proof.get("edit") else "depth_slice"
+        # A lone copy with edits is the mutant itself; of two copies only the gate is.
+        top = proof.get("top", "depth_slice")
+        mutated = copy == "gate" or (len(copies) == 1 and proof.get("edit"))
+        module = PREFIX + top if mutated else top
         lines.append(f"  {module} {copy} (")
         lines.append(",\n".join(connections))
         lines.append("  );")
@@ -140,7 +156,8 @@ def write_harness(proof, registers, memories, ports, work):
     if len(copies) == 2:
         lines.append("  always_comb begin")
         for name in outputs:
-            lines.append(f"    assert (gold_{name} == gate_{name});")
+            if name not in proof.get("exclude_outputs", []):
+                lines.append(f"    assert (gold_{name} == gate_{name});")
         for register in registers:
             if register not in excluded:
                 lines.append(f"    assert (gold.{register} == gate.{register});")
@@ -162,16 +179,17 @@ def write_harness(proof, registers, memories, ports, work):
 
 
 def write_job(proof, sources, work):
+    memories = ["memory_map", "opt -fast"] if proof.get("map_memories") else []
     if proof["kind"] == "bank" and proof.get("multiclock", True):
         multiclock = "on"
         defines = " ".join(f"-D {name}" for name in proof.get("defines", []))
         script = [f"read_verilog -formal {HERE / 'formal_clock.v'}",
                   f"read_slang --top proof_top {defines} " + " ".join(sources),
-                  "prep -top proof_top"]
+                  "prep -top proof_top", *memories]
     elif proof["kind"] == "bank":
         defines = " ".join(f"-D {name}" for name in proof.get("defines", []))
         multiclock = "off"
-        script = [f"read_slang --top proof_top {defines} " + " ".join(sources), "prep -top proof_top"]
+        script = [f"read_slang --top proof_top {defines} " + " ".join(sources), "prep -top proof_top", *memories]
     else:
         # Every register is on the root clock once the clock gates are turned
         # into enables, so one step is one cycle.
@@ -181,9 +199,15 @@ def write_job(proof, sources, work):
         subprocess.run([sys.executable, str(HERE / "clock_enables.py"), str(work / "gated.json"), str(netlist)],
                        check=True)
         multiclock = "off"
-        script = [f"read_json {netlist}", "prep -top proof_top"]
-        if proof.get("map_memories"):
-            script += ["memory_map", "opt -fast"]
+        script = [f"read_json {netlist}", "prep -top proof_top", *memories]
+
+        # CUT POINTS
+        # Every cell of the slice outside the kept instances drives its
+        # outputs with free values, the memories among them. A rule proved
+        # against any behaviour of the rest of the slice holds in the slice.
+        if proof.get("keep"):
+            kept = " ".join(f"proof_top/c:*gold.*{name}.* %d" for name in proof["keep"])
+            script += [f"cutpoint proof_top/c:*gold.* {kept}", "opt_clean"]
 
     job = work / "proof.sby"
     job.write_text("\n".join([
@@ -194,7 +218,7 @@ def write_job(proof, sources, work):
         f"timeout {proof.get('timeout', 1800)}",
         "",
         "[engines]",
-        "smtbmc yices",
+        proof.get("engine", "smtbmc yices"),
         "",
         "[script]",
         *script,
@@ -208,6 +232,8 @@ def main():
     parser.add_argument("name")
     parser.add_argument("--work", default="build/proofs")
     parser.add_argument("--list", default=str(HERE / "survivors.toml"))
+    parser.add_argument("--design", default="designs/depth_slice.json",
+                        help="the slice's design file, designs/depth_slice_final.json for the final revision")
     args = parser.parse_args()
 
     proofs = {proof["name"]: proof for proof in tomllib.loads(Path(args.list).read_text())["proof"]}
@@ -225,9 +251,9 @@ def main():
         sources = [str(ROOT / path) for path in BANK_FILES] + [str(copy) for copy in copies]
         sources.append(str(HERE / proof["harness"]))
     else:
-        files = slice_files()
+        files = proof_files(proof, args.design)
         copies = write_mutant(proof, files, work) if proof.get("edit") else []
-        registers, memories, ports = read_state(files, work)
+        registers, memories, ports = read_state(files, work, proof.get("top", "depth_slice"))
         harness = write_harness(proof, registers, memories, ports, work)
         sources = [str(ROOT / path) for path in files] + [str(copy) for copy in copies] + [str(harness)]
     job = write_job(proof, sources, work)

@@ -7,7 +7,9 @@ module proof_top (
   input logic [63:0] next_write_data,
   input logic [63:0] next_write_mask,
   input logic        next_extra,
-  input logic [5:0]  next_other_address
+  input logic [5:0]  next_other_address,
+  input logic [5:0]  watched_word,
+  input logic [5:0]  watched_bit
 );
 
   logic        first = 1'b1;
@@ -24,6 +26,14 @@ module proof_top (
   logic [63:0] gold_read_data;
   logic [63:0] gate_read_data;
 
+  // WATCHED WORD AND BIT
+  // Both take any value and keep it, so a proof for them holds for every
+  // word and bit. Words are written bit by bit under the mask, and the read
+  // data are judged from the start, where both are zero, and after every
+  // read of the watched word.
+  logic [11:0] watched_before;
+  logic        read_watched;
+
   always_ff @(posedge clk) begin
     first         <= 1'b0;
     read_enable   <= next_read_enable;
@@ -34,11 +44,15 @@ module proof_top (
     write_mask    <= next_write_mask;
     extra         <= next_extra;
     other_address <= next_other_address;
+    watched_before <= {watched_word, watched_bit};
+    if (read_enable) begin
+      read_watched <= read_address == watched_word;
+    end
   end
 
   // PIN DIFFERENCES
   // An extra write with an all-zero mask, or another read address while the
-  // read is disabled.
+  // read is disabled (or, for the check that must fail, at every read).
 `ifdef ZERO_MASK_WRITE
   assign gate_write_enable = write_enable || (extra && write_mask == '0);
 `else
@@ -46,6 +60,8 @@ module proof_top (
 `endif
 `ifdef IDLE_ADDRESS
   assign gate_read_address = read_enable ? read_address : other_address;
+`elsif ANY_ADDRESS
+  assign gate_read_address = other_address;
 `else
   assign gate_read_address = read_address;
 `endif
@@ -72,9 +88,16 @@ module proof_top (
     .write_mask    (write_mask)
   );
 
+  always_comb begin
+    if (!first) begin
+      assume ({watched_word, watched_bit} == watched_before);
+    end
+  end
+
   // START FROM ZEROS
   always_comb begin
     if (first) begin
+      assume (read_watched);
       assume (gold.macro.rdata_out == '0);
       assume (gate.macro.rdata_out == '0);
       for (int word = 0; word < 64; word++) begin
@@ -95,9 +118,9 @@ module proof_top (
 
   // EQUIVALENCE
   always_comb begin
-    assert (gold_read_data == gate_read_data);
-    for (int word = 0; word < 64; word++) begin
-      assert (gate.macro.memory[word] == gold.macro.memory[word]);
+    assert (gate.macro.memory[watched_word][watched_bit] == gold.macro.memory[watched_word][watched_bit]);
+    if (read_watched) begin
+      assert (gate_read_data[watched_bit] == gold_read_data[watched_bit]);
     end
   end
 

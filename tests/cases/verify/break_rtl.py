@@ -1,0 +1,52 @@
+#!/usr/bin/env python3
+import argparse
+import shutil
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[3]
+
+# FAULTS
+# Each is one edit of one RTL file, and the text it replaces must occur exactly once.
+FAULTS = {
+    # The reload word count keeps its value through a reset.
+    "merge_index_unreset": ("reload_merge.sv",
+                            "    if (!reset_n) begin\n      index <= '0;\n    end else if (word_valid) begin",
+                            "    if (word_valid) begin"),
+    # The writeback word count keeps its value through a reset.
+    "writeback_index_unreset": ("tile_control.sv",
+                                "      writeback_index <= '0;\n",
+                                ""),
+    # Two skid entries stay open with five held, so the second one is the head.
+    "skid_open_head": ("skid_buffer.sv",
+                       "if (count_next <= (POINTER_BITS + 1)'(ENTRIES - 2)) begin",
+                       "if (count_next <= (POINTER_BITS + 1)'(ENTRIES - 1)) begin"),
+    # The top starts each slice with seven command credits for six entries.
+    "credit_seven": ("quad_ingress.sv",
+                     "credit[s] <= 3'd6;",
+                     "credit[s] <= 3'd7;"),
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write a copy of rtl/ with one fault.")
+    parser.add_argument("fault", choices=sorted(FAULTS))
+    parser.add_argument("output", type=Path)
+    args = parser.parse_args()
+
+    name, find, replace = FAULTS[args.fault]
+    if args.output.exists():
+        shutil.rmtree(args.output)
+    shutil.copytree(ROOT / "rtl", args.output)
+
+    path = args.output / name
+    text = path.read_text()
+    count = text.count(find)
+    if count != 1:
+        sys.exit(f"error: {args.fault}: the text to replace occurs {count} times in rtl/{name}")
+    path.write_text(text.replace(find, replace))
+    print(f"{args.output}: rtl/{name} with the fault {args.fault}")
+
+
+if __name__ == "__main__":
+    main()

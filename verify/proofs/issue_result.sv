@@ -1,0 +1,128 @@
+module issue_result (
+  input  logic                  clk,
+  input  logic                  reset_n,
+  input  logic                  scan_en,
+  input  logic                  head_valid,
+  input  logic [421:0]          head,
+  output logic                  pop,
+  output logic                  command_valid,
+  output logic [27:0]           command,
+  input  logic                  command_done,
+  input  logic                  pass_less,
+  input  logic                  pass_equal,
+  input  logic                  pass_greater,
+  input  logic                  test_maximum,
+  input  logic                  test_minimum,
+  input  logic                  write_enable,
+  input  logic [255:0]          summary,
+  input  logic                  summary_open,
+  input  logic [15:0]           clear_high,
+  output logic [4:0]            issue_base,
+  input  logic [15:0]           issue_valid,
+  input  logic                  reload_valid,
+  input  logic [63:0]           reload_word,
+  input  logic [7:0]            reload_index,
+  input  logic                  writeback_read,
+  input  logic [7:0]            writeback_index,
+  output logic [3:0]            bank_read_enable,
+  output logic [3:0][5:0]       bank_read_address,
+  output logic                  compare_valid,
+  output logic                  compare_result,
+  output logic                  compare_port,
+  output logic [3:0]            compare_index,
+  output logic [4:0]            compare_base,
+  output logic [0:0]            compare_group,
+  output logic [3:0]            compare_active,
+  output logic [3:0][63:0]      compare_data,
+  output logic [7:0]            compare_covered,
+  output logic [7:0]            compare_writable,
+  output logic [7:0]            compare_use_bank,
+  output logic [3:0]            compare_use_forward,
+  output logic                  compare_pass_less,
+  output logic                  compare_pass_equal,
+  output logic                  compare_pass_greater,
+  input  logic [7:0]            pass,
+  output logic                  result_valid,
+  output logic                  result_port,
+  output logic [3:0]            result_index,
+  output logic [15:0]           result_mask
+);
+
+  // ISSUE STAGE AND RESULT REGISTER
+  // The result register is the only reader of compare_first and
+  // compare_last, so they stay inside and every other output of the issue
+  // stage is a port.
+  logic compare_first;
+  logic compare_last;
+
+  issue #(
+    .LANES      (8),
+    .GROUP_BITS (1)
+  ) issue_stage (
+    .clk                  (clk),
+    .reset_n              (reset_n),
+    .scan_en              (scan_en),
+    .head_valid           (head_valid),
+    .head                 (head),
+    .pop                  (pop),
+    .command_valid        (command_valid),
+    .command              (command),
+    .command_done         (command_done),
+    .pass_less            (pass_less),
+    .pass_equal           (pass_equal),
+    .pass_greater         (pass_greater),
+    .test_maximum         (test_maximum),
+    .test_minimum         (test_minimum),
+    .write_enable         (write_enable),
+    .summary              (summary),
+    .summary_open         (summary_open),
+    .clear_high           (clear_high),
+    .issue_base           (issue_base),
+    .issue_valid          (issue_valid),
+    .reload_valid         (reload_valid),
+    .reload_word          (reload_word),
+    .reload_index         (reload_index),
+    .writeback_read       (writeback_read),
+    .writeback_index      (writeback_index),
+    .bank_read_enable     (bank_read_enable),
+    .bank_read_address    (bank_read_address),
+    .compare_valid        (compare_valid),
+    .compare_result       (compare_result),
+    .compare_first        (compare_first),
+    .compare_last         (compare_last),
+    .compare_port         (compare_port),
+    .compare_index        (compare_index),
+    .compare_base         (compare_base),
+    .compare_group        (compare_group),
+    .compare_active       (compare_active),
+    .compare_data         (compare_data),
+    .compare_covered      (compare_covered),
+    .compare_writable     (compare_writable),
+    .compare_use_bank     (compare_use_bank),
+    .compare_use_forward  (compare_use_forward),
+    .compare_pass_less    (compare_pass_less),
+    .compare_pass_equal   (compare_pass_equal),
+    .compare_pass_greater (compare_pass_greater)
+  );
+
+  result_return #(
+    .LANES      (8),
+    .GROUP_BITS (1)
+  ) result (
+    .clk            (clk),
+    .reset_n        (reset_n),
+    .compare_valid  (compare_valid),
+    .compare_result (compare_result),
+    .compare_first  (compare_first),
+    .compare_last   (compare_last),
+    .compare_group  (compare_group),
+    .compare_port   (compare_port),
+    .compare_index  (compare_index),
+    .pass           (pass),
+    .result_valid   (result_valid),
+    .result_port    (result_port),
+    .result_index   (result_index),
+    .result_mask    (result_mask)
+  );
+
+endmodule
