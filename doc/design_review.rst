@@ -15,7 +15,8 @@ slice's clock tree and scan order, made from the specification and the plan
 alone. Row R29 is the skid buffer's port select, changed after the routed
 slice missed setup on it. Rows R30 to R37 come from a review of that change
 and of the top's designed clock tree, made from the specification and the
-plan alone.
+plan alone. Rows R44 and R45 come from a review of a trial change to the
+writeback output register, made from the specification and the plan alone.
 
 .. list-table::
    :header-rows: 1
@@ -460,3 +461,24 @@ plan alone.
        slice, and a drain, as contention. The drain's length in cycles is
        not stated.
      - bench ``latency`` (lone quads only)
+   * - R44
+     - A data enable in place of the clock gate on ``writeback_collect``'s
+       output register, proposed because ``writeback_ready`` through
+       ``pop`` missed setup at the gate's enable by 122 ps, still misses:
+       ``pop`` then drives 64 mux selects a lane across the south band, and
+       the lane-local tree and mux alone cost 110 to 200 ps at SS, against
+       the 182 ps gained by timing at the registers' own clock pins.
+     - serious
+     - Change not taken. Run 21 measured it at -97.9 ps after the tree's
+       repair (572 endpoints, against 8 enables before). Proposed instead:
+       four clock gates a lane, each beside its 16 registers, so that the
+       gates' clock pins stand one cell ahead of the registers, and a
+       review of the 520 ps input budget of ``writeback_ready``.
+     - top timing after the tree, run 21 (trial RTL); open
+   * - R45
+     - The same trial drops clock gating on 512 of the top's registers,
+       which then switch every cycle while ``pop`` is high only at flushes.
+     - moderate
+     - Not taken with R44. A coarse gate enabled by ``&lane_filled`` would
+       keep the gating, since that term comes from registers.
+     - none (change not taken)

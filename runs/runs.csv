@@ -55,3 +55,6 @@ depth_merge,run 20 boxes filled and long wires buffered,6d8de7b,detailed route,n
 depth_slice,ECO with 20 ps margin,6d8de7b,detailed route,-6.4,-36.4,5.7,0,0,11259,"build/slice_eco5.log; round 1 (40 cells, 542 resized) read -6.4 ps on the skid's cmd_take paths after the reroute; not kept; the stage keeps the fourth pass"
 depth_slice,final revision first ECO,final patch,final,-257.8,-53070,1.9,0,0,11259,"make slice-final-eco, 4 threads; 7,130 gates copied, 51 flops; loop to write mask +6.9 ps; sign-off --only timing,clocks,placement,goals FAIL slack, electrical (335 slew pins), parasitics (61 nets); runs/final_slice.rst"
 depth_slice,fourth pass with the ECO's flavour round,6d8de7b,sign-off,19.9,0,3.3,0,0,11259,"flow 4040d66; 2,633 cells to SL, no wire moved; signoff_slice9 SIGNOFF PASS (29 passed) after the stale pending row and the record were updated; clock report 44.5 ps SS, 47.4 ps FF (limit 47)"
+depth_slice,fourth pass with the ECO's flavour round rebuilt on a new machine,6d8de7b,sign-off,19.9,0,3.3,0,0,11259,"flow 590fe57; signoff_slice10 SIGNOFF PASS (29 passed), every figure of signoff_slice9 again; 8 threads"
+depth_merge,run 21 reorder box at a share of 0.25,trial (6d8de7b with a data enable on writeback_collect's output register),clock tree,-97.9,-32121.7,-55.6,not run,not run,150833,"flow 590fe57 with place.tcl at 0.25; repair after the tree, flow SDC; worst writeback_ready to out_word (R44); clock report PASS at SS, TT and FF (skew 36.6 / 34.8 / 34.8 ps)"
+depth_merge,run 21 reorder box at a share of 0.25,trial (6d8de7b with a data enable on writeback_collect's output register),global route,not recorded,not recorded,not recorded,36,not run,150833,"overflow M2 6, M4 14, M6 16"

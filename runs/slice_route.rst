@@ -390,3 +390,20 @@ A whole sign-off run on the same database after those updates,
 ``signoff_slice9`` (commit 3d0ac00)::
 
     SIGNOFF PASS depth_slice-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Rebuilt on a new machine
+------------------------
+
+The machine was replaced, and the slice was built again from synthesis
+with the flow of 590fe57 (``make slice-views slice-final``, 8 threads, 1 h
+40 min to the views). The ECO stage repeated its figures exactly::
+
+    ECO flavours setup    20.0 ps (total      0.0), hold    3.3 ps (total     0.0), limit misses 0, 1.6 min
+    ECO flavours: 2633 cells changed flavour or drive, 0 width changes undone, register spread 44.5 ps
+
+The views give a mean register latency of 267.3, 207.6 and 173.4 ps at SS,
+TT and FF. Sign-off on the rebuilt database, ``signoff_slice10`` (4 jobs,
+15 minutes)::
+
+    figures: ... setup_slack_ns=0.019877 hold_slack_ns=0.003252 timed_endpoints=26648 ...
+    SIGNOFF PASS depth_slice-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

@@ -667,3 +667,78 @@ machine's 47 GB::
 The router writes its violation report only every fifth iteration, so no
 map of run 20 exists. The top's detailed route needs the machine to itself,
 or at least 26 GB.
+
+The route was started again from the same global route on 10 threads
+(``5_route_drc.rpt-5.rpt`` is the router's own report after iteration 5)::
+
+    [INFO DRT-0199]   Number of violations = 33937.    first pass
+    [INFO DRT-0199]   Number of violations = 15550.    iteration 1
+    [INFO DRT-0199]   Number of violations = 15917.    iteration 2
+    [INFO DRT-0199]   Number of violations = 7436.     iteration 3
+    [INFO DRT-0199]   Number of violations = 5473.     iteration 4
+    [INFO DRT-0199]   Number of violations = 4508.     iteration 5
+    [INFO DRT-0199]   Number of violations = 4024.     iteration 6
+    [INFO DRT-0199]   Number of violations = 3764.     iteration 7
+
+Each iteration took about 6 minutes at 20 to 25 GB. The map of iteration 5
+(``flow/drc_map.py`` on the router's report) puts almost all markers in
+two 25 um tiles::
+
+    type:  EolKeepOut 1929, Short 1317, Metal Spacing 462, others 800
+    layer: M3 1326, M2 1177, M4 1107, others 898
+    tile x 300 y 225: 2172
+    tile x 300 y 250: 1848
+
+Both tiles lie in the ``pass_reorder`` box. Its 4,715 cells fill the tiles
+to 45.8% only, but mostly with NAND2x1 and AO32x1, so they hold 12.7 signal
+pins per um2, against 6.1 in the next tile to the west. The router's
+markers are end-of-line keep-outs and shorts on M2 to M4 between the pins'
+access wires, so the cause is pin density, not utilization. The machine was
+replaced during iteration 8 and the run's databases were lost.
+
+Run 21
+------
+
+Run 21 is run 20 with the reorder box's share of its area at 0.25 in place
+of 0.35 (``flow/depth_merge/place.tcl``), which lengthens the box westward
+by 40% and brings its pin density near the neighbouring tiles'. The whole
+top and the slice were rebuilt from synthesis on the new machine, on 8
+threads at every stage.
+
+Run 21 also carried a trial RTL change, not kept: ``writeback_collect``'s
+output register loaded through a data enable on the free clock in place of
+its clock gate (review rows R44 and R45)::
+
+    -    clock_gate out_gate (.clk (clk), .enable (pop), .test_enable (scan_en), .gated_clk (out_clock));
+    -    always_ff @(posedge out_clock) begin
+    -      out_word <= head_word;
+    +    always_ff @(posedge clk) begin
+    +      if (pop)
+    +        out_word <= head_word;
+         end
+
+Run 20 had missed setup by 122 ps from ``writeback_ready`` through ``pop``
+to the gates' enables, whose clock pins stand 182 ps ahead of the register
+mean. With the data enable, the tree's repair (flow SDC, estimated wires)
+ends at::
+
+    final |  0 |  314 |  18 |  16 |  32 |  +0.0% |  -97.901 |  -706.7 |  -32121.7 |  572 | writeback_collect/lane\[7\].out_word\[34\]$_DFFE_PP_/D
+
+The worst slack moved by 24 ps only, and 512 endpoints now miss in place of
+8, because ``pop`` has to reach 64 mux selects in each of the eight lanes
+along the 550 um south band. The review of the change found the same from
+the lane-local cost alone, so the RTL stays as it was. The rest of run 21
+is the reorder box's change and is read for routing only.
+
+The project's clock report on run 21's tree passes at every corner::
+
+    clock_tree: depth_merge at slow: 4982 registers, insertion delay min 651.0, max 687.6, mean 666.1 ps, skew 36.6 ps
+    clock_tree: slow: 2883 port registers, arrival 651.0 to 687.6 ps, worst +21.5 ps from the mean at quad_ingress/head_select0\[4\]$_SDFF_PN0_
+    clock_tree: depth_merge at typ: 4982 registers, insertion delay min 520.1, max 554.9, mean 531.5 ps, skew 34.8 ps
+    clock_tree: depth_merge at fast: 4982 registers, insertion delay min 443.7, max 478.5, mean 455.3 ps, skew 34.8 ps
+
+The slices' clock pins stand 20.0 to 29.0 ps ahead of the register mean at
+SS and 7.4 to 17.7 ps at FF. Placement put 7,475 reorder cells (959 um2)
+into a box of 67.3 x 56.9 um. Global routing ended with an overflow of 36
+(M2 6, M4 14, M6 16), against 13 in run 20, and detailed routing was
+started on it, uncapped on 8 threads::

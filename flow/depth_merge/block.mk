@@ -1,6 +1,6 @@
 # TOP
 TOP_REVISION ?= $(REVISION)
-TOP_THREADS ?= 4
+TOP_THREADS ?= 8
 TOP_WORK := build/depth_merge/$(TOP_REVISION)
 TOP_RESULTS := $(TOP_WORK)/results/asap7/depth_merge/base
 TOP_REPORTS := $(TOP_WORK)/reports/asap7/depth_merge/base
