@@ -80,3 +80,146 @@ The next run re-estimates the reused nets from placement before repair,
 repairs slew and timing on the copied logic with the base locked, and then
 runs the base's ECO stage on the result. Excerpts:
 ``runs/excerpts/final_slice_eco1.txt``.
+
+Second ECO run
+--------------
+
+This run built the final revision's slice again as an ECO on a rebuilt base
+slice (``make slice-final-eco``, 4 threads). Synthesis and the patch came
+out as in the first run: 33,383 cells, 1,011 of 11,056 sinks changed, 7,130
+gates and 51 flops copied. The timing ECO stage (``flow/lib/eco.tcl``) ran
+its flavour round only, with no round of repair and reroute.
+
+Changes since the first run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Every net whose pins differ from the base's is estimated from placement
+  after the patch is placed, and the other nets keep the base's
+  extraction. In the first run the 1,908 base nets that also feed copied
+  gates kept their old extracted load, so repair could not see the new one.
+  10,260 nets are now estimated.
+- The high-fanout buffer carries its own name (``*_fanout_buffer``). When
+  the buffer and its output net shared one name, the loaded SPEF left the
+  driver partly unannotated, and these were the 61 nets that sign-off
+  reported without parasitics.
+- ``repair_design`` runs on the estimated nets before timing repair, and
+  timing repair runs again while setup is under the 20 ps margin.
+- Cells on loop paths under 95 ps plus the setup margin take the SL flavour
+  of their own layout before the route.
+- The base's own timing ECO stage follows the route.
+
+Figures
+~~~~~~~
+
+Pre-route figures are on placement estimates. The others are from the
+flow's reports on the extracted database and from sign-off
+(``--only timing,clocks,placement,goals,electrical,parasitics``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first run
+     - this run, before route
+     - this run, routed
+   * - setup at SS
+     - -257.8 ps, 648 endpoints
+     - +2.0 ps
+     - -152.7 ps, then -57.0 ps on 33 endpoints after the flavour round
+   * - hold at FF
+     - +1.9 ps
+     - +8.0 ps
+     - -6.8 ps on 14 endpoints
+   * - loop, bank read to write mask
+     - +6.9 ps
+     - +131.0 ps
+     - -27.3 ps, then -3.6 ps after the flavour round
+   * - loop, bank read to forward register
+     - +96.8 ps
+     -
+     - +92.2 ps
+   * - slew misses at SS (sign-off)
+     - 335 pins, worst 582.8 ps
+     - 0
+     - 131 pins, worst 439.3 ps
+   * - nets without parasitics
+     - 61
+     -
+     - 0
+   * - clock arrival at SS / TT / FF (sign-off)
+     -
+     -
+     - 308.1 / 230.7 / 188.4 ps, within 10 ps of the base
+   * - utilization, routed (sign-off)
+     - 61.54%
+     -
+     - 61.70% (at most 63.45%)
+   * - SLVT share
+     -
+     -
+     - 11.9%
+
+Sign-off passed placement, parasitics, corners, exceptions, clocks,
+constraints and goals, and failed slack and electrical. A run of the frozen
+check alone passed, so the outline and every pin stay as in the base::
+
+    fail setup/func/SS: -0.057028 ns (at least 0), tile/tile_clear[21]$_SDFFE_PN1P_/QN to banks[3].bank/macro/wmask_in[63]; 33 of 10839 endpoints miss, by 1.745 ns in all
+    fail hold/func/FF: -0.006763 ns (at least 0), merge/buffer/entries[2].stored[31]$_DFF_P_/QN to issue_stage/compare_data[223]$_DFF_P_/D; 14 of 10839 endpoints miss, by 0.05351 ns in all
+    fail slew/func/SS: 131 pins over; worst configuration/eco_549_/B 0.4393 ns (at most 0.32)
+
+Diagnosis
+~~~~~~~~~
+
+Before the route, repair closed setup and slew on estimates. The routed
+extraction was 155 ps worse on the same paths. The worst setup path and
+the loop path to the write mask both pass three of the ECO's high-fanout
+buffers::
+
+     25   41.2   37.4   52.3  951.0 v lanes[7].lane/eco_0453__fanout_buffer/Y (BUFx24_ASAP7_75t_SL)
+     25   39.6   36.3   50.9 1034.9 ^ lanes[7].lane/eco_0454__fanout_buffer/Y (BUFx24_ASAP7_75t_SL)
+      2   15.1  133.6   68.5 1103.4 v lanes[7].lane/eco_1381_/Y (NOR2x1_ASAP7_75t_SL)
+     17   85.7   61.1   87.1 1190.6 v eco_bank_write_mask[224]_fanout_buffer/Y (BUFx24_ASAP7_75t_SL)
+
+Each copied net with more than 16 loads got one BUFx24 at the centre of
+all its loads. That suits the write-mask nets, whose loads sit along one
+macro edge, but not the configuration and tile nets. The net
+``configuration/eco_236__fanout`` has 98 loads over 47 x 24 um, and
+``tile/eco_1169__fanout`` has 141 loads over 33 x 19 um. Every slew miss
+above is on a load of such a net. On placement estimates these trees look
+clean, and the routed trees reach 440 to 475 ps at their far loads.
+
+The hold miss is on unchanged base logic, and the base met the same path
+at +14.9 ps. The capture register's leaf buffer
+(``clkbuf_leaf_13_issue_stage/compare_clk``) became 14.6 ps slower at FF.
+The net that feeds it and eight other leaf buffers keeps its 9 loads, but
+its wire grew from 17.0 to 24.6 fF::
+
+    base   Net clknet_1_0__leaf_issue_stage/compare_clk  Wire capacitance: 17.0-17.0
+    final  Net clknet_1_0__leaf_issue_stage/compare_clk  Wire capacitance: 24.6-24.6
+
+The ECO removes every signal wire and routes the block again from a new
+global route, clock nets included. This net came out longer than in the
+base, and the subtree lost its hold margin with it.
+
+Fix
+~~~
+
+The run above used one BUFx24 a net and is the flow of this record's
+commit, with ``ECO_ROUNDS=0`` in ``final.mk`` (flavour round only). The
+next commit splits every copied net with more than 16 loads into groups of
+at most 16 nearby loads, in strips across x and then along y, each behind
+its own BUFx12f at its centre. Up to the route, on the same base, this
+gives 170 buffers in place of 61, and the largest group spans 30 x 20 um.
+Setup (+2.0 ps) and hold (+8.0 ps) on estimates stay as they were, and the
+loop reads +117.7 ps. Its effect on the routed slew and setup is judged
+only after a route.
+
+Not run
+~~~~~~~
+
+- The changed script was not routed, and sign-off was not run on it.
+- No round of repair and reroute ran in the timing ECO stage.
+- DRC, LVS and the rest of the full sign-off were not run on this
+  database.
+- The hold miss at FF has no fix yet. The clock nets need to keep their
+  base routing through the ECO, or hold needs a repair after the route.

@@ -58,3 +58,4 @@ depth_slice,fourth pass with the ECO's flavour round,6d8de7b,sign-off,19.9,0,3.3
 depth_slice,fourth pass with the ECO's flavour round rebuilt on a new machine,6d8de7b,sign-off,19.9,0,3.3,0,0,11259,"flow 590fe57; signoff_slice10 SIGNOFF PASS (29 passed), every figure of signoff_slice9 again; 8 threads"
 depth_merge,run 21 reorder box at a share of 0.25,trial (6d8de7b with a data enable on writeback_collect's output register),clock tree,-97.9,-32121.7,-55.6,not run,not run,150833,"flow 590fe57 with place.tcl at 0.25; repair after the tree, flow SDC; worst writeback_ready to out_word (R44); clock report PASS at SS, TT and FF (skew 36.6 / 34.8 / 34.8 ps)"
 depth_merge,run 21 reorder box at a share of 0.25,trial (6d8de7b with a data enable on writeback_collect's output register),global route,not recorded,not recorded,not recorded,36,not run,150833,"overflow M2 6, M4 14, M6 16"
+depth_slice,final revision second ECO run,final patch,final,-57.0,-1745,-6.8,0,0,11259,"make slice-final-eco, 4 threads, flavour round only; -152.7 ps before it; loop to write mask -3.6 ps; 131 slew pins (worst 439 ps), 0 nets without parasitics; frozen PASS; runs/final_slice.rst"

@@ -53,19 +53,33 @@ $(FINAL_SLICE_RESULTS)/eco_patch.txt: $(FINAL_SLICE_RESULTS)/1_synth.odb $(FINAL
 
 # ECO
 # The patch goes into a copy of the base's routed database, which is placed
-# incrementally with the base cells held, repaired and routed again
+# incrementally with the base cells held, repaired on placement estimates
+# for the nets that the patch touched and routed again
 # (flow/depth_slice/final_eco.tcl). Any router marker stops the flow here.
 $(eval $(call final_slice_stamp,eco,flow/depth_slice/final_eco.tcl $(SLICE_TCL_COMMON) flow/lib/scan_order.tcl $(SLICE_SDC) --config $(SLICE_CONFIG) --section LIBRARIES --section PLACEMENT))
 
-$(FINAL_SLICE_RESULTS)/5_route.odb: $(FINAL_SLICE_RESULTS)/eco_patch.txt $(FINAL_SLICE_BASE)/6_final.odb \
+$(FINAL_SLICE_RESULTS)/5_route_unrepaired.odb: $(FINAL_SLICE_RESULTS)/eco_patch.txt $(FINAL_SLICE_BASE)/6_final.odb \
 		$(FINAL_SLICE_BASE)/6_final.spef $(FINAL_SLICE_STAMPS)/eco
 	ECO_BASE=$(FINAL_SLICE_BASE)/6_final.odb ECO_SPEF=$(FINAL_SLICE_BASE)/6_final.spef ECO_PATCH=$(CURDIR)/$< ECO_OUTPUT=$(CURDIR)/$@.part \
-		ECO_SDC=constraints/depth_slice/flow.sdc ECO_SETUP_MARGIN=5 \
+		ECO_SDC=constraints/depth_slice/flow.sdc ECO_SETUP_MARGIN=20 \
 		$(FINAL_SLICE_RUN) RUN_SCRIPT=$(CURDIR)/flow/depth_slice/final_eco.tcl RUN_LOG_NAME_STEM=final_eco > /dev/null
 	grep "^ECO" $(FINAL_SLICE_LOGS)/final_eco.log | tee $(FINAL_SLICE_REPORTS)/final_eco.txt
 	grep -q "^ECO done" $(FINAL_SLICE_LOGS)/final_eco.log
-	cp $(FINAL_SLICE_BASE)/6_final.sdc $(FINAL_SLICE_RESULTS)/5_route.sdc
 	mv $@.part $@
+
+# TIMING ECO
+# The base's own stage on the routed patch: a flavour round judged on
+# extracted parasitics (flow/lib/eco.tcl). Its rounds of repair and reroute
+# are left out, since each takes about an hour here.
+$(eval $(call final_slice_stamp,timing_eco,flow/lib/eco.tcl flow/lib/via_resistance.tcl $(SLICE_FLOW_DIR)/final_timing.tcl $(SLICE_TCL_COMMON) $(SLICE_SDC) $(SLICE_MODE_SDC) --config $(SLICE_CONFIG) --section LIBRARIES --section PLACEMENT --section "CLOCK TREE"))
+
+$(FINAL_SLICE_RESULTS)/5_route.odb: $(FINAL_SLICE_RESULTS)/5_route_unrepaired.odb $(FINAL_SLICE_STAMPS)/timing_eco
+	ECO_INPUT=$(CURDIR)/$< ECO_OUTPUT=$(CURDIR)/$@ ECO_SDC=constraints/depth_slice/flow.sdc \
+		ECO_SETUP_MARGIN=20 ECO_SKEW_PS=45 ECO_ROUNDS=0 \
+		ECO_TIMING_SCRIPT=$(CURDIR)/$(SLICE_FLOW_DIR)/final_timing.tcl ECO_TIMING_SDC="$(SLICE_MODE_SDC)" \
+		$(FINAL_SLICE_RUN) RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=eco > /dev/null
+	grep "^ECO" $(FINAL_SLICE_LOGS)/eco.log | tee $(FINAL_SLICE_REPORTS)/eco.txt
+	cp $(FINAL_SLICE_BASE)/6_final.sdc $(FINAL_SLICE_RESULTS)/5_route.sdc
 
 .PHONY: slice-final-route
 slice-final-route: $(FINAL_SLICE_RESULTS)/5_route.odb

@@ -22,11 +22,10 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
-# The base's extraction is read ahead of the patch. A net that the patch
-# creates or changes loses it and is estimated from placement, and the
-# others, the clock tree above all, keep their routed figures. With
-# placement estimates everywhere the tree's skew moved and hold repair put
-# 1,312 buffers on unchanged paths.
+# The base's extraction is read ahead of the patch, and the nets that the
+# patch touches are estimated again once it is placed (PARASITICS below).
+# With placement estimates everywhere the tree's skew moved and hold repair
+# put 1,312 buffers on unchanged paths.
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
@@ -53,11 +52,29 @@ proc eco_name {name} {
   return "${path}eco[expr {[string index $leaf 0] eq {_} ? {} : {_}}]$leaf"
 }
 
+# The pins of every net as the base has them
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach port [$net getBTerms] {
+    lappend pins [$port getName]
+  }
+  return [lsort $pins]
+}
+
 remove_fillers
 set base_cells [census]
 set base_names [dict create]
 foreach inst [$block getInsts] {
   dict set base_names [$inst getName] [[$inst getMaster] getName]
+}
+set base_pins [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set base_pins [$net getName] [net_pins $net]
+  }
 }
 
 # SCAN CHAINS AS BUILT
@@ -492,7 +509,9 @@ foreach inst [$block getInsts] {
 # Synthesis leaves each pass term on one gate that drives its bank's 32
 # write-mask pins, and repair_design strung 32 buffers along the macro's pin
 # edge on such a net (870 ps). A strong buffer at the centre of the loads of
-# each copied net with more than 16 of them comes first, as in the base.
+# each copied net with more than 16 of them comes first, as in the base. The
+# buffer's name differs from its net's, since with one name for both the
+# loaded SPEF left the driver partly unannotated.
 set fanout_buffers 0
 dict for {name net} $patch_nets {
   set loads {}
@@ -512,7 +531,7 @@ dict for {name net} $patch_nets {
     set y [expr {$y + $load_y}]
   }
   set count [llength $loads]
-  set buffer [odb::dbInst_create $block [$db findMaster BUFx24_ASAP7_75t_L] "[eco_name $name]_fanout"]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx24_ASAP7_75t_L] "[eco_name $name]_fanout_buffer"]
   set buffered [odb::dbNet_create $block "[$net getName]_fanout"]
   foreach iterm $loads {
     $iterm disconnect
@@ -526,28 +545,66 @@ dict for {name net} $patch_nets {
 }
 puts "ECO high fanout: $fanout_buffers buffers"
 
+# PARASITICS
+# A base net that the patch touched keeps the base's extraction, which
+# lacks its new pins and wires, so its new load went unseen and repair left
+# INVx1 drivers at 567 ps of slew. Every net whose pins differ from the base
+# is estimated from placement here, and the rest, the clock tree above all,
+# keep their routed figures. The estimator crashes on a single net until a
+# full estimate has set it up, so the whole block is estimated first and
+# the base's extraction read over it again.
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+set estimated 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {[dict exists $base_pins $name] && [dict get $base_pins $name] eq [net_pins $net]} {
+    continue
+  }
+  est::estimate_parasitic_net [sta::find_net $name]
+  incr estimated
+}
+puts "ECO parasitics: $estimated nets touched by the patch estimated from placement"
+
+proc repair_figures {tag} {
+  set setup_worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  puts [format "ECO %s: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance misses, %d cells, %s" \
+    $tag $setup_worst $hold_worst [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+    [census] [elapsed]]
+  return $setup_worst
+}
+repair_figures "before repair"
+
 # REPAIR
 est::set_parasitics_src placement
 set margins {}
 append_env_var margins SLEW_MARGIN -slew_margin 1
 append_env_var margins CAP_MARGIN -cap_margin 1
 repair_design {*}$margins
+repair_figures "repair_design"
 
-# Timing repair runs again on the legal placement while setup misses.
+# Timing repair runs again on the legal placement while setup is under the
+# margin, since legalization took 17 ps of it in the first pass. Buffer
+# removal is skipped, because the copied cones hold no buffers and the
+# base's are held.
+set setup_margin [expr {[env_var_exists_and_non_empty ECO_SETUP_MARGIN] ? $::env(ECO_SETUP_MARGIN) : 0.0}]
 set setup_margins {}
 append_env_var setup_margins ECO_SETUP_MARGIN -setup_margin 1
 append_env_var setup_margins TNS_END_PERCENT -repair_tns 1
 set hold_margins {}
 append_env_var hold_margins HOLD_SLACK_MARGIN -hold_margin 1
 for {set pass 1} {$pass <= 2} {incr pass} {
-  repair_timing -setup {*}$setup_margins
+  repair_timing -setup -skip_buffer_removal {*}$setup_margins
   repair_timing -hold {*}$hold_margins
   legalize $patched_names
-  set setup_worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
-  set hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
-  puts [format "ECO repair pass %d: setup %.1f ps, hold %.1f ps (placement estimates for changed nets), %d cells, %s" \
-    $pass $setup_worst $hold_worst [census] [elapsed]]
-  if {$setup_worst >= 0} {
+  set setup_worst [repair_figures "repair pass $pass"]
+  if {$setup_worst >= $setup_margin} {
     break
   }
   set patched_names [dict create]
@@ -555,6 +612,46 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     dict set patched_names [$inst getName] [[$inst getMaster] getName]
   }
 }
+
+# LOOP RESERVE
+# The plan keeps 95 ps of the one-cycle loop's slack for the final
+# revision's terms. Cells on loop paths under it take the SL flavour of
+# their own layout, which changes no width, so nothing is legalized again.
+# Placement estimates run ahead of the routed figures, so the setup margin
+# is added to the reserve here.
+set loop_target [expr {95.0 + $setup_margin}]
+proc loop_paths {count slack} {
+  return [find_timing_paths -from [get_pins -hierarchical $::slice_loop_starts] \
+    -to [get_pins -hierarchical $::slice_loop_ends] -path_delay max -group_path_count $count \
+    -endpoint_path_count 1 -slack_max $slack]
+}
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set swapped 0
+  set paths [loop_paths 2000 $loop_target]
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      set master [get_property $cell ref_name]
+      if {![regexp {^(.*_ASAP7_75t_)(L|R)$} $master -> stem] || [regexp {^(SDF|DFF|ICG|DHL|DLL)} $master]} {
+        continue
+      }
+      replace_cell $cell ${stem}SL
+      incr swapped
+    }
+  }
+  set worst [loop_paths 1 1e6]
+  set worst [expr {[llength $worst] ? [sta::time_sta_ui [[lindex $worst 0] slack]] : 1e6}]
+  puts [format "ECO loop pass %d: %d paths under %.0f ps, %d cells to SL, worst loop slack %.1f ps" \
+    $pass [llength $paths] $loop_target $swapped $worst]
+  if {!$swapped} {
+    break
+  }
+}
+repair_figures "loop reserve"
 
 # ROUTE
 # Every signal wire goes and the block is routed again from a new global
