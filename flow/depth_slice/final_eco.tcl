@@ -508,40 +508,64 @@ foreach inst [$block getInsts] {
 # HIGH FANOUT
 # Synthesis leaves each pass term on one gate that drives its bank's 32
 # write-mask pins, and repair_design strung 32 buffers along the macro's pin
-# edge on such a net (870 ps). A strong buffer at the centre of the loads of
-# each copied net with more than 16 of them comes first, as in the base. The
-# buffer's name differs from its net's, since with one name for both the
-# loaded SPEF left the driver partly unannotated.
+# edge on such a net (870 ps). Each copied net with more than 16 loads is
+# therefore split into groups of at most 16 nearby loads, each behind its
+# own buffer at the group's centre. With one buffer a net, configuration
+# and tile nets of up to 141 loads spread over 47 x 24 um, and their routed
+# trees reached 475 ps of slew that placement estimates did not show.
+set group_size 16
 set fanout_buffers 0
 dict for {name net} $patch_nets {
   set loads {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
-      lappend loads $iterm
+      lassign [$iterm getAvgXY] -> load_x load_y
+      lappend loads [list $iterm $load_x $load_y]
     }
   }
-  if {[llength $loads] <= 16 || [llength [$net getBTerms]]} {
+  if {[llength $loads] <= $group_size || [llength [$net getBTerms]]} {
     continue
   }
-  set x 0.0
-  set y 0.0
-  foreach iterm $loads {
-    lassign [$iterm getAvgXY] -> load_x load_y
-    set x [expr {$x + $load_x}]
-    set y [expr {$y + $load_y}]
-  }
+
+  # Strips across x, then groups along y within each strip
   set count [llength $loads]
-  set buffer [odb::dbInst_create $block [$db findMaster BUFx24_ASAP7_75t_L] "[eco_name $name]_fanout_buffer"]
-  set buffered [odb::dbNet_create $block "[$net getName]_fanout"]
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $buffered
+  set groups [expr {($count + $group_size - 1) / $group_size}]
+  set strips [expr {max(1, round(sqrt($groups)))}]
+  set strip_size [expr {($count + $strips - 1) / $strips}]
+  set by_x [lsort -real -index 1 $loads]
+  set clusters {}
+  for {set first 0} {$first < $count} {incr first $strip_size} {
+    set strip [lsort -real -index 2 [lrange $by_x $first [expr {$first + $strip_size - 1}]]]
+    set pieces [expr {([llength $strip] + $group_size - 1) / $group_size}]
+    set piece_size [expr {([llength $strip] + $pieces - 1) / $pieces}]
+    for {set index 0} {$index < [llength $strip]} {incr index $piece_size} {
+      lappend clusters [lrange $strip $index [expr {$index + $piece_size - 1}]]
+    }
   }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm Y] connect $buffered
-  $buffer setLocation [expr {round($x / $count)}] [expr {round($y / $count)}]
-  $buffer setPlacementStatus PLACED
-  incr fanout_buffers
+
+  set group 0
+  foreach cluster $clusters {
+    set x 0.0
+    set y 0.0
+    foreach load $cluster {
+      set x [expr {$x + [lindex $load 1]}]
+      set y [expr {$y + [lindex $load 2]}]
+    }
+    set size [llength $cluster]
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_L] "[eco_name $name]_fanout_buffer_$group"]
+    set buffered [odb::dbNet_create $block "[$net getName]_fanout_$group"]
+    foreach load $cluster {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $buffered
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
+    $buffer setLocation [expr {round($x / $size)}] [expr {round($y / $size)}]
+    $buffer setPlacementStatus PLACED
+    incr fanout_buffers
+    incr group
+  }
 }
 puts "ECO high fanout: $fanout_buffers buffers"
 
