@@ -15,22 +15,30 @@ columns, the summary store in the south-east corner, and the skid buffer
 along the north edge.
 
 **Status: not signed off.** The base slice has SIGNOFF PASS (run
-`signoff_slice9`, commit 3d0ac00); the top and the final revision have not. The figures below name the run and the commit they come from.
+`signoff_slice10`, rebuilt from synthesis on a new machine, commit
+e251d42); the top and the final revision have not. The figures below name
+the run and the commit they come from.
 
-- **Slice (base).** SIGNOFF PASS in run `signoff_slice9` (RTL 6d8de7b,
-  commit 3d0ac00, 29 checks pass, 5 not applicable). The ECO
+- **Slice (base).** SIGNOFF PASS in run `signoff_slice10` (RTL 6d8de7b,
+  flow 590fe57, 29 checks pass, 5 not applicable), with every figure of
+  `signoff_slice9` again. The ECO
   stage's flavour round swaps 2,633 cells to SL without moving a wire:
   setup +19.9 ps, hold +3.3 ps. The project's clock report reads register
   skew 44.5 ps at SS and 47.4 ps at FF against 47 ps, a miss of 0.4 ps.
 - **Top (base).** The last sign-off run is still run 11 (RTL 3835372, FAIL).
-  Run 20, the flow as committed, passes the project's clock report at SS,
-  TT and FF and reached 7,436 router violations after three iterations of
-  detailed routing, before the router was stopped for lack of memory.
+  Run 20 stalled in detailed routing at 3,764 violations, almost all in the
+  `pass_reorder` box, whose pin density was twice its neighbours'. Run 21,
+  with that box 40% longer, passes the clock report at SS, TT and FF and
+  fell to 1,236 violations after four iterations (run 20: 5,473). Run 21
+  also carried a trial RTL change that was not kept (review row R44), so
+  run 22, the committed flow and RTL, was started for the sign-off.
 - **Final revision.** The RTL, bench, model and cases are patches in
   `eco/final`. On the patched RTL the bench and mutants pass in the final
   revision's own sign-off configuration. The physical ECO of the slice
-  (`make slice-final-eco`) routes clean but misses setup by 257.8 ps
-  (runs/final_slice.rst); the top's ECO is not written.
+  (`make slice-final-eco`) routes clean; its second run misses setup by
+  57.0 ps (first run: 257.8 ps), with 131 slew pins from its high-fanout
+  buffers (runs/final_slice.rst). The top's ECO stage is written
+  (`make top-eco`) and has not run on a routed top.
 
 <img src="doc/images/depth_merge_routed.png" width="640" alt="routed depth_merge, run 11">
 
@@ -55,10 +63,10 @@ follow the base table.
 | slice register skew | 47 ps (project's clock report) | 44.5 ps SS, met; 47.4 ps FF, missed by 0.4 ps (fourth pass: 47.6 / 48.9 ps); port registers within +22.7 ps | `make slice-clock-report`, flow 4040d66 |
 | compare loop reserve | at least 95 ps at placement | +161.1 ps placed (trial of the split select), +115.3 ps routed (fourth pass) | RTL 6d8de7b |
 | slice static IR drop | 1.2% | met | `signoff_slice8` |
-| top clock tree | port registers within 47.15 ps of the mean at SS, TT and FF; clock slew 60 ps at TT | run 20: skew 37.6 / 39.9 / 39.7 ps, port registers within +24.7 ps of the mean, PASS at every corner; 145.5 ps of slew at the pins of slices 2 and 4 (missed, review row R38). Run 11 (stock tree): port skew 198.3 / 145.9 / 113.4 ps | `make top-clock-report`, run 20, flow 23ae6ef; run 11 sign-off |
-| top timing after the tree | no negative slack at sign-off | run 20, flow SDC: setup -121.3 ps, hold -45.9 ps at FF on the quad inputs | run 20 |
-| top global route | no overflow | 13 in run 20 (M4 2, M6 7); 8 in run 19 | runs/top_route.rst |
-| top detailed route | no violations | run 20: 33,937 after the first pass, 7,436 after iteration 3, stopped by the out-of-memory killer in iteration 4; run 15: 16,910 after iteration 1 | run 20, flow 23ae6ef |
+| top clock tree | port registers within 47.15 ps of the mean at SS, TT and FF; clock slew 60 ps at TT | run 21: skew 36.6 / 34.8 / 34.8 ps, port registers within +23.4 ps of the mean, PASS at every corner; run 20: 37.6 / 39.9 / 39.7 ps; 145.5 ps of slew at the pins of slices 2 and 4 (missed, review row R38). Run 11 (stock tree): port skew 198.3 / 145.9 / 113.4 ps | `make top-clock-report`, run 20, flow 23ae6ef; run 11 sign-off |
+| top timing after the tree | no negative slack at sign-off | run 20, flow SDC: setup -121.3 ps (`writeback_ready` to the output clock gates of `writeback_collect`), hold -45.9 ps at FF on the quad inputs; run 21 with a data enable there (trial, not kept): -97.9 ps on 572 endpoints | runs 20 and 21 |
+| top global route | no overflow | 36 in run 21 (M2 6, M4 14, M6 16); 13 in run 20 | runs/top_route.rst |
+| top detailed route | no violations | run 21: 31,291 after the first pass, 10,555 / 9,854 / 2,221 / 1,236 after iterations 1 to 4; run 20: 33,937, then 3,764 after iteration 7 | run 21, flow e251d42 with trial RTL (runs/top_route.rst) |
 | top setup, routed (sign-off, func) | no negative slack | -969.9 ps SS, -345.6 ps FF; missed | top sign-off run `signoff_top`, run 11, RTL 3835372 |
 | top hold, routed (sign-off) | no negative slack | -154.3 ps SS, -92.4 ps FF; missed | `signoff_top`, run 11 |
 | top static IR drop | 0.8% | estimate on the new grid: 0.95% VDD, 0.94% VSS at the slice pins, 0.74% and 0.73% on the band rails (old grid: 4.25% and 5.26%); sign-off last read 110.6% on run 11's grid | `analyze_power_grid` on the floorplan, flow aaca8ac; `signoff_top` |
@@ -69,7 +77,7 @@ follow the base table.
 | channels between slices | at most 10 um | 4.9 to 6.2 um | top placement run 9, 6de8fa7 |
 | SLVT share | at most 35% of cells | slice 2.9% routed; top 13.6% routed (run 11) | `checks/vt_share.py` |
 | scan chains | 8 per slice and 8 at the top, at most 700 flops | slice 8 x 608/609, top 8 x 622/623, each top port through one `test_mode` gate | `checks/floorplan.py` on run 15 and the routed slice |
-| mutants caught (top bench) | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 (RTL before the skid change) | doc/verification.rst |
+| mutants caught (top bench) | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20; the survivor is proved equivalent | CI run of 0e180e8, doc/verification.rst |
 | RTL coverage (top bench) | 90% of lines and branches | 100% and 100% | `make coverage`, 2e37f7f |
 
 Final revision, in the base outlines and pins:
@@ -78,11 +86,13 @@ Final revision, in the base outlines and pins:
 |---|---|---|---|
 | bench on the patched RTL | every run passes | 12 of 12 runs, bounds, reversed compare and R15 cases among them | `signoff run signoff/depth_slice_final.toml --only design,bench`, 1ec2e2b |
 | mutants on the patched RTL | the bars of the limits | met; every mutant in the new logic killed, 4 survivors in base logic | `build/so_final_mut`, 1ec2e2b |
-| slice setup, routed | no negative slack | -257.8 ps SS, 648 endpoints (first ECO run); missed | runs/final_slice.rst, ad95a12 |
-| loop reserve | 95 ps | +6.9 ps bank to write mask, +96.8 ps bank to forward register; missed | `final_loop.txt`, first ECO run |
-| clock insertion delay against the base | within 10 ps | +0.8 / +0.5 / +0.3 ps at SS / TT / FF | `clock_insertion.txt`, first ECO run |
-| utilization | near 56%, under 58% at placement | 61.54% of the routed database without fillers (base 58.70%) | first ECO run |
-| geometry against the base | no difference | not run on a final database; the compare fails on a pin moved by one track | `make geometry-cases` |
+| slice setup, routed | no negative slack | -57.0 ps SS, 33 endpoints (second ECO run; first: -257.8 ps); missed | runs/final_slice.rst, 53fc2b4 |
+| slice hold, routed | no negative slack | -6.8 ps FF, 14 endpoints, on base logic whose clock leaf net came out longer; missed | second ECO run |
+| slice slew, routed | 0.32 ns | 131 pins, worst 0.439 ns (first run 335 pins); missed | second ECO run |
+| loop reserve | 95 ps | -3.6 ps bank to write mask (first run +6.9 ps), +92.2 ps bank to forward register; missed | `final_loop.txt`, second ECO run |
+| clock insertion delay against the base | within 10 ps | +0.8 / +0.5 / +0.3 ps at SS / TT / FF (first ECO run); sign-off clocks PASS in the second | `clock_insertion.txt` |
+| utilization | near 56%, under 58% at placement | 61.70% of the routed database (second ECO run; first 61.54%, base 58.70%) | second ECO run |
+| geometry against the base | no difference | sign-off's frozen check passes on the second ECO run (outline and every pin as in the base); the project's compare fails on a pin moved by one track | `make geometry-cases` |
 
 Slice at first synthesis: 31,031 cells (29,002 logic cells without
 buffers), 4,868 flops, 55 clock gates, at `LANES = 8`. Slice die
@@ -94,30 +104,37 @@ x = 381.672 um, y = 159.03 um, 150,833 um2.
 - **Slice clock.** Register skew at FF is 47.4 ps against the project's
   47 ps. The ECO's trim reads the fast corner from early arrivals, which
   come out narrower than the report's midway figure.
-- **Top routing.** Run 20's detailed route was stopped in iteration 4 by
-  the out-of-memory killer; it needs about 26 GB on its own. No routed top
-  exists with the designed tree, so the top's sign-off figures are still
-  run 11's.
+- **Top routing.** No routed top exists with the designed tree, so the
+  top's sign-off figures are still run 11's. Run 21 converges in detailed
+  routing (1,236 violations after iteration 4) on a trial RTL; run 22, on
+  the committed RTL and flow, is the one to sign off.
 - **Top clock.** The pins of slices 2 and 4 have 145.5 ps of slew at TT.
   The reviewed fix (R38) needs row islands with their own rails in the
   channel between the slice rows. The clock report reads the late arrival
   for both its early and late figure.
-- **Top timing.** Hold at the quad inputs (-45.9 ps at FF after the tree)
-  comes from the port budget's reference register, clocked 56 ps before the
-  mean at FF. The top has no ECO stage yet.
+- **Top timing.** Setup misses by about 120 ps from `writeback_ready` to
+  the enables of `writeback_collect`'s output clock gates, whose clock
+  pins stand 182 ps ahead of the register mean. A data enable there was
+  tried and is not enough (R44); four gates a lane beside their registers,
+  or a review of the port's 520 ps budget, are proposed. Hold at the quad
+  inputs (-45.9 ps at FF after the tree in run 20, -55.6 ps in run 21)
+  comes from the port budget's reference register, clocked 56 ps before
+  the mean at FF. The top's ECO stage swaps flavours only and has not run.
 - **Top supply.** Sign-off's ir and drc have not run on the new grid (the
   estimate is 0.95% against 0.8%).
-- **Final revision.** The slice's ECO keeps the base's extracted load on
-  the 1,908 base nets that now also feed copied logic, so repair missed
-  567 ps slews there; the copied cones also lack the base flow's buffering.
-  The top's ECO, the final sign-off runs, the geometry compare on final
-  databases and `make handoff` on signed-off databases have not run.
-- **Verification.** Four mutant survivors of the base draws stay listed in
-  `doc/verification.rst` (proofs without a verdict), and the final draws
-  leave four in base logic. The top chains' `test_mode` gates are added by
-  the stitcher, not the RTL (R22); the skid has no assertions yet (R33); no
-  bench run resets in mid-reload (R42).
-
+- **Final revision.** The slice's second ECO run misses setup by 57.0 ps,
+  hold by 6.8 ps and the loop reserve by 98.6 ps, with 131 slew pins
+  behind its high-fanout buffers. The split of those nets into groups of
+  16 loads is committed and not yet routed, and the hold miss (a clock
+  leaf net routed longer than in the base) has no fix yet. The top's ECO,
+  the final sign-off runs, the geometry compare on final databases and
+  `make handoff` on signed-off databases have not run.
+- **Verification.** Four mutant survivors of the base draws stay listed
+  in `doc/verification.rst`, and one of the seed 3 slice survivors (bit 0
+  of subblock 2's minimum into the summary store) is a real difference
+  that still needs a test. The slice's mutants were not drawn again after
+  the reset and skid changes to the bench. The top chains' `test_mode`
+  gates are added by the stitcher, not the RTL (R22).
 ## RTL freeze
 
 RTL freeze of the base revision is declared at RTL 3835372. Both levels
