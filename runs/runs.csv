@@ -59,3 +59,4 @@ depth_slice,fourth pass with the ECO's flavour round rebuilt on a new machine,6d
 depth_merge,run 21 reorder box at a share of 0.25,trial (6d8de7b with a data enable on writeback_collect's output register),clock tree,-97.9,-32121.7,-55.6,not run,not run,150833,"flow 590fe57 with place.tcl at 0.25; repair after the tree, flow SDC; worst writeback_ready to out_word (R44); clock report PASS at SS, TT and FF (skew 36.6 / 34.8 / 34.8 ps)"
 depth_merge,run 21 reorder box at a share of 0.25,trial (6d8de7b with a data enable on writeback_collect's output register),global route,not recorded,not recorded,not recorded,36,not run,150833,"overflow M2 6, M4 14, M6 16"
 depth_slice,final revision second ECO run,final patch,final,-57.0,-1745,-6.8,0,0,11259,"make slice-final-eco, 4 threads, flavour round only; -152.7 ps before it; loop to write mask -3.6 ps; 131 slew pins (worst 439 ps), 0 nets without parasitics; frozen PASS; runs/final_slice.rst"
+depth_merge,run 22 committed flow and RTL,6d8de7b,placement,not run,not run,not run,not run,not run,150833,"flow e251d42, 8 threads; global placement diverged (GPL-0305) at iteration 4,410 after swinging between overflow 0.2 and 0.6; no database"

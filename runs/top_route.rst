@@ -742,3 +742,50 @@ SS and 7.4 to 17.7 ps at FF. Placement put 7,475 reorder cells (959 um2)
 into a box of 67.3 x 56.9 um. Global routing ended with an overflow of 36
 (M2 6, M4 14, M6 16), against 13 in run 20, and detailed routing was
 started on it, uncapped on 8 threads::
+
+    [INFO DRT-0199]   Number of violations = 31291.    first pass
+    [INFO DRT-0199]   Number of violations = 10555.    iteration 1
+    [INFO DRT-0199]   Number of violations = 9854.     iteration 2
+    [INFO DRT-0199]   Number of violations = 2221.     iteration 3
+    [INFO DRT-0199]   Number of violations = 1236.     iteration 4
+    [INFO DRT-0199]   Number of violations = 947.      iteration 5
+    [INFO DRT-0199]   Number of violations = 805.      iteration 6
+    [INFO DRT-0199]   Number of violations = 758.      iteration 7
+    [INFO DRT-0199]   Number of violations = 700.      iteration 8
+    [INFO DRT-0199]   Number of violations = 662.      iteration 9
+
+Each iteration took about 5 minutes at 20 to 22 GB. The map of iteration 5
+(``runs/excerpts/top_run21_drc_map.txt``) shows the reorder box cleared:
+its two tiles hold 67 and 63 markers, against 1,848 and 2,172 in run 20.
+The largest group now lies at the south edge::
+
+    by 25 um tile (lower-left corner in um):
+      x    200  y     0  433
+      x     25  y     0  180
+      x    300  y   250  67
+      x    300  y   225  63
+
+The 433 markers of the first tile stand within x = 204 to 208 um and
+y = 0 to 7 um, M2 to M4 spacing and end-of-line rules, with VDD and VSS
+among the nets of 85 of them. That tile is filled to 14% only, with 2.8
+signal pins per um2 (``writeback_collect`` and ``reload_fanout``), so its
+cause is not cell density. It is still to be found: the spot is 4 um wide
+at the die's south edge, where the ``writeback_data`` pins and the lane
+wires meet the supply rails.
+
+Run 22
+------
+
+Run 22 is the committed flow and RTL of e251d42 from synthesis, in a build
+of its own (8 threads), with the rebuilt slice's views. Global placement
+did not converge: its overflow swung between 0.2 and 0.6 from iteration
+1,000 on, and the placer stopped at iteration 4,410::
+
+    [INFO GPL-1012] Total routability artificial inflation: 2563.12 (+77.13%)
+    [ERROR GPL-0305] RePlAce diverged during gradient descent calculation, resulting in an invalid step length (Inf or NaN).
+
+Run 21, whose only netlist difference is the trial data enable, converged
+by iteration 2,022 (overflow 0.191), and run 20, on the same RTL with the
+views of the fourth pass, converged too. The placer's divergence on this
+netlist is not yet understood, so run 22 has no placement and the top has
+no routed database on the committed RTL.

@@ -29,9 +29,10 @@ the run and the commit they come from.
   Run 20 stalled in detailed routing at 3,764 violations, almost all in the
   `pass_reorder` box, whose pin density was twice its neighbours'. Run 21,
   with that box 40% longer, passes the clock report at SS, TT and FF and
-  fell to 1,236 violations after four iterations (run 20: 5,473). Run 21
-  also carried a trial RTL change that was not kept (review row R44), so
-  run 22, the committed flow and RTL, was started for the sign-off.
+  fell to 662 violations after nine iterations (run 20: 3,764 after
+  seven). Run 21 also carried a trial RTL change that was not kept (review
+  row R44). Run 22, the committed flow and RTL, stopped in global placement,
+  which diverged (GPL-0305), so no routed top exists on the committed RTL.
 - **Final revision.** The RTL, bench, model and cases are patches in
   `eco/final`. On the patched RTL the bench and mutants pass in the final
   revision's own sign-off configuration. The physical ECO of the slice
@@ -66,7 +67,7 @@ follow the base table.
 | top clock tree | port registers within 47.15 ps of the mean at SS, TT and FF; clock slew 60 ps at TT | run 21: skew 36.6 / 34.8 / 34.8 ps, port registers within +23.4 ps of the mean, PASS at every corner; run 20: 37.6 / 39.9 / 39.7 ps; 145.5 ps of slew at the pins of slices 2 and 4 (missed, review row R38). Run 11 (stock tree): port skew 198.3 / 145.9 / 113.4 ps | `make top-clock-report`, run 20, flow 23ae6ef; run 11 sign-off |
 | top timing after the tree | no negative slack at sign-off | run 20, flow SDC: setup -121.3 ps (`writeback_ready` to the output clock gates of `writeback_collect`), hold -45.9 ps at FF on the quad inputs; run 21 with a data enable there (trial, not kept): -97.9 ps on 572 endpoints | runs 20 and 21 |
 | top global route | no overflow | 36 in run 21 (M2 6, M4 14, M6 16); 13 in run 20 | runs/top_route.rst |
-| top detailed route | no violations | run 21: 31,291 after the first pass, 10,555 / 9,854 / 2,221 / 1,236 after iterations 1 to 4; run 20: 33,937, then 3,764 after iteration 7 | run 21, flow e251d42 with trial RTL (runs/top_route.rst) |
+| top detailed route | no violations | run 21: 31,291 after the first pass, 2,221 after iteration 3, 662 after iteration 9; run 20: 33,937, then 3,764 after iteration 7 | run 21, flow e251d42 with trial RTL (runs/top_route.rst) |
 | top setup, routed (sign-off, func) | no negative slack | -969.9 ps SS, -345.6 ps FF; missed | top sign-off run `signoff_top`, run 11, RTL 3835372 |
 | top hold, routed (sign-off) | no negative slack | -154.3 ps SS, -92.4 ps FF; missed | `signoff_top`, run 11 |
 | top static IR drop | 0.8% | estimate on the new grid: 0.95% VDD, 0.94% VSS at the slice pins, 0.74% and 0.73% on the band rails (old grid: 4.25% and 5.26%); sign-off last read 110.6% on run 11's grid | `analyze_power_grid` on the floorplan, flow aaca8ac; `signoff_top` |
@@ -106,8 +107,10 @@ x = 381.672 um, y = 159.03 um, 150,833 um2.
   come out narrower than the report's midway figure.
 - **Top routing.** No routed top exists with the designed tree, so the
   top's sign-off figures are still run 11's. Run 21 converges in detailed
-  routing (1,236 violations after iteration 4) on a trial RTL; run 22, on
-  the committed RTL and flow, is the one to sign off.
+  routing on a trial RTL (662 violations after iteration 9, most of the
+  rest in a 4 um spot at the south edge near x = 206 um, cause not yet
+  found). Run 22, on the committed RTL and flow, diverged in global
+  placement after 4,410 iterations; the cause is not yet known.
 - **Top clock.** The pins of slices 2 and 4 have 145.5 ps of slew at TT.
   The reviewed fix (R38) needs row islands with their own rails in the
   channel between the slice rows. The clock report reads the late arrival
