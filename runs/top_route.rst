@@ -769,9 +769,16 @@ The 433 markers of the first tile stand within x = 204 to 208 um and
 y = 0 to 7 um, M2 to M4 spacing and end-of-line rules, with VDD and VSS
 among the nets of 85 of them. That tile is filled to 14% only, with 2.8
 signal pins per um2 (``writeback_collect`` and ``reload_fanout``), so its
-cause is not cell density. It is still to be found: the spot is 4 um wide
-at the die's south edge, where the ``writeback_data`` pins and the lane
-wires meet the supply rails.
+cause is not cell density. The spot lies under two of the south band's M7
+strap stubs (VSS at x = 206.128 um, VDD at 207.216 um, from y = 0 to
+10 um), whose via stacks drop to the M2 rails through M3 to M6, among the
+M5 pins of ``reload_data`` and ``writeback_data`` at a pitch of 0.336 um
+(``reload_data[241]`` at 207.216 um sits right under the VDD stub). The
+second tile is the same: 174 of its 180 markers stand at x = 33 to 34 um,
+under the stubs at 33.328 and 34.416 um. The stubs at 44.1 and 45.2 um,
+with no pins under them, have 2. The fix is to keep the south edge's pins
+out from under the M7 stubs (or the stubs out of the pin rows), a pin
+change that needs a review first.
 
 Run 22
 ------
