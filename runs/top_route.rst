@@ -775,10 +775,12 @@ strap stubs (VSS at x = 206.128 um, VDD at 207.216 um, from y = 0 to
 M5 pins of ``reload_data`` and ``writeback_data`` at a pitch of 0.336 um
 (``reload_data[241]`` at 207.216 um sits right under the VDD stub). The
 second tile is the same: 174 of its 180 markers stand at x = 33 to 34 um,
-under the stubs at 33.328 and 34.416 um. The stubs at 44.1 and 45.2 um,
-with no pins under them, have 2. The fix is to keep the south edge's pins
-out from under the M7 stubs (or the stubs out of the pin rows), a pin
-change that needs a review first.
+under the stubs at 33.328 and 34.416 um. The stubs at 44.1 and 45.2 um
+also stand over pins (``reload_data[51]``, ``writeback_data[50]``) and
+have only 2 markers, so the overlap is the leading suspect but does not
+explain the spots alone; the wires that reach those pins from the lanes
+are to be compared next. Keeping the south edge's pins out from under the
+stubs is a pin change that needs a review first.
 
 Run 22
 ------

@@ -108,8 +108,9 @@ x = 381.672 um, y = 159.03 um, 150,833 um2.
 - **Top routing.** No routed top exists with the designed tree, so the
   top's sign-off figures are still run 11's. Run 21 converges in detailed
   routing on a trial RTL (662 violations after iteration 9, most of the
-  rest under the south band's M7 strap stubs, whose via stacks stand
-  among the M5 port pins at the south edge). Run 22, on the committed RTL and flow, diverged in global
+  rest at two spots where the south band's M7 strap stubs and their via
+  stacks stand over M5 port pins at the south edge, though other such
+  stubs stay clean). Run 22, on the committed RTL and flow, diverged in global
   placement after 4,410 iterations; the cause is not yet known.
 - **Top clock.** The pins of slices 2 and 4 have 145.5 ps of slew at TT.
   The reviewed fix (R38) needs row islands with their own rails in the
