@@ -223,3 +223,56 @@ Not run
   database.
 - The hold miss at FF has no fix yet. The clock nets need to keep their
   base routing through the ECO, or hold needs a repair after the route.
+
+Third ECO run
+-------------
+
+The third run is the flow of 8ccb6ce: copied nets over 16 loads split into
+groups of 16, each behind its own BUFx12f (``make slice-final-eco``, 4
+threads, on the rebuilt base). Detailed routing ended with 0 markers. The
+timing ECO stage read the routed database at -102.2 ps, and its flavour
+round swapped 1,091 cells::
+
+    ECO round0   setup  -102.2 ps (total -14696.5), hold  -12.2 ps (total  -266.6), limit misses 83
+    ECO flavours setup    -4.8 ps (total    -60.8), hold  -10.5 ps (total  -215.8), limit misses 67, 2.0 min
+    LOOP bank read to write mask: worst slack 81.8 ps at the slow corner, -13.2 ps against the 95 ps reserve
+
+Sign-off (``--only timing,clocks,placement,goals,electrical,parasitics,frozen``,
+run ``so_final_3``) passed placement, frozen, parasitics, corners,
+exceptions, clocks, constraints and goals, and failed slack and
+electrical::
+
+    fail setup/func/SS: -0.004823 ns (at least 0), issue_stage/held[0]$_DFF_P_/QN to tile/rows[5].bits[3]$_SDFF_PP0_/D; 21 of 10839 endpoints miss, by 0.05549 ns in all
+    fail hold/func/FF: -0.010463 ns (at least 0), merge/buffer/entries[1].stored[61]$_DFF_P_/QN to issue_stage/compare_data[253]$_DFF_P_/D; 17 of 10839 endpoints miss, by 0.1079 ns in all
+    fail slew/func/SS: 47 pins over; worst configuration/eco_453_/A 0.358 ns (at most 0.32)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - second run
+     - third run
+   * - setup at SS (sign-off)
+     - -57.0 ps, 33 endpoints
+     - -4.8 ps, 21 endpoints
+   * - hold at FF (sign-off)
+     - -6.8 ps, 14 endpoints
+     - -10.5 ps, 17 endpoints
+   * - loop, bank read to write mask
+     - -3.6 ps
+     - +81.8 ps (13.2 ps short of the reserve)
+   * - slew misses at SS
+     - 131 pins, worst 439 ps
+     - 47 pins, worst 358 ps
+   * - clock insertion against the base, SS / TT / FF
+     -
+     - +3.9 / +3.4 / +3.1 ps
+   * - utilization (sign-off)
+     - 61.70%
+     - 61.91%
+
+The grouping took most of the slew and setup miss away. The hold miss is on
+the same base path as in the second run, where the ECO's new route of the
+clock leaf nets made the capture side slower; it needs the clock nets kept
+as routed in the base, or a hold stage after the route. The remaining slew
+pins and the loop's 13.2 ps are the next items.

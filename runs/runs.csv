@@ -60,3 +60,4 @@ depth_merge,run 21 reorder box at a share of 0.25,trial (6d8de7b with a data ena
 depth_merge,run 21 reorder box at a share of 0.25,trial (6d8de7b with a data enable on writeback_collect's output register),global route,not recorded,not recorded,not recorded,36,not run,150833,"overflow M2 6, M4 14, M6 16"
 depth_slice,final revision second ECO run,final patch,final,-57.0,-1745,-6.8,0,0,11259,"make slice-final-eco, 4 threads, flavour round only; -152.7 ps before it; loop to write mask -3.6 ps; 131 slew pins (worst 439 ps), 0 nets without parasitics; frozen PASS; runs/final_slice.rst"
 depth_merge,run 22 committed flow and RTL,6d8de7b,placement,not run,not run,not run,not run,not run,150833,"flow e251d42, 8 threads; global placement diverged (GPL-0305) at iteration 4,410 after swinging between overflow 0.2 and 0.6; no database"
+depth_slice,final revision third ECO run,final patch,final,-4.8,-55.5,-10.5,0,0,11259,"flow 8ccb6ce (grouped fanout buffers), 4 threads, flavour round 1,091 cells; loop to write mask +81.8 ps (reserve 95); 47 slew pins (worst 358 ps); so_final_3 FAIL slack and electrical, frozen PASS; runs/final_slice.rst"

@@ -36,9 +36,9 @@ the run and the commit they come from.
 - **Final revision.** The RTL, bench, model and cases are patches in
   `eco/final`. On the patched RTL the bench and mutants pass in the final
   revision's own sign-off configuration. The physical ECO of the slice
-  (`make slice-final-eco`) routes clean; its second run misses setup by
-  57.0 ps (first run: 257.8 ps), with 131 slew pins from its high-fanout
-  buffers (runs/final_slice.rst). The top's ECO stage is written
+  (`make slice-final-eco`) routes clean; its third run misses setup by
+  4.8 ps and hold by 10.5 ps, with 47 slew pins (first run: -257.8 ps and
+  335 pins; runs/final_slice.rst). The top's ECO stage is written
   (`make top-eco`) and has not run on a routed top.
 
 <img src="doc/images/depth_merge_routed.png" width="640" alt="routed depth_merge, run 11">
@@ -87,13 +87,13 @@ Final revision, in the base outlines and pins:
 |---|---|---|---|
 | bench on the patched RTL | every run passes | 12 of 12 runs, bounds, reversed compare and R15 cases among them | `signoff run signoff/depth_slice_final.toml --only design,bench`, 1ec2e2b |
 | mutants on the patched RTL | the bars of the limits | met; every mutant in the new logic killed, 4 survivors in base logic | `build/so_final_mut`, 1ec2e2b |
-| slice setup, routed | no negative slack | -57.0 ps SS, 33 endpoints (second ECO run; first: -257.8 ps); missed | runs/final_slice.rst, 53fc2b4 |
-| slice hold, routed | no negative slack | -6.8 ps FF, 14 endpoints, on base logic whose clock leaf net came out longer; missed | second ECO run |
-| slice slew, routed | 0.32 ns | 131 pins, worst 0.439 ns (first run 335 pins); missed | second ECO run |
-| loop reserve | 95 ps | -3.6 ps bank to write mask (first run +6.9 ps), +92.2 ps bank to forward register; missed | `final_loop.txt`, second ECO run |
-| clock insertion delay against the base | within 10 ps | +0.8 / +0.5 / +0.3 ps at SS / TT / FF (first ECO run); sign-off clocks PASS in the second | `clock_insertion.txt` |
-| utilization | near 56%, under 58% at placement | 61.70% of the routed database (second ECO run; first 61.54%, base 58.70%) | second ECO run |
-| geometry against the base | no difference | sign-off's frozen check passes on the second ECO run (outline and every pin as in the base); the project's compare fails on a pin moved by one track | `make geometry-cases` |
+| slice setup, routed | no negative slack | -4.8 ps SS, 21 endpoints (third ECO run; second -57.0 ps, first -257.8 ps); missed | `so_final_3`, 8ccb6ce (runs/final_slice.rst) |
+| slice hold, routed | no negative slack | -10.5 ps FF, 17 endpoints, on base logic whose clock leaf net came out longer; missed | `so_final_3` |
+| slice slew, routed | 0.32 ns | 47 pins, worst 0.358 ns (second run 131, first 335); missed | `so_final_3` |
+| loop reserve | 95 ps | +81.8 ps bank to write mask, +126.2 ps bank to forward register; missed by 13.2 ps | `final_loop.txt`, third ECO run |
+| clock insertion delay against the base | within 10 ps | +3.9 / +3.4 / +3.1 ps at SS / TT / FF; sign-off clocks PASS | `clock_insertion.txt`, third ECO run |
+| utilization | near 56%, under 58% at placement | 61.91% of the routed database (third ECO run; base 58.70%) | `so_final_3` |
+| geometry against the base | no difference | sign-off's frozen check passes on the third ECO run (outline and every pin as in the base); the project's compare fails on a pin moved by one track | `make geometry-cases` |
 
 Slice at first synthesis: 31,031 cells (29,002 logic cells without
 buffers), 4,868 flops, 55 clock gates, at `LANES = 8`. Slice die
@@ -126,13 +126,12 @@ x = 381.672 um, y = 159.03 um, 150,833 um2.
   the mean at FF. The top's ECO stage swaps flavours only and has not run.
 - **Top supply.** Sign-off's ir and drc have not run on the new grid (the
   estimate is 0.95% against 0.8%).
-- **Final revision.** The slice's second ECO run misses setup by 57.0 ps,
-  hold by 6.8 ps and the loop reserve by 98.6 ps, with 131 slew pins
-  behind its high-fanout buffers. The split of those nets into groups of
-  16 loads is committed and not yet routed, and the hold miss (a clock
-  leaf net routed longer than in the base) has no fix yet. The top's ECO,
-  the final sign-off runs, the geometry compare on final databases and
-  `make handoff` on signed-off databases have not run.
+- **Final revision.** The slice's third ECO run misses setup by 4.8 ps,
+  hold by 10.5 ps and the loop reserve by 13.2 ps, with 47 slew pins. The
+  hold miss is on base logic whose clock leaf net the ECO routed longer
+  than the base. The top's ECO, the final sign-off runs, the geometry
+  compare on final databases and `make handoff` on signed-off databases
+  have not run.
 - **Verification.** Four mutant survivors of the base draws stay listed
   in `doc/verification.rst`, and one of the seed 3 slice survivors (bit 0
   of subblock 2's minimum into the summary store) is a real difference
