@@ -17,6 +17,9 @@ slice missed setup on it. Rows R30 to R37 come from a review of that change
 and of the top's designed clock tree, made from the specification and the
 plan alone. Rows R44 and R45 come from a review of a trial change to the
 writeback output register, made from the specification and the plan alone.
+Rows R46 to R50 come from a review of the clock gates that take the leaf
+buffers' place in the top's tree, made from the specification and the plan
+alone.
 
 .. list-table::
    :header-rows: 1
@@ -482,3 +485,52 @@ writeback output register, made from the specification and the plan alone.
      - Not taken with R44. A coarse gate enabled by ``&lane_filled`` would
        keep the gating, since that term comes from registers.
      - none (change not taken)
+   * - R46
+     - Clock gates of up to 64 registers in the leaf buffers' place gain
+       only 95 to 110 ps on ``writeback_ready`` through ``pop``, not the
+       140 ps expected, because an ICGx5 on 64 registers and their wire is
+       itself 84 ps slow and leads its registers by that much.
+     - serious
+     - Each lane's output register now has four gates of 16 registers
+       (``writeback_collect``), only gates of up to 16 registers take the
+       leaf's place, and ``pop`` is selected from two registered terms by
+       one kept gate, since flat mapping put ``writeback_ready`` four gates
+       deep. Run 23 (64-register gates) measured -77.2 ps at the output
+       gates' enables against -128.3 ps on the same placement with the old
+       tree, and run 24 (16-register gates) -22.6 ps. Run 24 then missed by
+       76.4 ps at ``reload_fanout``'s gates, the same shape after
+       ``reload_valid``. Their split (run 25) met there but broke the
+       tree's balance (R49), so it is not kept.
+     - top timing after the tree, runs 23 to 25; reload gates open
+   * - R47
+     - A gate of 64 registers drives its registers without a leaf buffer,
+       so its clock slew at TT and the fan-out limit are at risk, and no
+       repair step resizes it (every ICG is barred from repair).
+     - moderate
+     - Removed with R46: the gates in the leaf's place clock 16 registers
+       each, as ICGx2 (LVT).
+     - sign-off slew, capacitance and fan-out at TT and SS
+   * - R48
+     - The group trim measured each group's first eight registers, which
+       lie at one end of a lane, and so misjudged the group mean.
+     - moderate
+     - The trim samples eight registers spread over the group.
+     - project's clock report at SS, TT and FF, runs 24 and later
+   * - R49
+     - Gates in the leaf's place are slowed only through delay cells
+       ahead of them, which scale from SS to FF unlike the trunk's buffers.
+     - moderate
+     - Run 24 passed the clock report at every corner. Run 25, with 24 more
+       gates in the leaf's place under the same south taps, ended its trim
+       at 94.2 ps of spread and failed at SS (85.3 ps). Open.
+     - project's clock report, runs 24 and 25
+   * - R50
+     - Scan links between groups and the enables of gates in the leaf's
+       place see the gate's own delay as hold skew, and the LVT gate cells
+       differ from the plan's ``ICGx1_ASAP7_75t_R`` wrapper.
+     - minor
+     - Hold is repaired after the tree and judged by sign-off in both modes.
+       The plan states the sizing rule, and the gates keep the wrapper's
+       pins.
+     - sign-off hold in func and scan modes; scan shift simulation
+

@@ -296,7 +296,7 @@ Top clock tree
 
 The top's tree is built by ``flow/depth_merge/trunk.tcl`` in place of the
 stock tree builder. It finds its sinks from the ``clk`` net: the eight slice
-clock pins, the 78 clock gates and the 194 ungated registers, among them the
+clock pins, the 102 clock gates and the 194 ungated registers, among them the
 two flops of ``reset_sync``. Positions come from the outline (band edges,
 slice origins, channel width) and from the rows and placement blockages of
 the database, so the script holds no instance names or coordinates.
@@ -328,6 +328,15 @@ Every sink is reached through a fixed sequence of stages.
   the middle of its registers. The gate buffer and the leaves are sized to
   their loads, so that a group of 16 registers is about as fast as one of
   421.
+- A clock gate of at most 16 registers takes the leaf's place instead: a
+  stand-in buffer, a gate buffer, then the gate, resized to ICGx2 (LVT),
+  which drives its registers directly. Its clock pin then leads its
+  registers by one gate delay (about 55 ps at SS) instead of three stages
+  (about 180 ps), which the late enables need: ``pop`` after
+  ``writeback_ready`` (520 ps budget) and ``load`` after ``pass_ready``
+  (425 ps). Each lane's output register in ``writeback_collect`` therefore
+  has four gates of 16 bits. The 16 entry gates and the output gate of each
+  ``pass_reorder`` port qualify as well.
 
 A branch reaches its sinks later by a detour, which goes out along a lane
 of the notch band and the east margin (east branches) or of the north band

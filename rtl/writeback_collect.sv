@@ -17,13 +17,25 @@ module writeback_collect (
   logic       out_valid;
   logic       taken;
   logic       pop;
+  logic       pop_when_empty;   // registered terms only
+  logic       pop_when_taken;
 
   // BEAT ASSEMBLY
   // writeback_ready arrives late in the cycle, so pop only selects between
-  // precomputed next values of the counters and pointers.
+  // precomputed next values of the counters and pointers. The select is a
+  // module of its own, which synthesis keeps, so that writeback_ready stays
+  // one gate from pop. Flattened, it came out four gates deep.
   assign writeback_valid = out_valid & port_enable;
   assign taken = writeback_valid & writeback_ready;
-  assign pop = (&lane_filled) & (~out_valid | taken);
+  assign pop_when_empty = (&lane_filled) & ~out_valid;
+  assign pop_when_taken = (&lane_filled) & writeback_valid;
+
+  late_select pop_select (
+    .when_low  (pop_when_empty),
+    .when_high (pop_when_taken),
+    .select    (writeback_ready),
+    .result    (pop)
+  );
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -46,7 +58,6 @@ module writeback_collect (
     logic [63:0] entry_word [3];
     logic [63:0] head_word;
     logic [63:0] out_word;
-    logic        out_clock;
 
     assign lane_filled[s] = count != 2'd0;
     assign count_kept = count + 2'(lane_valid[s]);
@@ -89,18 +100,36 @@ module writeback_collect (
     end
 
     // OUTPUT REGISTER
-    clock_gate out_gate (
-      .clk         (clk),
-      .enable      (pop),
-      .test_enable (scan_en),
-      .gated_clk   (out_clock)
-    );
+    // One gate for each 16 bits, small enough to clock its registers from
+    // the tree's last stage, since pop settles late after writeback_ready.
+    for (genvar q = 0; q < 4; q++) begin : quarter
+      logic out_clock;
 
-    always_ff @(posedge out_clock) begin
-      out_word <= head_word;
+      clock_gate out_gate (
+        .clk         (clk),
+        .enable      (pop),
+        .test_enable (scan_en),
+        .gated_clk   (out_clock)
+      );
+
+      always_ff @(posedge out_clock) begin
+        out_word[16*q +: 16] <= head_word[16*q +: 16];
+      end
     end
 
     assign writeback_data[64*s +: 64] = out_word;
   end
+
+endmodule
+
+// Late select of one term, held apart from the logic around it.
+module late_select (
+  input  logic when_low,
+  input  logic when_high,
+  input  logic select,
+  output logic result
+);
+
+  assign result = when_low | (when_high & select);
 
 endmodule

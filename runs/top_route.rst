@@ -798,3 +798,140 @@ by iteration 2,022 (overflow 0.191), and run 20, on the same RTL with the
 views of the fourth pass, converged too. The placer's divergence on this
 netlist is not yet understood, so run 22 has no placement and the top has
 no routed database on the committed RTL.
+
+Run 23
+------
+
+Run 23 starts from run 22's floorplan, in three builds of 8 threads each,
+to separate two changes.
+
+The placer's routability mode is off (``GPL_ROUTABILITY_DRIVEN = 0``).
+Over 12 to 15 rounds it had lowered its own overflow estimate only from
+11,000 to 7,400, since the congestion lies over the slices and in the
+channels, and ``place.tcl`` rescales each unit's spread into its box
+afterwards. Its late rounds inflated the band cells by 72 to 77%, and run 22
+diverged there. Build 23b kept the mode with a target of 1.25 for its
+congestion metric, which ended it after 7 rounds. Both converged:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 23a, routability off
+     - 23b, routability to 1.25
+   * - global placement
+     - 409 iterations, 2.5 min
+     - 1,086 iterations, 4.2 min
+   * - setup at placement (flow SDC, SS)
+     - -256.3 ps
+     - -240.2 ps
+   * - global route overflow
+     - 7 (M6 7)
+     - 7 (M4 1, M6 6)
+   * - global route wirelength
+     - 1,420,786 um
+     - 1,459,305 um
+
+Run 21 had an overflow of 36, so routability off is kept.
+
+The second change is in the tree. Every register was reached through a tap,
+its clock gate, a gate buffer and a leaf buffer, so a gate's clock pin led
+its registers by three stages, 182 ps at SS. The port budgets count from the
+registers' mean arrival, so ``writeback_ready`` through ``pop`` missed setup
+at the output gates' enables. In build 23a every gate of at most 64
+registers took the leaf buffer's place instead, behind a stand-in and a gate
+buffer, and drove its registers directly. Build 23c ran the old tree on 23a's
+placement. After the tree's repair (``make top-enable-report`` on
+``4_cts.odb``, flow SDC)::
+
+    23c  writeback_collect/lane[1].out_gate/gate/ENA   -128.3 ps
+    23a  writeback_collect/lane[0].out_gate/gate/ENA    -77.2 ps
+    23a  pass_reorder/port[1].out_gate/gate/ENA         +34.5 ps
+
+The review of that change (rows R46 to R50) found that an ICGx5 on 64
+registers and their wire is itself about 85 ps slow, so it still leads its
+registers by that much.
+
+Run 24
+------
+
+Run 24 takes the review's fix. Each lane's output register in
+``writeback_collect`` has four gates of 16 bits, and only gates of up to 16
+registers take the leaf's place, as ICGx2 (LVT). The flat mapping had put
+``writeback_ready`` four gates from ``pop``, so ``pop`` is now selected from
+two registered terms in a module of its own (``late_select``), which
+synthesis keeps as an AOI21 and an inverter. The group trim samples eight
+registers spread over each group, no longer the first eight. The bench
+passes on this RTL (15 of 15 items, 2.000 quads a cycle, latency 7).
+
+The tree put 66 of the 102 gates in the leaves' place, and the project's
+clock report passes at every corner (skew 42.9, 32.4 and 26.4 ps at SS, TT
+and FF). Global routing ended with an overflow of 12 (M4 1, M6 11). In the
+functional mode after the tree::
+
+    writeback_collect/lane[5].quarter[2].out_gate/gate/ENA   -22.6 ps
+    reload_fanout/lane[1].gate/gate/ENA                      -76.4 ps
+    reload_fanout/lane[1].word[53]$_DFF_P_/D                 -73.1 ps
+    quad_ingress/fits[0]$_SDFF_PN1_/D                        -69.6 ps
+
+``reload_fanout``'s lane gates (64 registers each, ``accept`` after
+``reload_valid``) have the same shape as the writeback gates. The reload
+words of lanes 1 and 3 miss because their pins lie a column east of their
+slices' lane pins: lane 1's pins stand at x = 63 to 106 um and its
+registers at a median of 8 um, lane 3's at 174 to 217 um against 133 um.
+Each of these inputs also carries two HB4xp67 hold cells, 300 ps at SS,
+since an input needs about 65 ps of hold delay at FF. The long wires of
+lanes 1 and 3 cross the south band where run 21's router left its spots
+(x = 206 um and 33 um).
+
+Run 25
+------
+
+Run 25 is run 24 with four gates of 16 bits on each lane register of
+``reload_fanout`` as well (126 gates, 90 of them in the leaves' place). The
+reload gates then met within 18 ps, but the tree no longer balanced. The
+group trim ended at 94.2 ps of spread (SS and FF together) where run 24's
+ended at 53.3 ps, and the project's clock report failed::
+
+    clock_tree FAIL: slow: register skew 85.3 ps over 47.0 ps
+    clock_tree: slow: 2879 port registers, arrival 642.9 to 717.8 ps, worst +44.2 ps from the mean at writeback_collect/lane\[7\].entry\[2\].word\[47\]$_DFF_P_
+
+Global routing ended with an overflow of 45 (run 24: 12). The 24 added
+gates hang from the same eight south taps as the entry gates, whose groups
+keep three stages below the gate, and the trim could not bring both kinds
+together at SS and FF (review row R49). The reload split is therefore not
+kept, and run 24 went on to detailed routing. Balancing the two kinds of
+group under one tap is open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (functional mode, after the tree)
+     - run 23a
+     - run 24
+     - run 25
+   * - ``writeback_collect`` output gates
+     - -77.2 ps
+     - -22.6 ps
+     - -62.3 ps
+   * - ``reload_fanout`` gates
+     - not in the worst 12
+     - -76.4 ps
+     - -18.0 ps
+   * - worst endpoint
+     - -110.9 ps (flow SDC, scan path)
+     - -76.4 ps
+     - -91.2 ps (``quad_ingress/fits``)
+   * - clock report
+     - PASS at SS and TT
+     - PASS, skew 42.9 / 32.4 / 26.4 ps
+     - FAIL at SS (85.3 ps) and TT (48.5 ps)
+   * - global route overflow
+     - 7
+     - 12
+     - 45
+
+Between runs the same endpoint moves by 20 to 40 ps, so the input paths
+need margin rather than one more round of the same repair. Every input
+carries about 65 ps of hold delay at FF against the port budget's reference,
+which costs twice that at SS on paths that have no room for it.

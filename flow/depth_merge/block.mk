@@ -98,6 +98,12 @@ TOP_TYP_LIBS = $(shell $(TOP_ORFS) print-TC_NLDM_LIB_FILES | sed -n 's/^TC_NLDM_
 	$(TOP_SLICE_VIEWS)/depth_slice_typ.lib
 TOP_FAST_LIBS = $(shell $(TOP_ORFS) print-FAST_LIB_FILES | sed -n 's/^FAST_LIB_FILES: //p')
 
+# Gate enables and worst endpoints after the tree, in the functional mode.
+$(TOP_REPORTS)/enables.txt: $(TOP_RESULTS)/4_cts.odb flow/depth_merge/enables.tcl
+	REPORT_ODB=$(CURDIR)/$< REPORT_SDC=constraints/depth_merge/func.sdc \
+		$(TOP_RUN) RUN_SCRIPT=$(CURDIR)/flow/depth_merge/enables.tcl RUN_LOG_NAME_STEM=enables > /dev/null
+	grep -v "^read_liberty\|^\[INFO\|^\[WARNING\|^$$" $(TOP_LOGS)/enables.log > $@
+
 $(TOP_REPORTS)/clock_tree_cts.txt: $(TOP_RESULTS)/4_cts.odb checks/clock_tree.py
 	status=0; for corner in slow typ fast; do \
 		case $$corner in slow) libs="$(TOP_SLOW_LIBS)";; typ) libs="$(TOP_TYP_LIBS)";; *) libs="$(TOP_FAST_LIBS)";; esac; \
@@ -196,7 +202,7 @@ $(TOP_WORK)/depth_merge_routed.png: $(TOP_RESULTS)/6_final.odb flow/depth_merge/
 		openroad -no_splash -no_init -threads 1 -exit flow/depth_merge/images.tcl
 
 # TARGETS
-.PHONY: top-synth top-floorplan top-gp top-place top-cts top-global-route top-clock-report top-power-sources top-vt-share top-route top-eco top-final top-grt top-checks top-pictures top-routed-picture
+.PHONY: top-synth top-floorplan top-gp top-place top-cts top-global-route top-clock-report top-enable-report top-power-sources top-vt-share top-route top-eco top-final top-grt top-checks top-pictures top-routed-picture
 top-synth: $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-gp: $(TOP_REPORTS)/gate.txt
@@ -204,6 +210,7 @@ top-place: $(TOP_REPORTS)/place_timing.txt $(TOP_REPORTS)/checks.txt $(TOP_WORK)
 top-cts: $(TOP_RESULTS)/4_cts.odb
 top-global-route: $(TOP_RESULTS)/5_1_grt.odb
 top-clock-report: $(TOP_REPORTS)/clock_tree_cts.txt
+top-enable-report: $(TOP_REPORTS)/enables.txt
 top-power-sources: signoff/depth_merge_power.toml
 top-vt-share: $(TOP_REPORTS)/vt_share.txt
 top-route: $(TOP_RESULTS)/5_route_unrepaired.odb

@@ -61,7 +61,12 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/repair.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
-export GPL_ROUTABILITY_DRIVEN = 1
+# The routability mode gains nothing here: over 12 to 15 rounds its estimated
+# overflow fell only from 11,000 to 7,400, since the congestion lies over the
+# slices and in the channels, and place.tcl rescales each unit's spread into
+# its box afterwards. Its late rounds inflated the band cells by 77% and the
+# placer diverged there (GPL-0305, run 22), so it is off.
+export GPL_ROUTABILITY_DRIVEN = 0
 export TNS_END_PERCENT = 100
 
 # Repair buffers that land in the notch or over a slice need more than the

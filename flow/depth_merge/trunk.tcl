@@ -277,14 +277,29 @@ foreach iterm [$clock_net getITerms] {
 # Every register is reached through the same stages: a tap, the clock gate
 # or a buffer standing in for one, a gate buffer and a leaf buffer. Each
 # gate moves to the middle of its registers, so that it drives a short wire.
+# A gate of up to leaf_gate_registers registers takes the leaf's place
+# instead, behind a stand-in and a gate buffer, and drives its registers
+# directly. Its clock pin is then one stage ahead of them, not three, so its
+# enable gets the time that the late inputs need (writeback_ready through
+# pop, pass_ready through load). On run 23, with gates of up to 64 registers
+# there, pass_ready to the gates met with +34.5 ps and writeback_ready still
+# missed by 77 ps, hence the output gates of 16 registers.
+set leaf_gate_registers 16
 set heads {}
 foreach gate $gates {
   set output [[$gate findITerm GCLK] getNet]
   set registers [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
   lassign [centroid [lmap iterm $registers {pin_point $iterm}]] x y
+  if {[llength $registers] <= $leaf_gate_registers} {
+    $gate swapMaster [[ord::get_db] findMaster ICGx2_ASAP7_75t_L]
+    [$gate findITerm CLK] disconnect
+    set stand_in [clock_buffer [stage_name [$gate getName]]_stand_in $::stand_in_cell $x $y]
+    lappend heads [list [$stand_in findITerm A] [output $stand_in] $registers $gate]
+  } else {
+    lappend heads [list [$gate findITerm CLK] $output $registers {}]
+  }
   set master [$gate getMaster]
   $gate setLocation [dbu [expr {$x - [microns [$master getWidth]] / 2.0}]] [dbu [expr {$y - [microns [$master getHeight]] / 2.0}]]
-  lappend heads [list [$gate findITerm CLK] $output $registers]
 }
 
 # Ungated registers are grouped by 60 um squares, each behind a stand-in.
@@ -325,6 +340,12 @@ dict for {square registers} $squares {
   lappend heads [list [$stand_in findITerm A] [output $stand_in] $registers]
 }
 
+# Eight registers spread over a group, for its mean arrival.
+proc sample {registers} {
+  set step [expr {max(1, [llength $registers] / 8)}]
+  return [lmap index [lsearch -all $registers *] {expr {$index % $step ? [continue] : [lindex $registers $index]}}]
+}
+
 # Leaf buffers of up to leaf_registers each, and the gate buffer at their
 # middle. Both are sized to their load, so that a small group is not much
 # faster than a large one. The gate buffers of the smallest groups can be
@@ -332,8 +353,15 @@ dict for {square registers} $squares {
 set leaf_registers 20
 set ::gate_buffers {}
 foreach head $heads {
-  lassign $head input output registers
+  lassign $head input output registers leaf_gate
   set base [stage_name [[$input getInst] getName]]
+  if {$leaf_gate ne ""} {
+    lassign [pin_point [$output getFirstOutput]] x y
+    set gate_buffer [clock_buffer ${base}_gate_buffer [lindex $::gate_cells 4] $x $y $output]
+    [$leaf_gate findITerm CLK] connect [output $gate_buffer]
+    lappend ::gate_buffers [list $gate_buffer 4 [sample $registers]]
+    continue
+  }
   set points [lmap iterm $registers {pin_point $iterm}]
   set groups [clusters $points [expr {int(ceil([llength $registers] / double($leaf_registers)))}]]
   set leaf_points [lmap group $groups {centroid [lmap position $group {lindex $points $position}]}]
@@ -343,7 +371,7 @@ foreach head $heads {
   }
   set size [expr {min([llength $::gate_cells] - 1, 4 + [llength $groups] / 3)}]
   set gate_buffer [clock_buffer ${base}_gate_buffer [lindex $::gate_cells $size] $x $y $output]
-  lappend ::gate_buffers [list $gate_buffer $size [lrange $registers 0 7]]
+  lappend ::gate_buffers [list $gate_buffer $size [sample $registers]]
   set index 0
   foreach group $groups leaf_point $leaf_points {
     lassign $leaf_point leaf_x leaf_y
@@ -355,7 +383,7 @@ foreach head $heads {
     incr index
   }
 }
-puts "clock: [llength $gates] gates, [dict size $squares] stand-ins, [llength $heads] register groups, [llength $slices] slices"
+puts "clock: [llength $gates] gates ([llength [lmap head $heads {expr {[lindex $head 3] ne "" ? 1 : [continue]}}]] in the leaves' place), [dict size $squares] stand-ins, [llength $heads] register groups, [llength $slices] slices"
 
 # BRANCHES
 # A branch is a row of trunk stages from a source net to its end stage,
