@@ -18,7 +18,8 @@ and of the top's designed clock tree, made from the specification and the
 plan alone. Rows R44 and R45 come from a review of a trial change to the
 writeback output register, made from the specification and the plan alone.
 Rows R46 to R50 come from a review of the clock gates that take the leaf
-buffers' place in the top's tree, made from the specification and the plan
+buffers' place in the top's tree, and rows R51 to R53 from a review of the
+reload lane gates' enable, both made from the specification and the plan
 alone.
 
 .. list-table::
@@ -533,4 +534,40 @@ alone.
        The plan states the sizing rule, and the gates keep the wrapper's
        pins.
      - sign-off hold in func and scan modes; scan shift simulation
+   * - R51
+     - ``reload_valid`` through ``accept`` to the lane gates of
+       ``reload_fanout`` misses setup by 76.4 ps after the tree (run 24),
+       since each gate clocks 64 registers three stages ahead of them.
+       Split gates (run 25) broke the tree's balance.
+     - serious
+     - The lane gates are enabled by the registered ``reload_ready``. The
+       slices read a lane word only while ``lane_valid`` is high, the cycle
+       after an accept, and the registers load the accepted beat on that
+       edge as before. Run 26 measured +57.2 ps at these enables. The
+       review's side-by-side simulation of both versions behind eight
+       reload buffers (52,152 cycles, 200 resets) found no differing slice
+       word.
+     - bench (15 of 15 items on this RTL); top timing after the tree, run 26
+   * - R52
+     - With that enable the 512 lane registers clock on every cycle while
+       the reload port is idle and ready, about 1 mW in the south band, and
+       their activity then follows whatever ``reload_data`` does between
+       transfers, which the IR run's activity does not model.
+     - moderate
+     - Accepted as the cost of the timing fix. Closing the gates on idle
+       cycles would need a registered copy of ``reload_valid`` and a stated
+       rule that ``reload_valid`` never waits for ``reload_ready``. The
+       interface document states that a lane word counts only while
+       ``lane_valid`` is high.
+     - static IR with random ``reload_data`` between transfers; not run
+   * - R53
+     - The bench shows a wrong lane word only if ``reload_data`` changes
+       between transfers, and it has no check at the slice ports that a
+       word taken under ``lane_valid`` equals the beat accepted one edge
+       earlier. A gate enabled one cycle late fails such a check on its
+       first beat.
+     - moderate
+     - Open: new random data on every cycle without a transfer, and the
+       slice-port check, are to be added to the bench.
+     - none yet
 

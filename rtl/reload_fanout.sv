@@ -52,13 +52,17 @@ module reload_fanout (
   end
 
   // LANE REGISTERS
+  // The slices read a lane word only on the cycle after accept, so the
+  // registers may load whenever a beat could be taken. Their gate is enabled
+  // by the registered ready alone, because reload_valid arrives too late for
+  // a gate that stands three tree stages ahead of its 64 registers.
   for (genvar s = 0; s < 8; s++) begin : lane
     logic        lane_clock;
     logic [63:0] word;
 
     clock_gate gate (
       .clk         (clk),
-      .enable      (accept),
+      .enable      (reload_ready),
       .test_enable (scan_en),
       .gated_clk   (lane_clock)
     );

@@ -935,3 +935,28 @@ Between runs the same endpoint moves by 20 to 40 ps, so the input paths
 need margin rather than one more round of the same repair. Every input
 carries about 65 ps of hold delay at FF against the port budget's reference,
 which costs twice that at SS on paths that have no room for it.
+
+Run 26
+------
+
+Run 26 is run 24 with ``reload_fanout``'s lane gates enabled by the
+registered ``reload_ready`` in place of ``accept`` (review rows R51 to R53),
+built to global route on 4 threads. The reload gates now meet with
++57.2 ps, and the clock report passes with the narrowest spread so far
+(skew 30.5, 25.1 and 24.7 ps at SS, TT and FF). The output gates of
+``writeback_collect`` read -81.9 ps, against -22.6 ps in run 24 on the same
+tree code, and the input paths of ``quad_ingress`` and of the lane-1 reload
+words -75 to -81 ps::
+
+    writeback_collect/lane[7].quarter[1].out_gate/gate/ENA   -81.9 ps
+    quad_ingress/fits[2]$_SDFF_PN1_/D                        -80.9 ps
+    reload_fanout/lane[1].word[47]$_DFF_P_/D                 -77.5 ps
+    reload_fanout/lane[0].gate/gate/ENA                      +57.3 ps
+
+Global routing ended with an overflow of 20. Between runs 24 and 26 the
+output gates moved by 59 ps with no change near them, so these input paths
+are within the repair's own spread of each other and all short of the
+margin they need. ``writeback_ready`` enters at x = 336.7 um and ``pop``
+must reach lanes 330 um to the west. Run 24's detailed route was kept
+running rather than restarted on run 26.
+
