@@ -556,9 +556,8 @@ alone.
      - moderate
      - Accepted as the cost of the timing fix. Closing the gates on idle
        cycles would need a registered copy of ``reload_valid`` and a stated
-       rule that ``reload_valid`` never waits for ``reload_ready``. The
-       interface document states that a lane word counts only while
-       ``lane_valid`` is high.
+       rule that ``reload_valid`` never waits for ``reload_ready``. The plan
+       states that a lane word counts only while ``lane_valid`` is high.
      - static IR with random ``reload_data`` between transfers; not run
    * - R53
      - The bench shows a wrong lane word only if ``reload_data`` changes

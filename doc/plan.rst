@@ -215,9 +215,12 @@ Reload and writeback
 Reload words pass through the same read-compare-write path as quads, one word
 per cycle, and are written unconditionally. A slice merges a tile in 256
 cycles. Early beats wait in the reload buffer and back-pressure the reload
-port through the credits of ``reload_fanout``. The writeback buffer is
-separate, so a waiting reload never blocks a flush. ``writeback_collect``
-sends beat ``i`` when all eight lane buffers hold word ``i``.
+port through the credits of ``reload_fanout``. Its lane registers load on
+every edge where ``reload_ready`` is high, taken or not, and a slice takes
+the lane word only in the cycle after an accept, while ``lane_valid`` is
+high (review row R51). The writeback buffer is separate, so a waiting
+reload never blocks a flush. ``writeback_collect`` sends beat ``i`` when
+all eight lane buffers hold word ``i``.
 
 Sizing
 ------

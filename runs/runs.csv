@@ -66,4 +66,4 @@ depth_merge,run 23b routability to 1.25,6d8de7b,global route,not recorded,not re
 depth_merge,run 23c old tree on 23a placement,6d8de7b,clock tree,-128.3,not recorded,-32.2,not run,not run,150833,"isolates the tree change: writeback_collect output gates -128.3 ps against -77.2 ps in 23a"
 depth_merge,run 24 output gates of 16 registers,039cf98,global route,-76.4,-6668.1,-4.2,12,not run,150833,"four output gates a lane in writeback_collect, late_select for pop, gates of up to 16 registers in the leaves' place; func after the tree: reload_fanout gates -76.4 ps, writeback output gates -22.6 ps; clock report PASS (42.9 / 32.4 / 26.4 ps); detailed route started"
 depth_merge,run 25 reload gates of 16 registers,trial (run 24 with reload_fanout split),global route,-91.2,not recorded,not recorded,45,not run,150833,"reload gates -18.0 ps but clock report FAIL at SS (skew 85.3 ps) and TT (48.5 ps), trim spread 94.2 ps; not kept"
-depth_merge,run 26 reload gates on reload_ready,see the commit that adds this row,global route,-81.9,not recorded,not recorded,20,not run,150833,"4 threads; reload gates +57.2 ps; writeback output gates -81.9 ps; clock report PASS (30.5 / 25.1 / 24.7 ps); not routed"
+depth_merge,run 26 reload gates on reload_ready,e2abb25,global route,-81.9,not recorded,not recorded,20,not run,150833,"4 threads; reload gates +57.2 ps; writeback output gates -81.9 ps; clock report PASS (30.5 / 25.1 / 24.7 ps); not routed"
