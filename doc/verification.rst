@@ -162,14 +162,14 @@ every run:
      - 2
      - none
    * - latency
-     - 3
+     - 5
      - none
    * - partial_cover
      - 6
      - 1
    * - same_pixel
      - 6
-     - 5
+     - 0 and 5
    * - config_order
      - 6
      - 3
@@ -260,8 +260,18 @@ plan, and each is described in the row of the run that covers it.
        every subblock of every slice, two slices at a time, one on each
        port. Only the written subblock lets it through, in two issue cycles,
        and the other seven must reject it in one, so a summary update that
-       also reaches another subblock fails. This is the only run where
-       coarse reject is seen, through timing.
+       also reaches another subblock fails. Two reload rounds close the
+       run. Each writes a minimum and a maximum into every subblock of every
+       slice, flushes the tile into its own slot and reloads it with words
+       that lie strictly inside every saved range, so the merge widens
+       nothing and the coarse test reads the bounds exactly as the summary
+       store returned them. Quads at each restored bound and one code past
+       it are then timed, under ``GREATER`` and ``LESS`` in the first round
+       and ``GEQUAL`` and ``LEQUAL`` in the second. Bit 0 of every saved
+       bound is clear in the first round and set in the second, so a stored
+       bound one code high rejects the quad at the bound and one code low
+       lets the quad past it through. This is the only run where coarse
+       reject is seen, through timing.
    * - ``+test=partial_cover +seed=3``
      - R1, R16 and case 5. Slices 0 to 3 are filled with 0x100000 and
        flushed, then a fresh tile gets quads on the low samples of each word,
@@ -278,7 +288,14 @@ plan, and each is described in the row of the run that covers it.
      - R2 and back-to-back quads. Quads on one pixel from both ports on one
        edge and on consecutive edges, different samples of one word from the
        two ports, and 168 pairs on three pixels of slice 5 under seven
-       functions, with depths one code apart. Ends with a flush.
+       functions, with depths one code apart, then a flush. A second tile
+       then tests the forward between two quads on one word for every lane
+       pair of both groups in every slice. A quad that covers another pair
+       of the group is followed on the same edge, from port 1, by a quad
+       that covers the pair, whose bank was last read at another quad
+       position (0x700000 there against 0x300000 here). A forward from the
+       uncovered pair would compare the second quad against the other
+       position's word and pass it. Ends with a flush.
    * - ``+test=config_order +seed=11``
      - R2, R14 and case 3. ``SET_COMPARE`` and ``SET_CLEAR`` beside a quad and
        beside ``TILE_OPEN`` on either port, and ``TILE_CLOSE`` with flush
@@ -355,7 +372,15 @@ plan, and each is described in the row of the run that covers it.
        the high group of samples. A quad in the same code then passes only
        against that sample, so a bit of the written range that is wrong
        anywhere on the lane's path through the minimum or maximum tree
-       rejects it. Ends with flushes.
+       rejects it. Next, two lanes of one half write depths one code
+       apart in a single operation, for every ordered pair of lanes in both
+       halves, each pair in its own subblock (three tiles). The nearer
+       sample is then tested under ``LESS`` for the maximum and ``GREATER``
+       for the minimum, so a compare of the minimum or maximum tree that
+       keeps the wrong operand leaves the bound one code short and rejects
+       a passing quad. The low two bits of the pair follow the slice, so
+       each pattern below the deciding bit occurs in two slices. Ends with
+       flushes.
    * - ``+test=random_a +seed=1``, ``+test=random_b +seed=2``
      - Mixed traffic from two generator seeds: 1,400 steps, 60% of quads on
        twelve hot quads, eight depth values, random coverage, every opcode
@@ -425,7 +450,8 @@ Results
 
 All twelve runs were built with Verilator 5.046 (``--binary --timing``) and
 run on the RTL of this landing, with the registered port enable. They all
-pass, with the cycle counts below, and take about 4 s of CPU time together.
+pass, with the cycle counts below, and sign-off counts 3.2 s of simulation
+for them together.
 Before the port enable became registered they also passed with
 ``--x-initial unique`` from three random starts, and every case that takes a
 seed passed with five further seeds (101 to 105). Those two sets were not
@@ -441,13 +467,13 @@ repeated on the current RTL.
      - 1,725
      - pass, ``quads_per_cycle`` 2.000
    * - latency
-     - 6,736
+     - 11,414
      - pass, ``pass_latency_cycles`` 7, bursts at 2.00 quads per cycle
    * - partial_cover
      - 3,438
      - pass
    * - same_pixel
-     - 1,037
+     - 1,792
      - pass
    * - config_order
      - 2,450
@@ -465,7 +491,7 @@ repeated on the current RTL.
      - 7,297
      - pass
    * - compare_functions
-     - 4,847
+     - 5,460
      - pass
    * - random_a
      - 5,328
@@ -475,11 +501,15 @@ repeated on the current RTL.
      - pass
 
 The same twelve runs pass under sign-off (``signoff run
-signoff/depth_merge.toml --only lock,design,bench``, 15 of 15 bench items),
-and the final revision's twelve pass on the patched RTL (``signoff run
-signoff/depth_slice_final.toml --only lock,design,bench``, 15 of 15). The
-README's test command (``bash .ci/run``) was run in a clean clone of this
-state and passed all 11 steps in 1,065 s:
+signoff/depth_merge.toml --only lock,design,bench -j 2``, 15 of 15 bench
+items, ``build/so_bench_v2``), and the final revision's twelve pass on the
+patched RTL (``signoff run signoff/depth_slice_final.toml --only
+lock,design,bench -j 2``, 15 of 15, ``build/so_final_bench_v2``). Both were
+run with the restored bounds, lane pair and uncovered pair parts, which the
+patched generator writes into the final revision's cases as well. The
+README's test command (``bash .ci/run``) was run in a clean clone before
+these parts were added and passed all 11 steps in 1,065 s. It was not run
+again after them:
 
 .. list-table::
    :header-rows: 1
@@ -503,14 +533,26 @@ Mutants
 ~~~~~~~
 
 The top's figures come from ``signoff run signoff/depth_merge.toml --only
-lock,design,bench,mutants -j 4`` and the slice's from ``signoff run
-signoff/depth_slice.toml --only lock,design,bench,coverage,mutants -j 4``,
-the lines that CI runs. The seed 2 and seed 3 draws add ``--seed 2`` and
-``--seed 3`` to the same lines. The slice has no bench of its own. Its
-mutants are put into the slices of the top and judged by the same twelve
-runs. Mutants that the command's own proof showed to be equivalent, and those
-set aside by its RAM and scan rules, are replaced by new draws and are not
-counted. All six draws below were run on the RTL of this landing.
+lock,design,bench,mutants`` and the slice's from ``signoff run
+signoff/depth_slice.toml --only lock,design,bench,coverage,mutants``, the
+lines that CI runs. The seed 2 and seed 3 draws add ``--seed 2`` and ``--seed
+3`` to the same lines. The slice has no bench of its own. Its mutants are put
+into the slices of the top and judged by the same twelve runs. Mutants that
+the command's own proof showed to be equivalent, and those set aside by its
+RAM and scan rules, are replaced by new draws and are not counted.
+
+All six draws below were run with ``-j 2`` on the RTL of e530cc7 and the
+current bench, each into its own folder (``build/so_mut_top``,
+``build/so_mut_top_s2``, ``build/so_mut_top_s3``, ``build/so_mut_slice``,
+``build/so_mut_slice_s2`` and ``build/so_mut_slice_s3``). The last column
+gives the survivors of the same draws on the bench before the restored
+bounds, lane pair and uncovered pair parts were added (same RTL, folders
+ending in ``_before``). The default rows there are those of the previous
+landing. The top's RTL has changed since in ``writeback_collect`` (four output
+gates a lane and the kept late select) and ``reload_fanout`` (lane gates
+enabled by ``reload_ready``). On that RTL the bench passes 15 of 15 items
+and ``make bench-cases`` catches all seven faults, but the six draws were
+not run again.
 
 .. list-table::
    :header-rows: 1
@@ -519,41 +561,65 @@ counted. All six draws below were run on the RTL of this landing.
      - all modules
      - control logic
      - survivors
+     - survivors before
    * - top, default
      - 30 of 30
      - 19 of 20
+     - 1 (97)
      - 1
    * - top, seed 2
      - 29 of 30
-     - 20 of 20
-     - 1
-   * - top, seed 3
-     - 28 of 30
      - 19 of 20
-     - 3
+     - 2 (22, 103)
+     - 2 (22, 103)
+   * - top, seed 3
+     - 30 of 30
+     - 19 of 20
+     - 1 (91)
+     - 2 (25, 91)
    * - slice, default
      - 28 of 30
      - 18 of 20
+     - 4 (15, 18, 91, 96)
      - 4
    * - slice, seed 2
-     - 27 of 30
-     - 17 of 20
-     - 6
-   * - slice, seed 3
      - 28 of 30
+     - 17 of 20
+     - 5 (17, 23, 90, 96, 108)
+     - 5
+   * - slice, seed 3
+     - 30 of 30
      - 18 of 20
-     - 4
+     - 2 (91, 99)
+     - 4 (12, 16, 91, 99)
 
-Every draw meets its bars (85% and 70%). The top's default row comes from
-the CI run of the current bench (``bash .ci/run`` in a clean clone, step
-``bench``). Its only survivor is 97. The earlier draw also left 109 (see
-below), and the same mutant survives the slice's seed 3 draw, so its proof
-stays. Mutant 109 of the current run is a different one, in
-``reload_fanout.sv``, and ``early_reload`` catches it. The slice rows and the
-seed rows were not run again on the current bench.
+Every draw meets its bars (85% and 70%). The top's default and seed 2 draws
+each set aside one mutant (23) by the RAM rule, slice 7's summary store
+enable and one bit of its address. Mutant numbers belong to their draw, so
+91 in three rows names three different mutants.
 
 Earlier survivors that are now caught:
 
+- Bit 0 of subblock 2's minimum inverted at the summary store's write data
+  (slice, seed 3, 16) is caught by the reload rounds of ``latency``. In the
+  first round the minimum is stored one code high, so the quad at the bound
+  is rejected and takes one issue cycle instead of two. In the second it is
+  stored one code low, so the quad one code past it is not rejected and
+  takes two.
+- Bit 1 of the upper operand stuck at 1 in the second level of the written
+  range's maximum tree (slice, seed 3, 12) is caught by the lane pairs of
+  ``compare_functions``. With lanes 2 or 3 one code below lanes 0 or 1 the
+  tree keeps the lower value, so the maximum stays one code short and the
+  passing quad on the nearer sample is rejected.
+- Lane pair 2 of group 0 entering the compare stage active without
+  coverage (top, seed 3, 25, in slice 1) is caught by the uncovered pair
+  part of ``same_pixel``. The next quad on that word then forwards the
+  pair's stale bank data. The earlier parts of the run use slices 3 and 5
+  only.
+- A bit of a compare in the written range's minimum tree (top, seed 3) is
+  caught by ``compare_functions``, and a bit of subblock 5's maximum in the
+  multiplexer of its open and restore values (slice, seed 2) by ``latency``,
+  both on the bench as it stood before these parts.
 - The port enable of the reset pipeline without its synchronizer term is
   caught by ``reset_long``, where ``test_mode`` bypasses the synchronizer and
   a pulse ending just after an edge opens the ports for one cycle while the
@@ -573,6 +639,33 @@ Earlier survivors that are now caught:
   at 1 (slice), so that writes into subblock 4 also widen subblock 6, is
   caught by the subblock rounds of ``latency``. The quad in subblock 6 then
   takes two issue cycles instead of one.
+
+``make bench-cases`` shows the three new parts failing on copies of the RTL
+written by ``tests/cases/verify/break_rtl.py``. With the minimum bit inverted
+at the store (``store_minimum_bit``), ``latency`` fails in both rounds, in
+every slice and only in subblock 2:
+
+.. code-block:: text
+
+   ERROR cycle 7624: pass0 mask 1125 (quad accepted on cycle 7617) offered after 6 cycles, expected 7
+   ERROR cycle 10012: pass0 mask 1290 (quad accepted on cycle 10004) offered after 7 cycles, expected 6
+
+With the maximum tree compare broken in both halves (``maximum_tree_bit``),
+``compare_functions`` fails at the first lane pair test:
+
+.. code-block:: text
+
+   ERROR cycle 4242: pass1 mask 819 (quad accepted on cycle 4229): expected 0200, seen 0000
+
+``break_rtl.py`` edits the module, so its copy with pair 2 of group 0 active
+without coverage (``pair_active_uncovered``) has the fault in all eight
+slices, and ``same_pixel`` already fails in its first part. The uncovered
+pair part alone, written as its own case, passes on the RTL and fails on
+that copy at its first test:
+
+.. code-block:: text
+
+   ERROR cycle 147: pass1 mask 2 (quad accepted on cycle 139): expected 0000, seen 0030
 
 Survivors of the default draws
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -633,7 +726,7 @@ mutant-proofs`` (17 minutes, one solver process at a time):
        the rest of the slice cut, a held quad that was not rejected on its
        first cycle is never rejected later, so the mutant's pop never
        differs (Z3, 131 s).
-   * - Bank write enable without its writable term (slice, 91 and 98)
+   * - Bank write enable without its writable term (slice, 91 and 96)
      - ``bank_hazard``, ``writable_mask``, ``bank_zero_mask_write``
      - proved. No word is read while the compare stage holds it (8 s), a
        pair without writable samples gets an all-zero mask (6 s), and under
@@ -671,29 +764,61 @@ ports are unchanged leaves the top unchanged.
 Survivors of the seed 2 and seed 3 draws
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-These have no test or proof yet and stay listed:
+We went through every survivor of these draws. Two are mutants whose proofs
+stand above and one has a proof of its own. The others change no outcome
+that the specification fixes, for the reasons below. All stay listed.
 
+- ``held_started`` stuck at 0 in ``pop_on_reject`` (top, seed 2, 103, in
+  slice 3) is the slice's default survivor 18, and ``held_quad`` stuck at 1
+  in the condition of ``held_remaining`` (slice, seed 3, 91) is the top's
+  survivor 109 of the earlier default draw. ``pop_unchanged`` and
+  ``held_advance`` cover them.
+- The result register's load stuck at 1 for ``result_index`` (slice, seed
+  2, 108). The index then follows the compare stage on every edge. The edge
+  that sets ``result_valid`` loads it in both versions, and ``pass_reorder``
+  decodes the index only with its valid.
+  ``result_index_load`` proves on two copies of the issue stage and result
+  register that every other output and register matches and that the index
+  matches whenever ``result_valid`` is high (Z3, 178 s). With the index
+  loaded only for port 0's quads (``result_index_port0``) the same harness
+  fails after three steps (2 s). With Yices the equivalence ran into its
+  30-minute limit without a verdict, so the entry names Z3 and a 5-minute
+  limit.
+- The reject finish term of the issue stage, with ``!held_started``
+  inverted in ``finishing`` (slice, seed 2, 17, and top, seed 3, 91, in
+  slice 2) or ``held_quad && !held_started`` stuck at 0 there (slice, seed
+  2, 96). A coarse-rejected quad that covers both groups and finds the skid
+  buffer empty then stays held for one more cycle and issues its second
+  group. That operation writes nothing, because every covered sample of a
+  rejected quad fails the full test. It returns the same all-zero mask to
+  the same reorder entry one edge after the first, when the entry is still
+  valid or is being read on that edge. The only change at the ports is that
+  a configuration or tile packet right behind the quad waits one cycle
+  longer for the pipeline to drain. That is timing under contention, which
+  the specification leaves open.
+- The reload word select of word 3 stuck at 1 (slice, seed 2, 23), so that
+  lane pair 3 also writes words 0 to 2 and 4 to 6 of each quad position into
+  bank 3. Words 3 and 7, which belong to bank 3, always come last in their
+  group and overwrite those writes before any quad can read the tile. The
+  extra writes widen the summary only with depths that their own words
+  write into the same subblock anyway.
+- Bank 1's read enable stuck at 1 (slice, seed 2, 90). The extra reads
+  change only the bank's read data. The lanes take bank data into a result
+  or a write only for covered samples, whose word was read on the edge
+  before, and the writeback buffer takes it only on the edge after its own
+  read. A read on the edge of a write to the same word changes the read
+  data, never the word.
+- The hazard check's issue select of one lane pair stuck at 1 (slice, seed
+  3, 99). A pair without coverage may then be forwarded. Its lanes neither
+  pass nor write, so only their forward registers take another value, and
+  the next operation forwards from a pair only when that pair was active in
+  the compare stage, which a pair without coverage never is.
 - The asynchronous clear of the synchronizer's first stage stuck inactive
-  (top, seed 2). The second stage is still cleared by ``rst_n``, so the unit
-  resets and releases one edge earlier. The specification bounds the time to
-  ready (12 cycles) and does not fix it, so the bench does not judge it.
-- A term of the issue stage's reject finish (``held_started`` in
-  ``finishing``, slice seed 2 and top seed 3, three draws). These have not
-  been analysed further.
-- The reload word select stuck at 1 in the issue stage (slice, seed 2), a
-  writeback read enable of bank 1 stuck at 1 (slice, seed 2), the result
-  register's load stuck at 1 for ``result_index`` (slice, seed 2), an issue
-  active select stuck at 1 (slice, seed 3) and a next-active select stuck
-  at 1 (top, seed 3).
-- One bit of the summary bound registers (slice, seed 2, on a reset or open
-  value), one bit of a compare in the written range's minimum tree (top,
-  seed 3) and of its maximum tree (slice, seed 3).
-- Bit 0 of subblock 2's minimum inverted on its way into the summary store
-  (slice, seed 3). A reload then restores a minimum one code off. This
-  difference is real, and a quad one code past a restored bound should show
-  it.
-- ``held_quad`` stuck at 1 in the condition of ``held_remaining`` (slice,
-  seed 3), the same mutant as the top's survivor 109.
+  (top, seed 2, 22). The second stage is still set by ``rst_n``, so the unit
+  enters reset as before and leaves it one edge earlier, through one
+  synchronizing stage instead of two. The specification bounds the time to
+  ready (12 cycles) and does not fix it. The lost stage would show only as
+  a shorter mean time between failures, which simulation does not model.
 
 Coverage
 ~~~~~~~~

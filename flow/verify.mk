@@ -120,9 +120,11 @@ skid-checks: $(VERIFY_CELLS)
 	$(BENCH_RUN) --name skid --extra tb/skid_checks.sv --work $(BENCH_WORK)/skid | tee $(BENCH_WORK)/skid.txt
 
 # Copies of the RTL with one fault each: the reload and writeback word counts
-# kept through a reset, which the reset runs must catch, and a skid entry
-# opened over the head and a seventh command credit, which the skid
-# assertions must catch.
+# kept through a reset, which the reset runs must catch, a skid entry opened
+# over the head and a seventh command credit, which the skid assertions must
+# catch, and a summary bound saved one code off, a maximum tree compare that
+# keeps the wrong operand and a lane pair active without coverage, which the
+# coarse reject and forward parts must catch.
 bench-cases: $(VERIFY_CELLS)
 	mkdir -p $(BENCH_WORK)/cases
 	for fault in merge_index_unreset writeback_index_unreset; do \
@@ -139,3 +141,15 @@ bench-cases: $(VERIFY_CELLS)
 	$(VERIFY_EXPECT) "config_order +seed=11: FAIL" "is above its 6 entries" -- \
 		$(BENCH_RUN) --name credit_seven --rtl $(BENCH_WORK)/cases/credit_seven/rtl --extra tb/skid_checks.sv \
 		--runs config_order --work $(BENCH_WORK)/cases/credit_seven
+	$(BENCH_BREAK) store_minimum_bit $(BENCH_WORK)/cases/store_minimum_bit/rtl
+	$(VERIFY_EXPECT) "latency: FAIL" "offered after 6 cycles, expected 7" -- \
+		$(BENCH_RUN) --name store_minimum_bit --rtl $(BENCH_WORK)/cases/store_minimum_bit/rtl \
+		--runs latency --work $(BENCH_WORK)/cases/store_minimum_bit
+	$(BENCH_BREAK) maximum_tree_bit $(BENCH_WORK)/cases/maximum_tree_bit/rtl
+	$(VERIFY_EXPECT) "compare_functions +seed=8: FAIL" -- \
+		$(BENCH_RUN) --name maximum_tree_bit --rtl $(BENCH_WORK)/cases/maximum_tree_bit/rtl \
+		--runs compare_functions --work $(BENCH_WORK)/cases/maximum_tree_bit
+	$(BENCH_BREAK) pair_active_uncovered $(BENCH_WORK)/cases/pair_active_uncovered/rtl
+	$(VERIFY_EXPECT) "same_pixel +seed=4: FAIL" -- \
+		$(BENCH_RUN) --name pair_active_uncovered --rtl $(BENCH_WORK)/cases/pair_active_uncovered/rtl \
+		--runs same_pixel --work $(BENCH_WORK)/cases/pair_active_uncovered

@@ -217,6 +217,7 @@ def latency():
 
     coarse_timing(case)
     subblock_isolation(case)
+    restored_bounds(case)
     return case
 
 
@@ -315,6 +316,60 @@ def subblock_isolation(case):
                             for port in range(2)], idle=4, flags=DRAIN, timed=True)
 
 
+# SUBBLOCK BOUNDS RESTORED BY A RELOAD
+
+def restored_bounds(case):
+    # The reload words lie strictly inside every saved range, so the merge
+    # widens nothing and the coarse test reads the bounds exactly as the
+    # summary store returned them. A bound one code high rejects the quad at
+    # the bound, one code low lets the quad one code past it through, and
+    # either shows in its issue cycles. Bit 0 of every bound is clear in the
+    # first round and set in the second.
+    rng = random.Random(71)
+    inside = [0x7A0000, 0x800000, 0x85FFFF]
+    rounds = ((40, 0, GREATER, LESS), (41, 1, GEQUAL, LEQUAL))
+    for slot, low_bit, minimum_function, maximum_function in rounds:
+        minimum = [[rng.randrange(2, 0x7A00) & ~1 | low_bit for _ in range(8)] for _ in range(SLICES)]
+        maximum = [[rng.randrange(0x8600, 0xFFFE) & ~1 | low_bit for _ in range(8)] for _ in range(SLICES)]
+
+        # Both bounds of every subblock written from a tile cleared between them
+        case.step(set_clear(0x800000), tile_open(0), flags=DRAIN)
+        case.step(set_compare(ALWAYS))
+        for first in range(0, SLICES, 2):
+            for block in range(8):
+                items = []
+                for slice_index in (first, first + 1):
+                    low_sample = rng.randrange(16)
+                    high_sample = (low_sample + 1 + rng.randrange(15)) % 16
+                    depths = [0] * 16
+                    depths[low_sample] = minimum[slice_index][block] << 8
+                    depths[high_sample] = maximum[slice_index][block] << 8 | 0xFF
+                    coverage = 1 << low_sample | 1 << high_sample
+                    items.append(quad(*subblock_position(slice_index, block, rng.choice((0, 1, 4, 5))),
+                                      coverage, depths, 0xF0 + low_bit))
+                case.step(*items)
+        case.step(tile_close(slot, flush=True))
+
+        case.reload_tile(random_beats(rng, inside))
+        case.step(tile_open(slot, reload=True))
+        case.step(set_compare(minimum_function, write_enable=False))
+        case.step(quad(*subblock_position(0, 0), FULL, 0, 0xF2), flags=DRAIN)
+
+        # Timed quads at each bound and one code past it, two slices at once
+        tests = (
+            (minimum_function, minimum, lambda bound: bound << 8 | 0xFF, lambda bound: (bound - 1) << 8 | 0xFF),
+            (maximum_function, maximum, lambda bound: bound << 8, lambda bound: (bound + 1) << 8),
+        )
+        for function, bounds, at_bound, past_bound in tests:
+            case.step(set_compare(function, write_enable=False))
+            for block in range(8):
+                for depth in (at_bound, past_bound):
+                    for first in range(0, SLICES, 2):
+                        case.step(*[quad(*subblock_position(first + port, block, 4), FULL,
+                                         depth(bounds[first + port][block]), 0xF4 + low_bit)
+                                    for port in range(2)], idle=4, flags=DRAIN, timed=True)
+
+
 # R1, R16 AND CASE 5: PARTLY COVERED QUADS ON A FRESHLY CLEARED TILE
 
 def partial_cover():
@@ -408,7 +463,33 @@ def same_pixel():
                 items.append(quad(xq, yq, coverage, [rng.choice(levels) for _ in range(16)], rng.randrange(256)))
             case.step(*items)
     case.step(tile_close(4, flush=True))
+
+    uncovered_pair(case)
     return case
+
+
+# FORWARD BETWEEN QUADS ON ONE WORD
+
+def uncovered_pair(case):
+    # A quad that leaves one lane pair of its group uncovered, directly
+    # followed on the same word by a quad that covers that pair. The pair's
+    # bank was last read at another quad position, so a forward from the
+    # uncovered pair would compare against that word. This runs for every
+    # pair of both groups in every slice.
+    case.step(set_clear(0xFFFFFF), tile_open(0))
+    case.step(set_compare(LESS))
+    for slice_index in range(SLICES):
+        case.step(quad(*slice_quad(slice_index, 0), FULL, 0x700000, 0x50))
+        for word in range(8):
+            case.step(quad(*slice_quad(slice_index, 8 + word), 0x3 << 2 * word, 0x300000, 0x51))
+    for slice_index in range(SLICES):
+        for word in range(8):
+            group, pair = divmod(word, 4)
+            other = 8 * group + 2 * ((pair + 1) % 4)
+            x, y = slice_quad(slice_index, 8 + word)
+            case.step(quad(*slice_quad(slice_index, 0), 0x3 << 2 * word, 0xFFFFFF, 0x52))
+            case.step(quad(x, y, 1 << other, 0xFFFFFF, 0x53), quad(x, y, 0x3 << 2 * word, 0x500000, 0x54))
+    case.step(tile_close(5, flush=True))
 
 
 # R2, R14 AND CASE 3: CONFIGURATION PACKETS AND CLOSES BESIDE QUADS
@@ -744,6 +825,41 @@ def compare_functions():
                     case.step(*[quad(*spots[index + port][0], 1 << spots[index + port][1], depth, 0x97 + group)
                                 for port in range(2)])
     case.step(tile_close(0, flush=True))
+
+    # Two lanes of one half write depths one code apart in one operation, in
+    # every order. A compare of the written range's maximum or minimum tree
+    # that takes the wrong one leaves the bound one code short, and the quad
+    # that follows on the nearer sample passes only against a bound that
+    # holds it. The two lowest bits follow the slice, so all four of their
+    # patterns occur.
+    pair_rng = random.Random(83)
+    lane_pairs = [(half, first, second) for half in range(2) for first in range(4) for second in range(4)
+                  if first != second]
+    for tile in range(0, len(lane_pairs), 8):
+        case.step(set_clear(0x800000), tile_open(0))
+        case.step(set_compare(ALWAYS))
+        writes = []
+        checks = {LESS: [], GREATER: []}
+        for slice_index in range(SLICES):
+            for block, (half, first, second) in enumerate(lane_pairs[tile:tile + 8]):
+                lane = 8 * (block % 2) + 4 * half
+                high = pair_rng.randrange(0x8100, 0xFF00) & ~3 | slice_index % 4
+                low = pair_rng.randrange(0x0100, 0x7F00) & ~3 | slice_index % 4
+                for extra, function, far, near, below in ((0, LESS, high, high + 1, 0x00),
+                                                          (1, GREATER, low, low - 1, 0xFF)):
+                    position = subblock_position(slice_index, block, extra)
+                    depths = [0] * 16
+                    depths[lane + first] = far << 8 | 0x80
+                    depths[lane + second] = near << 8 | 0x80
+                    writes.append(quad(*position, 1 << (lane + first) | 1 << (lane + second), depths, 0x98))
+                    checks[function].append(quad(*position, 1 << (lane + second), near << 8 | below, 0x99))
+        for index in range(0, len(writes), 2):
+            case.step(writes[index], writes[index + 1])
+        for function in (LESS, GREATER):
+            case.step(set_compare(function, write_enable=False))
+            items = checks[function]
+            for index in range(0, len(items), 2):
+                case.step(items[index], items[index + 1])
 
     # One code inside the clear value on every untouched subblock, where a
     # subblock bound off by any bit rejects a passing quad

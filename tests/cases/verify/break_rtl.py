@@ -25,6 +25,18 @@ FAULTS = {
     "credit_seven": ("quad_ingress.sv",
                      "credit[s] <= 3'd6;",
                      "credit[s] <= 3'd7;"),
+    # Bit 0 of subblock 2's minimum is inverted at the summary store's write data.
+    "store_minimum_bit": ("depth_slice.sv",
+                          "    .write_data (summary),",
+                          "    .write_data (summary ^ (256'd1 << 64)),"),
+    # The second level of the written range's maximum tree sees bit 1 of its upper operand at 1.
+    "maximum_tree_bit": ("quad_range.sv",
+                         "if (high[n + step] > high[n]) begin",
+                         "if ((high[n + step] | ((step == 2) ? 16'd2 : 16'd0)) > high[n]) begin"),
+    # Lane pair 2 of group 0 enters the compare stage active without coverage.
+    "pair_active_uncovered": ("issue.sv",
+                              "next_active[p]         = group_covered[2*(g*PAIRS+p) +: 2] != 2'b00;",
+                              "next_active[p]         = group_covered[2*(g*PAIRS+p) +: 2] != 2'b00 || (g == 0 && p == 2);"),
 }
 
 
