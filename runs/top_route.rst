@@ -960,3 +960,35 @@ margin they need. ``writeback_ready`` enters at x = 336.7 um and ``pop``
 must reach lanes 330 um to the west. Run 24's detailed route was kept
 running rather than restarted on run 26.
 
+
+Run 24, detailed route
+----------------------
+
+Run 24's global route went to detailed routing uncapped on 8 threads. It
+fell faster than run 21's and left the south edge clean::
+
+    [INFO DRT-0199]   Number of violations = 26314.    first pass
+    [INFO DRT-0199]   Number of violations = 8425.     iteration 1
+    [INFO DRT-0199]   Number of violations = 1951.     iteration 3
+    [INFO DRT-0199]   Number of violations = 691.      iteration 5
+    [INFO DRT-0199]   Number of violations = 299.      iteration 10
+    [INFO DRT-0199]   Number of violations = 158.      iteration 15
+    [INFO DRT-0199]   Number of violations = 191.      iteration 17
+
+From iteration 15 the count stopped falling and an iteration took about 8
+minutes, so the router would not have reached its 64th iteration within
+the session. The map of iteration 15 (``runs/excerpts/top_run24_drc_map.txt``)
+puts 115 of the 158 markers in one spot of the reorder box, x = 312 to
+318 um and y = 232 to 240 um, shorts and end-of-line rules on M2 to M4
+among ``pass_reorder``'s own nets. The 8 x 10 um window around it is
+filled to 46% only, but holds 13.7 signal pins per um2 (71 NAND2x1, 40
+AO32x1 and 89 repair buffers), against 6.5 just north of it. This is the
+pin density that run 20 showed at a share of 0.35, now in a smaller spot.
+Run 21's spots at the south edge, where lanes 1 and 3 run west to their
+slices, are gone on this placement.
+
+The route was stopped and started again from the same global route with
+``make top-route TOP_ROUTE_ITERATIONS=10``. The router repeats exactly at a
+fixed thread count, so this gives the state after iteration 10 with a
+database for the ECO and the sign-off runs. Spreading the reorder box's
+small cells (placement padding on ``pass_reorder``) is the next change.

@@ -127,8 +127,12 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/route
 
 # DETAILED ROUTE
 # The routed database keeps its own name, and the ECO writes 5_route.odb.
+# Run 24 stopped falling at about 160 markers after 15 iterations, in the
+# reorder box, at 8 minutes an iteration, so a route can be capped here and
+# still be signed off for every other figure.
+TOP_ROUTE_ITERATIONS ?= 64
 $(TOP_RESULTS)/5_route_unrepaired.odb: $(TOP_RESULTS)/5_1_grt.odb
-	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_ORFS) DETAILED_ROUTE_END_ITERATION=$(TOP_ROUTE_ITERATIONS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	echo "detailed route: $$(grep -c "^violation type" $(TOP_REPORTS)/5_route_drc.rpt || true) markers"
 	mv $(TOP_RESULTS)/5_route.odb $@
 
