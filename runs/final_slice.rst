@@ -276,3 +276,90 @@ the same base path as in the second run, where the ECO's new route of the
 clock leaf nets made the capture side slower; it needs the clock nets kept
 as routed in the base, or a hold stage after the route. The remaining slew
 pins and the loop's 13.2 ps are the next items.
+
+Fourth ECO run
+--------------
+
+The fourth run fixes the third run's misses at their causes (``make
+slice-final-eco``, 4 threads, on the rebuilt base):
+
+- Hold. The 17 endpoints were ``issue_stage/compare_data`` registers. The
+  ECO had removed every wire and routed the block again, and
+  ``clknet_1_0__leaf_issue_stage/compare_clk`` came back with 24.6 fF of
+  wire against 17.0 fF, although its nine pins were unchanged, so the
+  capture clock arrived 15.5 ps later at FF. A clock net now keeps the
+  base's wires where its pins and their cells are as in the base (567 of
+  576 nets).
+- Slew and setup. The patch's nets were repaired against placement
+  estimates with the flow's margin and came out up to 12% over the limit
+  once routed. ``net8742``, new from that repair, put one BUFx24 in front
+  of 85 loads. The touched nets are now repaired at a slew margin of 40%,
+  with the untouched nets held.
+- Loop. The reserve was set on estimates with 20 ps of margin (+117.7 ps
+  estimated, +81.8 ps routed). The margin is now 40 ps.
+
+The timing stage (``flow/lib/eco.tcl``) also gained steps that change only
+flavours, each switched on from ``flow/depth_slice/final.mk``: cells on
+loop paths under the reserve take SL, the drivers of nets over the slew
+limit take SL, a path's own flops may change flavour, and the clock drivers
+of registers that still miss hold may change flavour. With
+``ECO_CLIP_SLACK`` a round is refused only for a slack that falls below
+zero. The base's and the top's stages keep the plain rule and do not set
+these switches. A run of the timing stage alone on the third run's route
+(``so_final_4``, ``so_final_5``) closed setup and hold by clock skew and
+left 35 slew pins on ``net8742``, so the route stage was run again::
+
+    ECO clock nets: 567 of 576 keep the base's wires
+    ECO routed: 0 router markers, 100.3 min
+    ECO flavours setup     5.4 ps (total      0.0), hold    1.3 ps (total     0.0), limit misses 0, 2.0 min
+    LOOP bank read to write mask: worst slack 105.1 ps at the slow corner, 10.1 ps against the 95 ps reserve
+    clock insertion slow: base 267.3 ps, final 269.3 ps, +2.0 ps, within 10 ps
+
+The whole sign-off (``so_final_full``) passed 28 checks and failed two::
+
+    FAIL  clocks       8 of 10 items passed, 659 s
+            fail slew/func/TT: 83.444 ps (at most 60), tile/retire_write[6]$_DFF_P_/CLK; 3 of 4976 pins over
+    ERROR record       0 of 1 items passed, 0 s
+
+The clock slew miss is on ``clknet_leaf_24_clk_regs``, one of the nine
+clock nets that the patch changed: it drove 15 registers in the base and
+now drives 33, because the patch's 18 bound registers of
+``configuration`` joined it, spread over 32 um. The patch's registers need
+a leaf of their own in ``final_eco.tcl``, which costs another route of the
+stage (100 minutes) and was not run. The record error asks for the run's
+row in ``runs/signoff.csv``, which ``so_final_rec`` (the same run with
+``--record``) writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - third run
+     - fourth run
+   * - setup at SS (sign-off)
+     - -4.8 ps, 21 endpoints
+     - +5.6 ps
+   * - hold at FF (sign-off)
+     - -10.5 ps, 17 endpoints
+     - +1.3 ps
+   * - slew misses at SS
+     - 47 pins, worst 0.358 ns
+     - none (electrical PASS)
+   * - clock slew at TT
+     - not run
+     - 3 pins at 83.4 ps (limit 60 ps)
+   * - loop, bank read to write mask
+     - +81.8 ps (13.2 ps short of the reserve)
+     - +105.1 ps (10.1 ps over)
+   * - clock insertion against the base, SS / TT / FF
+     - +3.9 / +3.4 / +3.1 ps
+     - +2.0 / +1.8 / +1.7 ps
+   * - register arrival spread (ECO stage)
+     - 49.2 ps
+     - 44.4 ps
+   * - utilization (sign-off)
+     - 61.91%
+     - 62.20%
+   * - DRC, LVS, IR, mutants, frozen (sign-off)
+     - not run
+     - PASS

@@ -67,3 +67,4 @@ depth_merge,run 23c old tree on 23a placement,6d8de7b,clock tree,-128.3,not reco
 depth_merge,run 24 output gates of 16 registers,039cf98,global route,-76.4,-6668.1,-4.2,12,not run,150833,"four output gates a lane in writeback_collect, late_select for pop, gates of up to 16 registers in the leaves' place; func after the tree: reload_fanout gates -76.4 ps, writeback output gates -22.6 ps; clock report PASS (42.9 / 32.4 / 26.4 ps); detailed route started"
 depth_merge,run 25 reload gates of 16 registers,trial (run 24 with reload_fanout split),global route,-91.2,not recorded,not recorded,45,not run,150833,"reload gates -18.0 ps but clock report FAIL at SS (skew 85.3 ps) and TT (48.5 ps), trim spread 94.2 ps; not kept"
 depth_merge,run 26 reload gates on reload_ready,e2abb25,global route,-81.9,not recorded,not recorded,20,not run,150833,"4 threads; reload gates +57.2 ps; writeback output gates -81.9 ps; clock report PASS (30.5 / 25.1 / 24.7 ps); not routed"
+depth_slice,final revision fourth ECO run,final patch,final,+5.6,0,+1.3,0,0,11259,"flow of this commit: base clock wires kept (567 of 576 nets), touched nets at 40% slew margin, loop margin 40 ps, flavour steps; so_final_full: 28 checks pass, clocks FAIL (3 pins at 83.4 ps TT on clknet_leaf_24_clk_regs, 15 to 33 loads), record ERROR; loop +105.1 ps; insertion +2.0 ps"

@@ -56,12 +56,14 @@ $(FINAL_SLICE_RESULTS)/eco_patch.txt: $(FINAL_SLICE_RESULTS)/1_synth.odb $(FINAL
 # incrementally with the base cells held, repaired on placement estimates
 # for the nets that the patch touched and routed again
 # (flow/depth_slice/final_eco.tcl). Any router marker stops the flow here.
+# Routed slew and loop slack came out up to 12% and 36 ps worse than their
+# estimates in the third run, hence the wider margins on the touched nets.
 $(eval $(call final_slice_stamp,eco,flow/depth_slice/final_eco.tcl $(SLICE_TCL_COMMON) flow/lib/scan_order.tcl $(SLICE_SDC) --config $(SLICE_CONFIG) --section LIBRARIES --section PLACEMENT))
 
 $(FINAL_SLICE_RESULTS)/5_route_unrepaired.odb: $(FINAL_SLICE_RESULTS)/eco_patch.txt $(FINAL_SLICE_BASE)/6_final.odb \
 		$(FINAL_SLICE_BASE)/6_final.spef $(FINAL_SLICE_STAMPS)/eco
 	ECO_BASE=$(FINAL_SLICE_BASE)/6_final.odb ECO_SPEF=$(FINAL_SLICE_BASE)/6_final.spef ECO_PATCH=$(CURDIR)/$< ECO_OUTPUT=$(CURDIR)/$@.part \
-		ECO_SDC=constraints/depth_slice/flow.sdc ECO_SETUP_MARGIN=20 \
+		ECO_SDC=constraints/depth_slice/flow.sdc ECO_SETUP_MARGIN=20 ECO_SLEW_MARGIN=40 ECO_LOOP_MARGIN=40 \
 		$(FINAL_SLICE_RUN) RUN_SCRIPT=$(CURDIR)/flow/depth_slice/final_eco.tcl RUN_LOG_NAME_STEM=final_eco > /dev/null
 	grep "^ECO" $(FINAL_SLICE_LOGS)/final_eco.log | tee $(FINAL_SLICE_REPORTS)/final_eco.txt
 	grep -q "^ECO done" $(FINAL_SLICE_LOGS)/final_eco.log
@@ -70,12 +72,19 @@ $(FINAL_SLICE_RESULTS)/5_route_unrepaired.odb: $(FINAL_SLICE_RESULTS)/eco_patch.
 # TIMING ECO
 # The base's own stage on the routed patch: a flavour round judged on
 # extracted parasitics (flow/lib/eco.tcl). Its rounds of repair and reroute
-# are left out, since each takes about an hour here.
+# are left out, since each takes about an hour here. The round also holds
+# the loop's 95 ps reserve, speeds the drivers of nets over the slew limit,
+# slows hold paths under 5 ps where setup allows, moves the clock edges of
+# the registers that still miss hold by flavour, and may change the flavour
+# of a path's own flops.
+FINAL_SLICE_LOOP_STARTS := *bank*macro/rclk *lane*forward_depth*/CLK
+FINAL_SLICE_LOOP_ENDS := *bank*macro/wmask_in* *lane*forward_depth*/D
 $(eval $(call final_slice_stamp,timing_eco,flow/lib/eco.tcl flow/lib/via_resistance.tcl $(SLICE_FLOW_DIR)/final_timing.tcl $(SLICE_TCL_COMMON) $(SLICE_SDC) $(SLICE_MODE_SDC) --config $(SLICE_CONFIG) --section LIBRARIES --section PLACEMENT --section "CLOCK TREE"))
 
 $(FINAL_SLICE_RESULTS)/5_route.odb: $(FINAL_SLICE_RESULTS)/5_route_unrepaired.odb $(FINAL_SLICE_STAMPS)/timing_eco
 	ECO_INPUT=$(CURDIR)/$< ECO_OUTPUT=$(CURDIR)/$@ ECO_SDC=constraints/depth_slice/flow.sdc \
-		ECO_SETUP_MARGIN=20 ECO_SKEW_PS=45 ECO_ROUNDS=0 \
+		ECO_SETUP_MARGIN=20 ECO_SKEW_PS=45 ECO_ROUNDS=0 ECO_CLIP_SLACK=1 ECO_HOLD_MARGIN=5 ECO_HOLD_CLOCKS=1 ECO_SLEW_DRIVERS=1 ECO_FLOP_FLAVOURS=1 \
+		ECO_RESERVE_PS=95 ECO_RESERVE_FROM="$(FINAL_SLICE_LOOP_STARTS)" ECO_RESERVE_TO="$(FINAL_SLICE_LOOP_ENDS)" \
 		ECO_TIMING_SCRIPT=$(CURDIR)/$(SLICE_FLOW_DIR)/final_timing.tcl ECO_TIMING_SDC="$(SLICE_MODE_SDC)" \
 		$(FINAL_SLICE_RUN) RUN_SCRIPT=$(CURDIR)/flow/lib/eco.tcl RUN_LOG_NAME_STEM=eco > /dev/null
 	grep "^ECO" $(FINAL_SLICE_LOGS)/eco.log | tee $(FINAL_SLICE_REPORTS)/eco.txt

@@ -67,8 +67,10 @@ proc net_pins {net} {
 remove_fillers
 set base_cells [census]
 set base_names [dict create]
+set base_places [dict create]
 foreach inst [$block getInsts] {
   dict set base_names [$inst getName] [[$inst getMaster] getName]
+  dict set base_places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 set base_pins [dict create]
 foreach net [$block getNets] {
@@ -582,12 +584,14 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
 set estimated 0
+set untouched {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
   set name [$net getName]
   if {[dict exists $base_pins $name] && [dict get $base_pins $name] eq [net_pins $net]} {
+    lappend untouched $net
     continue
   }
   est::estimate_parasitic_net [sta::find_net $name]
@@ -606,11 +610,29 @@ proc repair_figures {tag} {
 repair_figures "before repair"
 
 # REPAIR
+# The touched nets are repaired to ECO_SLEW_MARGIN, with the untouched ones
+# held. At the flow's 15% the third run's estimates were clean, and the
+# routed nets then reached 0.358 ns, among them net8742, a base net of 85
+# loads of which 75 are copied gates.
 est::set_parasitics_src placement
+set held {}
+foreach net $untouched {
+  if {![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
 set margins {}
-append_env_var margins SLEW_MARGIN -slew_margin 1
+if {[env_var_exists_and_non_empty ECO_SLEW_MARGIN]} {
+  lappend margins -slew_margin $::env(ECO_SLEW_MARGIN)
+} else {
+  append_env_var margins SLEW_MARGIN -slew_margin 1
+}
 append_env_var margins CAP_MARGIN -cap_margin 1
 repair_design {*}$margins
+foreach net $held {
+  $net setDoNotTouch 0
+}
 repair_figures "repair_design"
 
 # Timing repair runs again on the legal placement while setup is under the
@@ -641,9 +663,10 @@ for {set pass 1} {$pass <= 2} {incr pass} {
 # The plan keeps 95 ps of the one-cycle loop's slack for the final
 # revision's terms. Cells on loop paths under it take the SL flavour of
 # their own layout, which changes no width, so nothing is legalized again.
-# Placement estimates run ahead of the routed figures, so the setup margin
-# is added to the reserve here.
-set loop_target [expr {95.0 + $setup_margin}]
+# Placement estimates run ahead of the routed figures, so a margin is added
+# to the reserve here. The third run read +117.7 ps here and +81.8 ps routed.
+set loop_margin [expr {[env_var_exists_and_non_empty ECO_LOOP_MARGIN] ? $::env(ECO_LOOP_MARGIN) : $setup_margin}]
+set loop_target [expr {95.0 + $loop_margin}]
 proc loop_paths {count slack} {
   return [find_timing_paths -from [get_pins -hierarchical $::slice_loop_starts] \
     -to [get_pins -hierarchical $::slice_loop_ends] -path_delay max -group_path_count $count \
@@ -678,16 +701,44 @@ for {set pass 1} {$pass <= 4} {incr pass} {
 repair_figures "loop reserve"
 
 # ROUTE
-# Every signal wire goes and the block is routed again from a new global
-# route. In a session read from the database the router routes every net
-# again from its guide anyway, and clearing only the changed nets left the
-# base's own ECO with unreached pins. The incremental global route stopped in
-# repair here (GRT-0703), on pins that the patch had moved.
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+# Signal wires go and the block is routed again from a new global route.
+# The incremental global route stopped in repair here (GRT-0703), on pins
+# that the patch had moved.
+# A clock net keeps the base's wires where its pins and their cells are as
+# in the base. Routed again, clknet_1_0__leaf_issue_stage/compare_clk grew
+# from 17.0 to 24.6 fF, its leaf clocked issue_stage/compare_data 15 ps later
+# at FF, and hold into those registers missed by 10.5 ps. The router leaves
+# a net that still has its wires alone in its first three passes.
+proc unchanged_net {net} {
+  set name [$net getName]
+  if {![dict exists $::base_pins $name] || [dict get $::base_pins $name] ne [net_pins $net]} {
+    return 0
   }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set place [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {![dict exists $::base_places [$inst getName]] || [dict get $::base_places [$inst getName]] ne $place} {
+      return 0
+    }
+  }
+  return 1
 }
+set clock_nets 0
+set kept_clock_nets 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  if {[$net getSigType] eq "CLOCK"} {
+    incr clock_nets
+    if {[unchanged_net $net]} {
+      incr kept_clock_nets
+      continue
+    }
+  }
+  odb::dbWire_destroy [$net getWire]
+}
+puts "ECO clock nets: $kept_clock_nets of $clock_nets keep the base's wires"
 source $::env(FASTROUTE_TCL)
 pin_access
 global_route -congestion_report_file [file join $::env(REPORTS_DIR) final_eco_congestion.rpt] {*}$::env(GLOBAL_ROUTE_ARGS)

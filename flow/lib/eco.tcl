@@ -90,11 +90,21 @@ proc clean {state} {
 }
 
 # A round is kept when no figure is worse by more than 1 ps or one pin, and
-# at least one is better.
+# at least one is better. With ECO_CLIP_SLACK a slack counts only below
+# zero, so a round that closes setup is not refused for a hold margin that
+# stays positive. The base slice keeps the plain rule, so that it rebuilds
+# as signed off.
 proc gains {state best} {
   set better 0
+  set clip [env_var_equals ECO_CLIP_SLACK 1]
   foreach key {setup_worst setup_total hold_worst hold_total} {
-    set step [expr {[dict get $state $key] - [dict get $best $key]}]
+    set now [dict get $state $key]
+    set before [dict get $best $key]
+    if {$clip} {
+      set now [expr {min($now, 0.0)}]
+      set before [expr {min($before, 0.0)}]
+    }
+    set step [expr {$now - $before}]
     if {$step < -1.0} {
       return 0
     }
@@ -335,13 +345,18 @@ proc trim_flavours {target} {
 # (addDirtyNet from swapMaster), so the cells of the paths under the margin
 # take the fastest flavour of their own layout by this loop instead.
 # With data_only, the clock buffers on the launch side keep their flavour,
-# since at the top they also clock the capture side of other paths.
-proc swap_paths {margin {data_only 0}} {
+# since at the top they also clock the capture side of other paths. A scope
+# (-from and -to) limits the search to those paths.
+# With ECO_FLOP_FLAVOURS, the launching and the capturing flop may change
+# flavour too.
+proc swap_paths {margin {data_only 0} {scope {}}} {
   for {set pass 1} {$pass <= 4} {incr pass} {
     set swapped 0
-    set ends [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max $margin]
+    set ends [find_timing_paths {*}$scope -path_delay max -group_path_count 500 -endpoint_path_count 1 \
+      -slack_max $margin]
     foreach end $ends {
       set start [get_full_name [get_property $end startpoint]]
+      set start_cell [file dirname $start]
       set data [expr {!$data_only}]
       foreach point [get_property $end points] {
         set pin [get_property $point pin]
@@ -354,7 +369,8 @@ proc swap_paths {margin {data_only 0}} {
         }
         set cell [get_cells -of_objects $pin]
         set master [get_property $cell ref_name]
-        if {[string match ICG* $master] || [string match *DFF* $master] || [string match SDF* $master]
+        set launch [expr {[env_var_equals ECO_FLOP_FLAVOURS 1] && [get_full_name $cell] eq $start_cell}]
+        if {[string match ICG* $master] || (!$launch && ([string match *DFF* $master] || [string match SDF* $master]))
             || [string match DHL* $master] || [string match DLL* $master]} {
           continue
         }
@@ -365,8 +381,63 @@ proc swap_paths {margin {data_only 0}} {
         replace_cell $cell $faster
         incr swapped
       }
+      if {[env_var_equals ECO_FLOP_FLAVOURS 1]} {
+        set cell [get_cells -quiet -of_objects [get_property $end endpoint]]
+        set master [expr {$cell eq "" ? "" : [get_property $cell ref_name]}]
+        if {[string match SDF* $master] || [string match *DFF* $master]} {
+          set faster [flavour $master SL]
+          if {$faster ne ""} {
+            replace_cell $cell $faster
+            incr swapped
+          }
+        }
+      }
     }
-    puts "ECO flavour pass $pass: [llength $ends] endpoints under $margin ps, $swapped cells to SL"
+    puts "ECO flavour pass $pass: [llength $ends] endpoints under $margin ps[expr {[llength $scope] ? { in scope} : {}}],\
+      $swapped cells to SL"
+    if {!$swapped} {
+      break
+    }
+  }
+}
+
+# SLEW
+# The driver of a net over its slew limit takes the SL flavour of its own
+# layout. A long net behind an x1 gate is mostly the gate's own transition.
+proc fast_slew_drivers {} {
+  for {set pass 1} {$pass <= 2} {incr pass} {
+    sta::with_output_to_variable report {
+      report_check_types -max_slew -violators
+    }
+    set drivers [dict create]
+    foreach line [split $report "\n"] {
+      if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+        continue
+      }
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        continue
+      }
+      set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction==output"]
+      if {[llength $driver] != 1} {
+        continue
+      }
+      set cell [get_cells -of_objects $driver]
+      dict set drivers [get_full_name $cell] $cell
+    }
+    set swapped 0
+    dict for {name cell} $drivers {
+      set master [get_property $cell ref_name]
+      if {[string match ICG* $master] || [string match SDF* $master] || [string match *DFF* $master]} {
+        continue
+      }
+      set faster [flavour $master SL]
+      if {$faster ne ""} {
+        replace_cell $cell $faster
+        incr swapped
+      }
+    }
+    puts "ECO slew pass $pass: [dict size $drivers] drivers of nets over the limit, $swapped to SL"
     if {!$swapped} {
       break
     }
@@ -379,7 +450,8 @@ proc swap_paths {margin {data_only 0}} {
 # top cannot take hold buffers without a detailed route of its own. Each
 # query after a swap would time the whole design again, so the slacks are
 # read for all candidates first, the swaps made together, and those that
-# then miss the setup margin undone together.
+# then miss the setup margin undone together. With ECO_FLOP_FLAVOURS the
+# launching flop may take a slower flavour as well.
 proc slow_hold_paths {hold_margin setup_margin} {
   for {set pass 1} {$pass <= 3} {incr pass} {
     set ends [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 -slack_max $hold_margin]
@@ -391,6 +463,7 @@ proc slow_hold_paths {hold_margin setup_margin} {
     set stages {}
     foreach end $ends {
       set start [get_full_name [get_property $end startpoint]]
+      set start_cell [file dirname $start]
       set data 0
       set previous ""
       foreach point [get_property $end points] {
@@ -403,7 +476,7 @@ proc slow_hold_paths {hold_margin setup_margin} {
           continue
         }
         if {![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
-          lappend stages [list $pin $step]
+          lappend stages [list $pin $step [expr {[file dirname [get_full_name $pin]] eq $start_cell}]]
         }
       }
     }
@@ -411,12 +484,14 @@ proc slow_hold_paths {hold_margin setup_margin} {
 
     set candidates [dict create]
     foreach stage $stages {
-      lassign $stage pin step
+      lassign $stage pin step launch
       set cell [get_cells -of_objects $pin]
       set name [get_full_name $cell]
       set master [get_property $cell ref_name]
-      if {[dict exists $candidates $name] || [string match ICG* $master] || [string match *DFF* $master]
-          || [string match SDF* $master] || [string match DHL* $master] || [string match DLL* $master]} {
+      set flop [expr {[string match *DFF* $master] || [string match SDF* $master]}]
+      if {[dict exists $candidates $name] || [string match ICG* $master]
+          || ($flop && !($launch && [env_var_equals ECO_FLOP_FLAVOURS 1]))
+          || [string match DHL* $master] || [string match DLL* $master]} {
         continue
       }
       set slower [expr {[string match *_SL $master] ? [flavour $master L] : [flavour $master R]}]
@@ -448,6 +523,86 @@ proc slow_hold_paths {hold_margin setup_margin} {
     puts "ECO hold pass $pass: $count endpoints under $hold_margin ps, $swapped cells to a slower flavour,\
       [llength $undo] undone for setup"
     if {!$swapped} {
+      break
+    }
+  }
+}
+
+# HOLD CLOCKS
+# With ECO_HOLD_CLOCKS, where hold still misses, the capture register's clock drivers try a faster
+# flavour and the launch register's a slower one, nearest first, and with
+# ECO_FLOP_FLAVOURS the launch register itself last. A swap is
+# kept if the worst hold slack gains and the worst setup slack loses no more
+# than 1 ps, as for a round. The session's own SDC reads -434 ps on paths
+# that the modes' SDCs do not time, so the round's judge has the last word.
+proc register_clock_pin {pin} {
+  if {[get_property $pin is_port]} {
+    return ""
+  }
+  foreach other [get_pins -of_objects [get_cells -of_objects $pin]] {
+    if {[file tail [get_full_name $other]] eq "CLK"} {
+      return $other
+    }
+  }
+  return ""
+}
+
+proc hold_clocks {} {
+  set tried {}
+  for {set step 0} {$step < 24} {incr step} {
+    set ends [find_timing_paths -path_delay min -group_path_count 1 -slack_max 0.0]
+    if {![llength $ends]} {
+      break
+    }
+    set end [lindex $ends 0]
+    set capture [register_clock_pin [get_property $end endpoint]]
+    set launch [register_clock_pin [get_property $end startpoint]]
+    unset ends
+    set candidates {}
+    if {$capture ne ""} {
+      foreach cell [clock_drivers $capture] {
+        lappend candidates [list $cell SL L]
+      }
+    }
+    if {$launch ne ""} {
+      foreach cell [clock_drivers $launch] {
+        lappend candidates [list $cell R L]
+      }
+      if {[env_var_equals ECO_FLOP_FLAVOURS 1]} {
+        lappend candidates [list [get_cells -of_objects $launch] R L]
+      }
+    }
+    set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+    set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    set changed 0
+    foreach candidate $candidates {
+      lassign $candidate cell first second
+      set name [get_full_name $cell]
+      set master [get_property $cell ref_name]
+      if {$name in $tried} {
+        continue
+      }
+      lappend tried $name
+      foreach suffix [list $first $second] {
+        set other [flavour $master $suffix]
+        if {$other eq "" || [string match *_$suffix $master]} {
+          continue
+        }
+        replace_cell $cell $other
+        set trial_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+        set trial_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+        if {$trial_hold > $hold + 0.1 && $trial_setup >= min($setup, 0.0) - 1.0} {
+          puts [format "ECO hold clock: %s %s to %s, hold %.1f to %.1f ps" $name $master $other $hold $trial_hold]
+          set changed 1
+          break
+        }
+        replace_cell $cell $master
+      }
+      if {$changed} {
+        break
+      }
+    }
+    if {!$changed} {
       break
     }
   }
@@ -514,8 +669,26 @@ if {![clean $best] || $spread > $skew_target} {
   set flavours [trim_flavours $skew_target]
   set margin [expr {[env_var_exists_and_non_empty ECO_SETUP_MARGIN] ? $::env(ECO_SETUP_MARGIN) : 0.0}]
   swap_paths $margin [env_var_equals ECO_DATA_PATHS 1]
+
+  # A reserve of slack on named paths, such as a one-cycle loop that a
+  # later revision must extend
+  if {[env_var_exists_and_non_empty ECO_RESERVE_PS]} {
+    swap_paths $::env(ECO_RESERVE_PS) 1 [list -from [get_pins -hierarchical $::env(ECO_RESERVE_FROM)] \
+      -to [get_pins -hierarchical $::env(ECO_RESERVE_TO)]]
+  }
+  if {[env_var_equals ECO_SLEW_DRIVERS 1]} {
+    fast_slew_drivers
+  }
+
+  # Hold comes last, so that its swaps see the faster cells
   if {[env_var_exists_and_non_empty ECO_HOLD_MARGIN]} {
     slow_hold_paths $::env(ECO_HOLD_MARGIN) $margin
+  }
+
+  # Clock edges for hold, then the setup paths that they left under zero
+  if {[env_var_equals ECO_HOLD_CLOCKS 1]} {
+    hold_clocks
+    swap_paths 0.0 [env_var_equals ECO_DATA_PATHS 1]
   }
 
   # A change of width would need legalization and routing, so it is undone.
