@@ -41,11 +41,11 @@ the run and the commit they come from.
   335 pins; runs/final_slice.rst). The top's ECO stage is written
   (`make top-eco`) and has not run on a routed top.
 
-<img src="doc/images/depth_merge_routed.png" width="640" alt="routed depth_merge, run 11">
+<img src="doc/images/depth_merge_routed.png" width="640" alt="routed depth_merge, run 24">
 
-The routed top of run 11: the eight slices, the north band and wall strip
-with `quad_ingress` and `pass_reorder` at the strip's north end, the notch
-band and the south band.
+The routed top of run 24 (detailed route capped at 10 iterations): the
+eight slices, the north band and wall strip with `quad_ingress` and
+`pass_reorder` at the strip's north end, the notch band and the south band.
 
 ## Targets and results
 
@@ -87,13 +87,14 @@ Final revision, in the base outlines and pins:
 |---|---|---|---|
 | bench on the patched RTL | every run passes | 12 of 12 runs, bounds, reversed compare and R15 cases among them | `signoff run signoff/depth_slice_final.toml --only design,bench`, 1ec2e2b |
 | mutants on the patched RTL | the bars of the limits | met; every mutant in the new logic killed, 4 survivors in base logic | `build/so_final_mut`, 1ec2e2b |
-| slice setup, routed | no negative slack | -4.8 ps SS, 21 endpoints (third ECO run; second -57.0 ps, first -257.8 ps); missed | `so_final_3`, 8ccb6ce (runs/final_slice.rst) |
-| slice hold, routed | no negative slack | -10.5 ps FF, 17 endpoints, on base logic whose clock leaf net came out longer; missed | `so_final_3` |
-| slice slew, routed | 0.32 ns | 47 pins, worst 0.358 ns (second run 131, first 335); missed | `so_final_3` |
-| loop reserve | 95 ps | +81.8 ps bank to write mask, +126.2 ps bank to forward register; missed by 13.2 ps | `final_loop.txt`, third ECO run |
-| clock insertion delay against the base | within 10 ps | +3.9 / +3.4 / +3.1 ps at SS / TT / FF; sign-off clocks PASS | `clock_insertion.txt`, third ECO run |
-| utilization | near 56%, under 58% at placement | 61.91% of the routed database (third ECO run; base 58.70%) | `so_final_3` |
-| geometry against the base | no difference | sign-off's frozen check passes on the third ECO run (outline and every pin as in the base); the project's compare fails on a pin moved by one track | `make geometry-cases` |
+| slice setup, routed | no negative slack | +5.6 ps SS, met (third ECO run -4.8 ps, second -57.0 ps, first -257.8 ps) | `so_final_full`, fourth ECO run, flow a6b5aad (runs/final_slice.rst) |
+| slice hold, routed | no negative slack | +1.3 ps FF, met; the ECO now keeps the base's clock wires (third run -10.5 ps) | `so_final_full` |
+| slice slew, routed | 0.32 ns | met, electrical PASS (third run 47 pins, first 335); clock slew 83.4 ps at TT on 3 pins of one leaf against 60 ps, missed | `so_final_full` |
+| loop reserve | 95 ps | +105.1 ps bank to write mask, +128.3 ps bank to forward register; met (third run +81.8 ps) | `final_loop.txt`, fourth ECO run |
+| clock insertion delay against the base | within 10 ps | +2.0 / +1.8 / +1.7 ps at SS / TT / FF, met | `clock_insertion.txt`, fourth ECO run |
+| utilization | near 56%, under 58% at placement | 62.20% of the routed database (fourth ECO run; base 58.70%) | `so_final_full` |
+| geometry against the base | no difference | sign-off's frozen check passes on the fourth ECO run (outline and every pin as in the base); the project's compare fails on a pin moved by one track | `so_final_full`, `make geometry-cases` |
+| slice sign-off, final | SIGNOFF PASS | FAIL: 28 checks pass (DRC, LVS, IR, timing, electrical, mutants, frozen among them), clocks fails on the leaf above, and record asks for the run's row | `so_final_full`, fourth ECO run |
 
 Slice at first synthesis: 31,031 cells (29,002 logic cells without
 buffers), 4,868 flops, 55 clock gates, at `LANES = 8`. Slice die
