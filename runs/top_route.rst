@@ -992,3 +992,58 @@ The route was stopped and started again from the same global route with
 fixed thread count, so this gives the state after iteration 10 with a
 database for the ECO and the sign-off runs. Spreading the reorder box's
 small cells (placement padding on ``pass_reorder``) is the next change.
+
+The capped route ended with 299 markers, 223 of them in the same reorder
+spot (``runs/excerpts/top_run24_capped_drc_map.txt``). The top's ECO stage
+(``make top-eco``, flavours only, data cells only) then read the routed
+database on extracted parasitics for the first time with the designed
+tree::
+
+    ECO round0   setup  -266.6 ps (total -101975.2), hold  -91.8 ps (total -24637.1), limit misses 2388
+    ECO round0 register spread 91.0 ps, the wider of the slow and fast corners
+    ECO flavours setup  -180.9 ps (total -41186.5), hold  -91.8 ps (total -22640.9), limit misses 2342, 2.6 min
+
+The register spread of 91.0 ps, against 42.9 ps on estimated wires after
+the tree, shows that the routed clock nets came out slower than the
+tree's estimate (M5 at 19 ohm/um) in places. The flavour round took 85 ps
+off the worst setup and left hold as it was, since the hold misses lie on
+the quad inputs, whose paths have no setup room for slower cells.
+
+Sign-off of run 24 (``so_top24``, every group but the bench, DRC and LVS,
+``runs/excerpts/top_run24_signoff.txt``) passed placement, grid, macros,
+parasitics, corners, power, exceptions, constrained and sdc, and no longer
+fails removal or port skew, whose pending rows are gone. Its misses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - run 11
+     - run 24
+   * - setup, func, SS
+     - -969.9 ps, 5,678 endpoints
+     - -180.9 ps, 895 endpoints (``slice0/result_valid`` to a reorder entry gate)
+   * - hold, func, FF
+     - -92.4 ps, 1,266 endpoints
+     - -91.8 ps, 276 endpoints (``reload_fanout`` lane 4 to ``slice4/reload_word``)
+   * - removal
+     - -163.0 ps
+     - met
+   * - port skew
+     - 198.3 / 145.9 / 113.4 ps
+     - met
+   * - clock slew, TT
+     - 294.8 ps on 117 pins
+     - 72.7 ps on 256 pins (reorder gates in the leaf's place)
+   * - slew, SS
+     - 1.466 ns on 5,492 pins
+     - 0.952 ns on 2,330 pins (``pass_reorder`` scan enables)
+   * - static IR drop
+     - 110.6% VDD, 72.3% VSS
+     - 1.368% VDD, 1.268% VSS (limit 0.8%)
+   * - routing rule items failing
+     - 38 of 41
+     - 23 of 26 (299 markers, route capped)
+
+DRC and LVS were not run on run 24, since its capped route leaves 299
+router markers.

@@ -25,21 +25,22 @@ the run and the commit they come from.
   stage's flavour round swaps 2,633 cells to SL without moving a wire:
   setup +19.9 ps, hold +3.3 ps. The project's clock report reads register
   skew 44.5 ps at SS and 47.4 ps at FF against 47 ps, a miss of 0.4 ps.
-- **Top (base).** The last sign-off run is still run 11 (RTL 3835372, FAIL).
-  Run 20 stalled in detailed routing at 3,764 violations, almost all in the
-  `pass_reorder` box, whose pin density was twice its neighbours'. Run 21,
-  with that box 40% longer, passes the clock report at SS, TT and FF and
-  fell to 662 violations after nine iterations (run 20: 3,764 after
-  seven). Run 21 also carried a trial RTL change that was not kept (review
-  row R44). Run 22, the committed flow and RTL, stopped in global placement,
-  which diverged (GPL-0305), so no routed top exists on the committed RTL.
+- **Top (base).** Run 24 (commit 039cf98) is the first routed top with
+  the designed tree on the committed RTL. Its clock gates of up to 16
+  registers take the leaf buffer's place, and `writeback_collect` has four
+  output gates a lane (review rows R46 to R50). Its detailed route was
+  capped at 10 iterations with 299 markers, 223 of them in one spot of the
+  `pass_reorder` box. Sign-off run `so_top24` (every group but the bench,
+  DRC and LVS) reads setup -180.9 ps and hold -91.8 ps, and removal and
+  port skew now pass. Later commits enable `reload_fanout`'s lane gates by
+  the registered `reload_ready` (run 26, to global route only).
 - **Final revision.** The RTL, bench, model and cases are patches in
-  `eco/final`. On the patched RTL the bench and mutants pass in the final
-  revision's own sign-off configuration. The physical ECO of the slice
-  (`make slice-final-eco`) routes clean; its third run misses setup by
-  4.8 ps and hold by 10.5 ps, with 47 slew pins (first run: -257.8 ps and
-  335 pins; runs/final_slice.rst). The top's ECO stage is written
-  (`make top-eco`) and has not run on a routed top.
+  `eco/final`. The slice's fourth ECO run (`make slice-final-eco`) keeps
+  the base's clock wires and routes clean. Its whole sign-off run
+  (`so_final_full`) passes 28 checks, timing, DRC, LVS, IR and mutants
+  among them, and fails only the clock slew at TT on one leaf that the
+  patch's registers joined (3 pins at 83.4 ps against 60 ps). The top's
+  final ECO has not run.
 
 <img src="doc/images/depth_merge_routed.png" width="640" alt="routed depth_merge, run 24">
 
@@ -64,13 +65,13 @@ follow the base table.
 | slice register skew | 47 ps (project's clock report) | 44.5 ps SS, met; 47.4 ps FF, missed by 0.4 ps (fourth pass: 47.6 / 48.9 ps); port registers within +22.7 ps | `make slice-clock-report`, flow 4040d66 |
 | compare loop reserve | at least 95 ps at placement | +161.1 ps placed (trial of the split select), +115.3 ps routed (fourth pass) | RTL 6d8de7b |
 | slice static IR drop | 1.2% | met | `signoff_slice8` |
-| top clock tree | port registers within 47.15 ps of the mean at SS, TT and FF; clock slew 60 ps at TT | run 21: skew 36.6 / 34.8 / 34.8 ps, port registers within +23.4 ps of the mean, PASS at every corner; run 20: 37.6 / 39.9 / 39.7 ps; 145.5 ps of slew at the pins of slices 2 and 4 (missed, review row R38). Run 11 (stock tree): port skew 198.3 / 145.9 / 113.4 ps | `make top-clock-report`, run 20, flow 23ae6ef; run 11 sign-off |
-| top timing after the tree | no negative slack at sign-off | run 20, flow SDC: setup -121.3 ps (`writeback_ready` to the output clock gates of `writeback_collect`), hold -45.9 ps at FF on the quad inputs; run 21 with a data enable there (trial, not kept): -97.9 ps on 572 endpoints | runs 20 and 21 |
-| top global route | no overflow | 36 in run 21 (M2 6, M4 14, M6 16); 13 in run 20 | runs/top_route.rst |
-| top detailed route | no violations | run 21: 31,291 after the first pass, 2,221 after iteration 3, 662 after iteration 9; run 20: 33,937, then 3,764 after iteration 7 | run 21, flow e251d42 with trial RTL (runs/top_route.rst) |
-| top setup, routed (sign-off, func) | no negative slack | -969.9 ps SS, -345.6 ps FF; missed | top sign-off run `signoff_top`, run 11, RTL 3835372 |
-| top hold, routed (sign-off) | no negative slack | -154.3 ps SS, -92.4 ps FF; missed | `signoff_top`, run 11 |
-| top static IR drop | 0.8% | estimate on the new grid: 0.95% VDD, 0.94% VSS at the slice pins, 0.74% and 0.73% on the band rails (old grid: 4.25% and 5.26%); sign-off last read 110.6% on run 11's grid | `analyze_power_grid` on the floorplan, flow aaca8ac; `signoff_top` |
+| top clock tree | port registers within 47.15 ps of the mean at SS, TT and FF; clock slew 60 ps at TT | run 24 after the tree: skew 42.9 / 32.4 / 26.4 ps, PASS at every corner; routed, sign-off port skew met, clock slew 72.7 ps on 256 pins at TT (missed). Run 11 (stock tree): port skew 198.3 / 145.9 / 113.4 ps | `make top-clock-report`, run 24, 039cf98; `so_top24` |
+| top timing after the tree | no negative slack at sign-off | run 24, func: -76.4 ps at `reload_fanout`'s gates (+57.2 ps in run 26 with the reload enable of e2abb25), `writeback_collect`'s output gates -22.6 ps (run 20: -121.3 ps), input paths -60 to -73 ps | `make top-enable-report`, runs 24 and 26 |
+| top global route | no overflow | 12 in run 24 (M4 1, M6 11); 36 in run 21 | runs/top_route.rst |
+| top detailed route | no violations | run 24: 26,314 after the first pass, 299 after iteration 10 (capped), 158 after iteration 15 uncapped, then no lower; 223 of the 299 in one spot of the reorder box at 13.7 pins per um2; missed | run 24, 039cf98 (runs/top_route.rst) |
+| top setup, routed (sign-off, func) | no negative slack | -180.9 ps SS, 895 endpoints, after the ECO's flavour round (-266.6 ps before); missed (run 11: -969.9 ps) | `so_top24`, run 24, 039cf98 |
+| top hold, routed (sign-off) | no negative slack | -91.8 ps FF, 276 endpoints; removal met; missed (run 11: -154.3 ps SS) | `so_top24` |
+| top static IR drop | 0.8% | 1.368% VDD, 1.268% VSS, worst in the north band above slice 3; missed (run 11: 110.6%) | `so_top24` |
 | flat timing, both levels | no negative slack | func SS setup -982.4 ps, hold -156.2 ps; inside the slices -44.9 ps setup, -14.3 ps hold | `make flat-timing`, run 11 |
 | quads accepted per cycle | at least 2.0 | 2.000 | bench `+test=workload`, RTL 6d8de7b |
 | accept to pass mask, uncontended | at most 10 cycles | 7 | bench `+test=latency`, RTL 6d8de7b |
@@ -106,39 +107,40 @@ x = 381.672 um, y = 159.03 um, 150,833 um2.
 - **Slice clock.** Register skew at FF is 47.4 ps against the project's
   47 ps. The ECO's trim reads the fast corner from early arrivals, which
   come out narrower than the report's midway figure.
-- **Top routing.** No routed top exists with the designed tree, so the
-  top's sign-off figures are still run 11's. Run 21 converges in detailed
-  routing on a trial RTL (662 violations after iteration 9, most of the
-  rest at two spots where the south band's M7 strap stubs and their via
-  stacks stand over M5 port pins at the south edge, though other such
-  stubs stay clean). Run 22, on the committed RTL and flow, diverged in global
-  placement after 4,410 iterations; the cause is not yet known.
-- **Top clock.** The pins of slices 2 and 4 have 145.5 ps of slew at TT.
-  The reviewed fix (R38) needs row islands with their own rails in the
-  channel between the slice rows. The clock report reads the late arrival
-  for both its early and late figure.
-- **Top timing.** Setup misses by about 120 ps from `writeback_ready` to
-  the enables of `writeback_collect`'s output clock gates, whose clock
-  pins stand 182 ps ahead of the register mean. A data enable there was
-  tried and is not enough (R44); four gates a lane beside their registers,
-  or a review of the port's 520 ps budget, are proposed. Hold at the quad
-  inputs (-45.9 ps at FF after the tree in run 20, -55.6 ps in run 21)
-  comes from the port budget's reference register, clocked 56 ps before
-  the mean at FF. The top's ECO stage swaps flavours only and has not run.
-- **Top supply.** Sign-off's ir and drc have not run on the new grid (the
-  estimate is 0.95% against 0.8%).
-- **Final revision.** The slice's third ECO run misses setup by 4.8 ps,
-  hold by 10.5 ps and the loop reserve by 13.2 ps, with 47 slew pins. The
-  hold miss is on base logic whose clock leaf net the ECO routed longer
-  than the base. The top's ECO, the final sign-off runs, the geometry
-  compare on final databases and `make handoff` on signed-off databases
-  have not run.
-- **Verification.** Four mutant survivors of the base draws stay listed
-  in `doc/verification.rst`, and one of the seed 3 slice survivors (bit 0
-  of subblock 2's minimum into the summary store) is a real difference
-  that still needs a test. The slice's mutants were not drawn again after
-  the reset and skid changes to the bench. The top chains' `test_mode`
-  gates are added by the stitcher, not the RTL (R22).
+- **Top routing.** The uncapped route of run 24 stopped falling at about
+  160 markers after iteration 15, almost all in one 6 x 8 um spot of the
+  `pass_reorder` box with 13.7 signal pins per um2 (small NAND2 and AO32
+  cells and repair buffers). Spreading those cells is the next placement
+  change. DRC and LVS have not run on run 24.
+- **Top timing.** After the route the late input paths miss: the slices'
+  `result_valid` into the reorder entry gates (-180.9 ps), `writeback_ready`
+  through `pop` to the output gates, the quad valids into
+  `quad_ingress/fits`, and the lane-1 and lane-3 reload words, whose pins
+  lie a column east of their slices. Every input carries about 65 ps of
+  hold delay at FF against the port budget's reference (5% derates, no
+  common-path credit), which costs twice that at SS. The routed register
+  spread is 91 ps against 43 ps estimated after the tree. Hold misses by
+  91.8 ps at the slices' reload pins. The top's ECO stage only swaps
+  flavours (-266.6 to -180.9 ps).
+- **Top clock.** Clock slew at TT is 72.7 ps on 256 pins, at the reorder
+  gates that drive 16 registers from the leaf's place. The split of
+  `reload_fanout`'s gates (run 25) broke the tree's balance (R49), and the
+  registered enable that replaced it (run 26, R51 to R53) has not been
+  routed. The bench check that R53 asks for is not written.
+- **Top supply.** Static IR drop is 1.368% on VDD and 1.268% on VSS
+  against 0.8%, worst in the north band above slice 3; the cause is not yet
+  analysed.
+- **Final revision.** The slice's clock slew misses at TT on
+  `clknet_leaf_24_clk_regs`, which went from 15 to 33 registers when the
+  patch's bound registers joined it; they need a leaf of their own in
+  `final_eco.tcl`, and the stage a new route (about 100 minutes). The
+  top's final ECO, the final top sign-off, the geometry compare on final
+  databases and `make handoff` on signed-off databases have not run.
+- **Verification.** The bench's new parts kill three real survivors. Of
+  the remaining survivors, 97, 103, 91 and 108 are proved equivalent and
+  22, 17, 96, 23, 90 and 99 are argued only (`doc/verification.rst`). The
+  mutant draws ran on the RTL before the top's gate changes. The top
+  chains' `test_mode` gates are added by the stitcher, not the RTL (R22).
 ## RTL freeze
 
 RTL freeze of the base revision is declared at RTL 3835372. Both levels
