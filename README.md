@@ -137,8 +137,8 @@ x = 381.672 um, y = 159.03 um, 150,833 um2.
   top's final ECO, the final top sign-off, the geometry compare on final
   databases and `make handoff` on signed-off databases have not run.
 - **Verification.** The bench's new parts kill three real survivors. Of
-  the remaining survivors, 97, 103, 91 and 108 are proved equivalent and
-  22, 17, 96, 23, 90 and 99 are argued only (`doc/verification.rst`). The
+  the survivors left in the six draws, some are proved equivalent and six
+  are argued only, each listed in `doc/verification.rst`. The
   mutant draws ran on the RTL before the top's gate changes. The top
   chains' `test_mode` gates are added by the stitcher, not the RTL (R22).
 ## RTL freeze
