@@ -33,7 +33,7 @@ endef
 
 $(eval $(call top_stamp,synth,$$(TOP_RTL) flow/depth_merge/modules.mk flow/depth_merge/parasitics.tcl $(TOP_SDC) $$(TOP_SLICE_FILES) --config $(TOP_CONFIG) --section LIBRARIES --section SYNTHESIS))
 $(eval $(call top_stamp,outline,flow/depth_merge/outline.py $(TOP_SLICE_VIEWS)/depth_slice.lef))
-$(eval $(call top_stamp,floorplan,flow/depth_merge/floorplan.tcl flow/depth_merge/tapcell.tcl flow/depth_merge/pdn.tcl flow/depth_merge/route_layers.tcl --config $(TOP_CONFIG) --section LIBRARIES --section FLOORPLAN))
+$(eval $(call top_stamp,floorplan,flow/depth_merge/floorplan.tcl flow/depth_merge/tapcell.tcl flow/depth_merge/pdn.tcl flow/depth_merge/rail_feeds.tcl flow/depth_merge/route_layers.tcl --config $(TOP_CONFIG) --section LIBRARIES --section FLOORPLAN))
 $(eval $(call top_stamp,place,flow/lib/setup.tcl flow/lib/scan.tcl flow/depth_merge/columns.tcl flow/depth_merge/place.tcl flow/depth_merge/repair.tcl --config $(TOP_CONFIG) --section LIBRARIES --section PLACEMENT))
 $(eval $(call top_stamp,cts,flow/depth_merge/clock.tcl flow/depth_merge/trunk.tcl flow/lib/scan_order.tcl constraints/depth_merge/flow_tree.sdc $(TOP_SDC) $(TOP_SLICE_VIEWS)/depth_slice_slow.latency $(TOP_SLICE_VIEWS)/depth_slice_fast.latency --config $(TOP_CONFIG) --section LIBRARIES --section CLOCK))
 $(eval $(call top_stamp,gate,flow/lib/gate.tcl $(TOP_SDC) $(TOP_MODE_SDC)))
@@ -125,6 +125,20 @@ $(eval $(call top_stamp,finish,flow/depth_merge/final.tcl flow/lib/via_resistanc
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/route
 	$(TOP_ORFS) do-5_1_grt
 
+# The clock report on the global routes' parasitics, which global_route.tcl
+# writes for each corner, to judge the tree before detailed routing.
+$(TOP_REPORTS)/clock_tree_grt.txt: $(TOP_RESULTS)/5_1_grt.odb checks/clock_tree.py
+	status=0; for corner in slow fast; do \
+		case $$corner in slow) libs="$(TOP_SLOW_LIBS)";; *) libs="$(TOP_FAST_LIBS)";; esac; \
+		spef=$$(ls $(TOP_RESULTS)/5_1_grt*$$corner*.spef 2>/dev/null || ls $(TOP_RESULTS)/5_1_grt.spef); \
+		PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(TOP_PYTHON_ODB) checks/clock_tree.py $< --corner $$corner \
+			--sdc constraints/depth_merge/func.sdc --spef $$spef \
+			$$(printf -- "--liberty %s " $$libs) \
+			--block-latency depth_slice=$$(cat $(TOP_SLICE_VIEWS)/depth_slice_$$corner.latency) \
+			$(TOP_CLOCK_LIMITS) || status=1; \
+	done > $@.log 2>&1; grep "^clock_tree" $@.log; exit $$status
+	mv $@.log $@
+
 # DETAILED ROUTE
 # The routed database keeps its own name, and the ECO writes 5_route.odb.
 # Run 24 stopped falling at about 160 markers after 15 iterations, in the
@@ -206,7 +220,7 @@ $(TOP_WORK)/depth_merge_routed.png: $(TOP_RESULTS)/6_final.odb flow/depth_merge/
 		openroad -no_splash -no_init -threads 1 -exit flow/depth_merge/images.tcl
 
 # TARGETS
-.PHONY: top-synth top-floorplan top-gp top-place top-cts top-global-route top-clock-report top-enable-report top-power-sources top-vt-share top-route top-eco top-final top-grt top-checks top-pictures top-routed-picture
+.PHONY: top-synth top-floorplan top-gp top-place top-cts top-global-route top-clock-report top-grt-clock-report top-enable-report top-power-sources top-vt-share top-route top-eco top-final top-grt top-checks top-pictures top-routed-picture
 top-synth: $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-gp: $(TOP_REPORTS)/gate.txt
@@ -214,6 +228,7 @@ top-place: $(TOP_REPORTS)/place_timing.txt $(TOP_REPORTS)/checks.txt $(TOP_WORK)
 top-cts: $(TOP_RESULTS)/4_cts.odb
 top-global-route: $(TOP_RESULTS)/5_1_grt.odb
 top-clock-report: $(TOP_REPORTS)/clock_tree_cts.txt
+top-grt-clock-report: $(TOP_REPORTS)/clock_tree_grt.txt
 top-enable-report: $(TOP_REPORTS)/enables.txt
 top-power-sources: signoff/depth_merge_power.toml
 top-vt-share: $(TOP_REPORTS)/vt_share.txt

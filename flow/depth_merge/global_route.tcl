@@ -108,6 +108,106 @@ if {![info exists ::top_route_defaults]} {
 
 # AFTER THE ROUTE
 set tech [ord::get_db_tech]
+set block [ord::get_db_block]
+
+# SLICE CLOCK PINS ON M7
+# The clock pins of slices 2 and 4 lie on their west edges 129 um below the
+# north band, where their last clock buffers stand. The global router's
+# clock layers (M6 up, route_layers.tcl) hold only for nets that clock no
+# register, and a slice's clock pin counts as a register's, so these nets
+# were routed as signals. Twice the router took the run down the column
+# channel on M3 (4.2 kohm): slice 4's pin read 221 ps of slew and 73 ps of
+# wire at FF, and its hold arcs grew with it (runs 24 and 28). Each slice
+# clock net whose pin lies more than 40 um below or above its driver gets
+# new guides here: up from the driver's gcell to M7, down the driver's gcell
+# column on M7, and back down to the pin's layer at the pin's row.
+proc gcell_box {x y size} {
+  set gx [expr {($x / $size) * $size}]
+  set gy [expr {($y / $size) * $size}]
+  return [list $gx $gy [expr {$gx + $size}] [expr {$gy + $size}]]
+}
+
+proc add_guide {net layer via x1 y1 x2 y2 term} {
+  set box [odb::Rect]
+  $box init $x1 $y1 $x2 $y2
+  set guide [odb::dbGuide_create $net $layer $via $box 0]
+  if {$term} {
+    $guide setIsConnectedToTerm 1
+  }
+}
+
+set rerouted {}
+set reach [expr {40 * [$tech getDbUnitsPerMicron]}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "depth_slice"} {
+    continue
+  }
+  set pin [$inst findITerm clk]
+  set net [$pin getNet]
+  set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]
+  if {[llength $drivers] != 1} {
+    error "global_route.tcl: [$net getName] has [llength $drivers] drivers"
+  }
+  set driver [lindex $drivers 0]
+  set pin_box [$pin getBBox]
+  set driver_box [$driver getBBox]
+  if {abs([$pin_box yCenter] - [$driver_box yCenter]) <= $reach} {
+    continue
+  }
+  # The gcell size and the driver's gcell from the router's own guide at the
+  # driver's pin.
+  set size 0
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    if {[$guide isConnectedToTerm] && [[$guide getLayer] getRoutingLevel] == 1} {
+      set size [expr {[$box xMax] - [$box xMin]}]
+      set driver_gcell [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  if {!$size} {
+    error "global_route.tcl: no gcell found at the driver of [$net getName]"
+  }
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    if {[$box xMin] % $size || [$box yMin] % $size} {
+      error "global_route.tcl: guide of [$net getName] off the gcell grid of $size"
+    }
+  }
+  set pin_layer [[lindex [[lindex [[$pin getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+  foreach guide [$net getGuides] {
+    odb::dbGuide_destroy $guide
+  }
+  lassign $driver_gcell dx1 dy1 dx2 dy2
+  lassign [gcell_box [$pin_box xCenter] [$pin_box yCenter] $size] px1 py1 px2 py2
+  set layers {}
+  foreach level {1 2 3 4 5 6 7} {
+    lappend layers [$tech findRoutingLayer $level]
+  }
+  # Up from the driver's pin to M7.
+  add_guide $net [lindex $layers 0] [lindex $layers 1] $dx1 $dy1 $dx2 $dy2 1
+  foreach level {2 3 4 5 6} {
+    add_guide $net [lindex $layers [expr {$level - 1}]] [lindex $layers $level] $dx1 $dy1 $dx2 $dy2 0
+  }
+  # Along M7 in the driver's column to the pin's row.
+  set m7 [lindex $layers 6]
+  add_guide $net $m7 $m7 $dx1 [expr {min($dy1, $py1)}] $dx2 [expr {max($dy2, $py2)}] 0
+  # Down to the pin's layer and across to the pin.
+  set pin_level [$pin_layer getRoutingLevel]
+  for {set level $pin_level} {$level < 7} {incr level} {
+    add_guide $net [lindex $layers [expr {$level - 1}]] [lindex $layers $level] $dx1 $py1 $dx2 $py2 0
+  }
+  add_guide $net $pin_layer $pin_layer [expr {min($dx1, $px1)}] $py1 [expr {max($dx2, $px2)}] $py2 1
+  lappend rerouted "[$net getName] ([$inst getName], [format %.1f [expr {abs([$pin_box yCenter] - [$driver_box yCenter]) / 1000.0}]] um)"
+}
+puts "global_route.tcl: slice clock nets guided on M7: [join $rerouted {, }]"
+
+# CLOCK AFTER GLOBAL ROUTING
+# The tree is balanced on estimated wires. The routed tree of runs 24 and 28
+# spread 84 ps where the estimate spread 30.5 ps, since the router took the
+# north band's trunk nets on M4 and M5 with detours of a third of their
+# length. The parasitics of the global routes are written here, for the
+# project's clock report on them (make top-grt-clock-report).
+estimate_parasitics -global_routing -spef_file $::env(RESULTS_DIR)/5_1_grt.spef
 foreach name $::top_route_defaults {
   set property [odb::dbStringProperty_find [$tech findVia $name] OR_DEFAULT]
   odb::dbProperty_destroy $property

@@ -1,0 +1,172 @@
+# RAIL FEEDS NEXT TO THE SLICES
+# Sourced after the grid is built (route_layers.tcl).
+#
+# The first rows above a slice's north edge hold the column buffers and the
+# repeaters of the wires that cross the slices, and draw the most current of
+# the top. There each rail segment between two M7 straps of its net (10.8 um)
+# fed about 150 uA through one M2-to-M7 stack, and sign-off read 1.402% drop on
+# VDD and 1.222% on VSS, every pin over the limit lying in the five rows above
+# the upper slices or the rows above slices 6 and 7 (run 28). Cells two rows
+# higher read under 1 mV: the drop is the rails' own, which grows with the
+# square of the distance between feeds.
+#
+# Here every M7 strap of the top grid within a slice's width gets a short twin
+# 5.4 um to its east, from the slice's edge to past the first M8 straps of both
+# nets, with copies of the strap's own stacks at each rail and its M7-to-M8
+# arrays. That halves the rails' feed distance in those rows only, so the rest
+# of the bands keeps its M3 to M6 tracks. A twin that would touch any shape on
+# M3 to M7 is left out and counted.
+set feed_shift 5.4
+set feed_reach 7.0
+set feed_margin 0.1
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set units [$tech getDbUnitsPerMicron]
+proc feed_dbu {value} {
+  return [expr {round($value * $::units)}]
+}
+set shift [feed_dbu $feed_shift]
+set margin [feed_dbu $feed_margin]
+# The grid's straps stop one halo (0.27 um) short of a slice.
+set reach_slack [feed_dbu 1.0]
+set m7 [$tech findLayer M7]
+set levels {}
+foreach name {M3 M4 M5 M6 M7} {
+  lappend levels [[$tech findLayer $name] getRoutingLevel]
+}
+
+# North edges of the slices, each with the band above it.
+set regions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "depth_slice"} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend regions [list [$inst getName] [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + [feed_dbu $feed_reach]}]]
+}
+if {[llength $regions] != 8} {
+  error "rail_feeds.tcl: expected 8 slices, found [llength $regions]"
+}
+
+proc shape_levels {sbox} {
+  if {[$sbox isVia]} {
+    set via [$sbox getBlockVia]
+    if {$via eq "NULL" || $via eq ""} {
+      set via [$sbox getTechVia]
+    }
+    return [list [[$via getBottomLayer] getRoutingLevel] [[$via getTopLayer] getRoutingLevel]]
+  }
+  set level [[$sbox getTechLayer] getRoutingLevel]
+  return [list $level $level]
+}
+
+# Every special shape on M3 to M7, for the clearance test.
+set obstacles {}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      lassign [shape_levels $sbox] low high
+      if {$high < [lindex $levels 0] || $low > [lindex $levels end]} {
+        continue
+      }
+      foreach region $regions {
+        lassign $region slice rx1 ry1 rx2 ry2
+        if {[$sbox xMin] < $rx2 && [$sbox xMax] > $rx1 && [$sbox yMin] < $ry2 + $margin && [$sbox yMax] > $ry1 - $margin} {
+          lappend obstacles [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+          break
+        }
+      }
+    }
+  }
+}
+
+proc clear_of {x1 y1 x2 y2} {
+  foreach box $::obstacles {
+    lassign $box a1 b1 a2 b2
+    if {$a1 < $x2 + $::margin && $a2 > $x1 - $::margin && $b1 < $y2 + $::margin && $b2 > $y1 - $::margin} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set made 0
+set skipped 0
+set stacks 0
+foreach name {VDD VSS} {
+  set net [$block findNet $name]
+  foreach swire [$net getSWires] {
+    # The grid's M7 straps on this net that cross a band above a slice.
+    set straps {}
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] || [$sbox getTechLayer] ne $m7 || [$sbox getWireShapeType] ne "STRIPE"} {
+        continue
+      }
+      foreach region $regions {
+        lassign $region slice rx1 ry1 rx2 ry2
+        if {[$sbox xMin] >= $rx1 && [$sbox xMax] + $shift <= $rx2 && [$sbox yMin] <= $ry1 + $::reach_slack && [$sbox yMax] >= $ry2} {
+          lappend straps [list [$sbox xMin] [$sbox xMax] $ry1 $ry2]
+        }
+      }
+    }
+    foreach strap $straps {
+      lassign $strap sx1 sx2 ry1 ry2
+      # The strap's stacks, their fill patches and its M7-to-M8 arrays within
+      # the band's first rows.
+      set copies {}
+      set patches {}
+      set low $ry2
+      set high $ry1
+      foreach sbox [$swire getWires] {
+        if {[$sbox xMin] < $sx1 - $margin || [$sbox xMax] > $sx2 + $margin || [$sbox yMin] < $ry1 || [$sbox yMax] > $ry2} {
+          continue
+        }
+        lassign [shape_levels $sbox] bottom top
+        if {$bottom < 2 || $top > 8} {
+          continue
+        }
+        if {![$sbox isVia]} {
+          if {$top < 7} {
+            lappend patches $sbox
+          }
+          continue
+        }
+        lappend copies $sbox
+        set low [expr {min($low, [$sbox yMin])}]
+        set high [expr {max($high, [$sbox yMax])}]
+      }
+      if {![llength $copies]} {
+        continue
+      }
+      set tx1 [expr {$sx1 + $shift}]
+      set tx2 [expr {$sx2 + $shift}]
+      if {![clear_of $tx1 $low $tx2 $high]} {
+        incr skipped
+        continue
+      }
+      odb::dbSBox_create $swire $m7 $tx1 $low $tx2 $high STRIPE
+      foreach sbox $copies {
+        lassign [$sbox getViaXY] vx vy
+        set via [$sbox getBlockVia]
+        if {$via eq "NULL" || $via eq ""} {
+          set via [$sbox getTechVia]
+        }
+        odb::dbSBox_create $swire $via [expr {$vx + $shift}] $vy STRIPE
+        incr stacks
+      }
+      foreach sbox $patches {
+        odb::dbSBox_create $swire [$sbox getTechLayer] [expr {[$sbox xMin] + $shift}] [$sbox yMin] \
+          [expr {[$sbox xMax] + $shift}] [$sbox yMax] [$sbox getWireShapeType]
+      }
+      incr made
+    }
+  }
+}
+if {!$made} {
+  error "rail_feeds.tcl: no strap got a twin"
+}
+puts "rail_feeds.tcl: $made short M7 straps with $stacks vias added 5.4 um east of the grid's straps above the slices, $skipped left out for clearance"
