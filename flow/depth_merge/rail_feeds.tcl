@@ -22,12 +22,15 @@ set feed_margin 0.1
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
-set units [$tech getDbUnitsPerMicron]
+# The grid script is sourced inside a procedure, so what the procedures
+# below read is global.
+set ::units [$tech getDbUnitsPerMicron]
 proc feed_dbu {value} {
   return [expr {round($value * $::units)}]
 }
 set shift [feed_dbu $feed_shift]
-set margin [feed_dbu $feed_margin]
+set ::margin [feed_dbu $feed_margin]
+set margin $::margin
 # The grid's straps stop one halo (0.27 um) short of a slice.
 set reach_slack [feed_dbu 1.0]
 set m7 [$tech findLayer M7]
@@ -62,7 +65,7 @@ proc shape_levels {sbox} {
 }
 
 # Every special shape on M3 to M7, for the clearance test.
-set obstacles {}
+set ::obstacles {}
 foreach net [$block getNets] {
   if {![$net isSpecial]} {
     continue
@@ -76,7 +79,7 @@ foreach net [$block getNets] {
       foreach region $regions {
         lassign $region slice rx1 ry1 rx2 ry2
         if {[$sbox xMin] < $rx2 && [$sbox xMax] > $rx1 && [$sbox yMin] < $ry2 + $margin && [$sbox yMax] > $ry1 - $margin} {
-          lappend obstacles [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+          lappend ::obstacles [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
           break
         }
       }
@@ -108,7 +111,7 @@ foreach name {VDD VSS} {
       }
       foreach region $regions {
         lassign $region slice rx1 ry1 rx2 ry2
-        if {[$sbox xMin] >= $rx1 && [$sbox xMax] + $shift <= $rx2 && [$sbox yMin] <= $ry1 + $::reach_slack && [$sbox yMax] >= $ry2} {
+        if {[$sbox xMin] >= $rx1 && [$sbox xMax] + $shift <= $rx2 && [$sbox yMin] <= $ry1 + $reach_slack && [$sbox yMax] >= $ry2} {
           lappend straps [list [$sbox xMin] [$sbox xMax] $ry1 $ry2]
         }
       }
