@@ -10,7 +10,8 @@
 # higher read under 1 mV: the drop is the rails' own, which grows with the
 # square of the distance between feeds.
 #
-# Here every M7 strap of the top grid within a slice's width gets a short twin
+# Here every M7 strap of the top grid over a slice's width or the channels
+# beside it gets a short twin
 # 5.4 um to its east, from the slice's edge to past the first M8 straps of both
 # nets, with copies of the strap's own stacks at each rail and its M7-to-M8
 # arrays. That halves the rails' feed distance in those rows only, so the rest
@@ -39,14 +40,17 @@ foreach name {M3 M4 M5 M6 M7} {
   lappend levels [[$tech findLayer $name] getRoutingLevel]
 }
 
-# North edges of the slices, each with the band above it.
+# North edges of the slices, each with the band above it, from the channel
+# west of the slice to the channel east of it, where the trunk's buffers
+# stand.
 set regions {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "depth_slice"} {
     continue
   }
   set box [$inst getBBox]
-  lappend regions [list [$inst getName] [$box xMin] [$box yMax] [$box xMax] [expr {[$box yMax] + [feed_dbu $feed_reach]}]]
+  lappend regions [list [$inst getName] [expr {[$box xMin] - [feed_dbu $feed_reach]}] [$box yMax] \
+    [expr {[$box xMax] + [feed_dbu $feed_reach]}] [expr {[$box yMax] + [feed_dbu $feed_reach]}]]
 }
 if {[llength $regions] != 8} {
   error "rail_feeds.tcl: expected 8 slices, found [llength $regions]"
@@ -111,8 +115,11 @@ foreach name {VDD VSS} {
       }
       foreach region $regions {
         lassign $region slice rx1 ry1 rx2 ry2
-        if {[$sbox xMin] >= $rx1 && [$sbox xMax] + $shift <= $rx2 && [$sbox yMin] <= $ry1 + $reach_slack && [$sbox yMax] >= $ry2} {
-          lappend straps [list [$sbox xMin] [$sbox xMax] $ry1 $ry2]
+        if {[$sbox xMin] >= $rx1 && [$sbox xMax] <= $rx2 && [$sbox yMin] <= $ry1 + $reach_slack && [$sbox yMax] >= $ry2} {
+          set strap [list [$sbox xMin] [$sbox xMax] $ry1 $ry2]
+          if {$strap ni $straps} {
+            lappend straps $strap
+          }
         }
       }
     }
@@ -152,6 +159,7 @@ foreach name {VDD VSS} {
         continue
       }
       odb::dbSBox_create $swire $m7 $tx1 $low $tx2 $high STRIPE
+      lappend ::obstacles [list $tx1 $low $tx2 $high]
       foreach sbox $copies {
         lassign [$sbox getViaXY] vx vy
         set via [$sbox getBlockVia]
