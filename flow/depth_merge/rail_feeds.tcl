@@ -12,12 +12,13 @@
 #
 # Here every M7 strap of the top grid over a slice's width or the channels
 # beside it gets a short twin
-# 5.4 um to its east, from the slice's edge to past the first M8 straps of both
+# 5.4 um to its east (3.6 to 7.2 um where that spot is taken), from the slice's edge to past the first M8 straps of both
 # nets, with copies of the strap's own stacks at each rail and its M7-to-M8
 # arrays. That halves the rails' feed distance in those rows only, so the rest
 # of the bands keeps its M3 to M6 tracks. A twin that would touch any shape on
-# M3 to M7 is left out and counted.
+# M3 to M7 at every offset is left out and counted.
 set feed_shift 5.4
+set feed_shifts {5.4 4.8 6.0 4.2 6.6 3.6 7.2}
 set feed_reach 7.0
 set feed_margin 0.1
 
@@ -103,6 +104,7 @@ proc clear_of {x1 y1 x2 y2} {
 
 set made 0
 set skipped 0
+set moved 0
 set stacks 0
 foreach name {VDD VSS} {
   set net [$block findNet $name]
@@ -152,11 +154,24 @@ foreach name {VDD VSS} {
       if {![llength $copies]} {
         continue
       }
-      set tx1 [expr {$sx1 + $shift}]
-      set tx2 [expr {$sx2 + $shift}]
-      if {![clear_of $tx1 $low $tx2 $high]} {
+      # Where the twin would touch another shape, such as a channel strap that
+      # ends in the band's first row, it moves by up to 1.8 um.
+      set placed 0
+      foreach offset $feed_shifts {
+        set shift [feed_dbu $offset]
+        set tx1 [expr {$sx1 + $shift}]
+        set tx2 [expr {$sx2 + $shift}]
+        if {[clear_of $tx1 $low $tx2 $high]} {
+          set placed 1
+          break
+        }
+      }
+      if {!$placed} {
         incr skipped
         continue
+      }
+      if {$offset != $feed_shift} {
+        incr moved
       }
       odb::dbSBox_create $swire $m7 $tx1 $low $tx2 $high STRIPE
       lappend ::obstacles [list $tx1 $low $tx2 $high]
@@ -180,4 +195,4 @@ foreach name {VDD VSS} {
 if {!$made} {
   error "rail_feeds.tcl: no strap got a twin"
 }
-puts "rail_feeds.tcl: $made short M7 straps with $stacks vias added 5.4 um east of the grid's straps above the slices, $skipped left out for clearance"
+puts "rail_feeds.tcl: $made short M7 straps with $stacks vias added 5.4 um east of the grid's straps above the slices ($moved of them moved for clearance), $skipped left out"
