@@ -41,9 +41,8 @@ foreach name {M3 M4 M5 M6 M7} {
   lappend levels [[$tech findLayer $name] getRoutingLevel]
 }
 
-# North edges of the slices, each with the band above it, from the channel
-# west of the slice to the channel east of it, where the trunk's buffers
-# stand.
+# The rows along the slices' north and south edges, from the channel west of
+# a slice to the channel east of it, where the trunk's buffers stand.
 set regions {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "depth_slice"} {
@@ -52,9 +51,11 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   lappend regions [list [$inst getName] [expr {[$box xMin] - [feed_dbu $feed_reach]}] [$box yMax] \
     [expr {[$box xMax] + [feed_dbu $feed_reach]}] [expr {[$box yMax] + [feed_dbu $feed_reach]}]]
+  lappend regions [list [$inst getName] [expr {[$box xMin] - [feed_dbu $feed_reach]}] [expr {[$box yMin] - [feed_dbu $feed_reach]}] \
+    [expr {[$box xMax] + [feed_dbu $feed_reach]}] [$box yMin]]
 }
-if {[llength $regions] != 8} {
-  error "rail_feeds.tcl: expected 8 slices, found [llength $regions]"
+if {[llength $regions] != 16} {
+  error "rail_feeds.tcl: expected 8 slices, found [expr {[llength $regions] / 2}]"
 }
 
 proc shape_levels {sbox} {
@@ -117,7 +118,7 @@ foreach name {VDD VSS} {
       }
       foreach region $regions {
         lassign $region slice rx1 ry1 rx2 ry2
-        if {[$sbox xMin] >= $rx1 && [$sbox xMax] <= $rx2 && [$sbox yMin] <= $ry1 + $reach_slack && [$sbox yMax] >= $ry2} {
+        if {[$sbox xMin] >= $rx1 && [$sbox xMax] <= $rx2 && [$sbox yMin] <= $ry1 + $reach_slack && [$sbox yMax] >= $ry2 - $reach_slack} {
           set strap [list [$sbox xMin] [$sbox xMax] $ry1 $ry2]
           if {$strap ni $straps} {
             lappend straps $strap
@@ -195,4 +196,4 @@ foreach name {VDD VSS} {
 if {!$made} {
   error "rail_feeds.tcl: no strap got a twin"
 }
-puts "rail_feeds.tcl: $made short M7 straps with $stacks vias added 5.4 um east of the grid's straps above the slices ($moved of them moved for clearance), $skipped left out"
+puts "rail_feeds.tcl: $made short M7 straps with $stacks vias added 5.4 um east of the grid's straps along the slices' edges ($moved of them moved for clearance), $skipped left out"
