@@ -126,6 +126,13 @@ foreach name {VDD VSS} {
         }
       }
     }
+    # The net's rails on M2, by their centre line.
+    set rails [dict create]
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] && [[$sbox getTechLayer] getRoutingLevel] == 2 && [$sbox getWireShapeType] eq "FOLLOWPIN"} {
+        dict lappend rails [expr {([$sbox yMin] + [$sbox yMax]) / 2}] [list [$sbox xMin] [$sbox xMax]]
+      }
+    }
     foreach strap $straps {
       lassign $strap sx1 sx2 ry1 ry2
       # The strap's stacks, their fill patches and its M7-to-M8 arrays within
@@ -156,12 +163,45 @@ foreach name {VDD VSS} {
         continue
       }
       # Where the twin would touch another shape, such as a channel strap that
-      # ends in the band's first row, it moves by up to 1.8 um.
+      # ends in the band's first row, it moves by up to 1.8 um. A stack is
+      # copied only where a rail of the net runs under the twin, and the
+      # twin needs a stack and an M7-to-M8 array at least.
       set placed 0
       foreach offset $feed_shifts {
         set shift [feed_dbu $offset]
         set tx1 [expr {$sx1 + $shift}]
         set tx2 [expr {$sx2 + $shift}]
+        set kept_rows {}
+        set kept {}
+        set tops 0
+        foreach sbox $copies {
+          lassign [$sbox getViaXY] vx vy
+          lassign [shape_levels $sbox] bottom top
+          if {$bottom == 2 && [dict exists $rails $vy]} {
+            foreach span [dict get $rails $vy] {
+              if {$vx + $shift >= [lindex $span 0] && $vx + $shift <= [lindex $span 1]} {
+                lappend kept_rows $vy
+              }
+            }
+          }
+        }
+        set low $ry2
+        set high $ry1
+        foreach sbox $copies {
+          lassign [$sbox getViaXY] vx vy
+          lassign [shape_levels $sbox] bottom top
+          if {$bottom == 7 || $vy in $kept_rows} {
+            lappend kept $sbox
+            set low [expr {min($low, [$sbox yMin])}]
+            set high [expr {max($high, [$sbox yMax])}]
+            if {$bottom == 7} {
+              incr tops
+            }
+          }
+        }
+        if {![llength $kept_rows] || !$tops} {
+          continue
+        }
         if {[clear_of $tx1 $low $tx2 $high]} {
           set placed 1
           break
@@ -176,7 +216,7 @@ foreach name {VDD VSS} {
       }
       odb::dbSBox_create $swire $m7 $tx1 $low $tx2 $high STRIPE
       lappend ::obstacles [list $tx1 $low $tx2 $high]
-      foreach sbox $copies {
+      foreach sbox $kept {
         lassign [$sbox getViaXY] vx vy
         set via [$sbox getBlockVia]
         if {$via eq "NULL" || $via eq ""} {
@@ -186,6 +226,10 @@ foreach name {VDD VSS} {
         incr stacks
       }
       foreach sbox $patches {
+        set row [expr {([$sbox yMin] + [$sbox yMax]) / 2}]
+        if {$row ni $kept_rows} {
+          continue
+        }
         odb::dbSBox_create $swire [$sbox getTechLayer] [expr {[$sbox xMin] + $shift}] [$sbox yMin] \
           [expr {[$sbox xMax] + $shift}] [$sbox yMax] [$sbox getWireShapeType]
       }
@@ -196,4 +240,4 @@ foreach name {VDD VSS} {
 if {!$made} {
   error "rail_feeds.tcl: no strap got a twin"
 }
-puts "rail_feeds.tcl: $made short M7 straps with $stacks vias added 5.4 um east of the grid's straps along the slices' edges ($moved of them moved for clearance), $skipped left out"
+puts "rail_feeds.tcl: $made short M7 straps with $stacks vias added 5.4 um east of the grid's straps along the slices' edges ($moved of them moved for clearance), $skipped left out for want of room or rails"
