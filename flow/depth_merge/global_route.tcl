@@ -39,6 +39,13 @@ if {![info exists ::top_route_defaults]} {
 
   set_global_routing_layer_adjustment M7 0.0
 
+  # Clock nets that clock no register: M5 to M7 at the route. With M6 and
+  # M7 only (route_layers.tcl), every vertical run of the tree took M7, and
+  # the wall strip's trunk runs overflowed M7 in 72 gcells (run 29 trial,
+  # overflow 81 against 11 in run 28). Horizontal runs still take M6, which
+  # is what kept the east branch on its estimate in run 28.
+  set_routing_layers -clock M5-M8
+
   # The bands are used to 20 to 30% at most, and the overflow that is left
   # sits at the ingress corner and in the south band, where 25% held back
   # from every gcell left 13,626 after five rounds and 10% left 1,401.
