@@ -109,9 +109,14 @@ export SKIP_ANTENNA_REPAIR = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # Setup and hold are repaired after the tree (clock.tcl), on estimated wires
-# that over the slices are one straight M7 segment each; repair after global
-# routing is left out.
-export SKIP_INCREMENTAL_REPAIR = 1
+# that over the slices are one straight M7 segment each. The estimate takes
+# M4 to M7, and in the reorder box the router put a select net of 30 loads on
+# M2 and M3 for 266 of its 332 um, which sign-off read at 0.88 ns of slew
+# (2,495 pins over 0.32 ns, run 28). Slew, capacitance and setup are
+# therefore repaired again on the global routes' parasitics; hold is not,
+# since the global routes of slices 2 and 4's clock nets are not the wires
+# that detailed routing takes (global_route.tcl).
+export SKIP_INCREMENTAL_REPAIR = 0
 
 # FINISHING
 # The slice's GDS brings its macros as empty cells.

@@ -100,6 +100,21 @@ if {![info exists ::top_route_defaults]} {
   }
   puts "global_route.tcl: non-default rule taken off $ndr_nets nets, kept on $kept_nets slice clock nets"
 
+  # REPAIR ON THE GLOBAL ROUTES
+  # Setup only, at no margin (config.mk), and legalization with the reach
+  # that placement has, for repeaters in the notch or over a slice.
+  proc ::repair_timing_helper {args} {
+    log_cmd repair_timing -setup -setup_margin 0 -repair_tns $::env(TNS_END_PERCENT) \
+      -skip_buffer_removal -verbose
+  }
+  rename ::detailed_placement ::detailed_placement_stock
+  proc ::detailed_placement {args} {
+    if {![llength $args]} {
+      set args {-max_displacement {2000 400}}
+    }
+    ::detailed_placement_stock {*}$args
+  }
+
   # The flow reroutes the nets that power recovery touched without
   # -allow_congestion, so any overflow left by the main route stops the stage
   # there (GRT-0116) and the route is lost. The incremental calls get it too.
