@@ -17,6 +17,7 @@
 # arrays. That halves the rails' feed distance in those rows only, so the rest
 # of the bands keeps its M3 to M6 tracks. A twin that would touch any shape on
 # M3 to M7 at every offset is left out and counted.
+source $::env(OUTLINE_TCL)
 set feed_shift 5.4
 set feed_shifts {5.4 4.8 6.0 4.2 6.6 3.6 7.2}
 set feed_reach 7.0
@@ -58,6 +59,26 @@ if {[llength $regions] != 16} {
   error "rail_feeds.tcl: expected 8 slices, found [expr {[llength $regions] / 2}]"
 }
 
+# THE REORDER BOX
+# No twin stands in the reorder box (place.tcl puts pass_reorder's cells
+# there, at a quarter of its area, against the wall strip above slice 5).
+# In run 29 the twins' stacks there took M3 to M6 at every rail, and the
+# detailed route left 1,673 of its 2,505 markers after iteration 5 around
+# the two twin pairs in x 304 to 326 um.
+set reorder_area 0.0
+foreach inst [$block getInsts] {
+  if {[string match pass_reorder/* [$inst getName]]} {
+    set master [$inst getMaster]
+    set reorder_area [expr {$reorder_area + [$master getWidth] * [$master getHeight] / double($::units * $::units)}]
+  }
+}
+set reorder_x1 [expr {[lindex $column_x 2] + $slice_width + 1.0 - 2.0}]
+set reorder_y0 [expr {$upper_row_y + $slice_height + 1.0}]
+set reorder_x0 [expr {$reorder_x1 - $reorder_area / 0.25 / ($outline_height - 2.0 - $reorder_y0)}]
+set ::reorder_box [list [feed_dbu [expr {$reorder_x0 - 1.0}]] [feed_dbu [expr {$reorder_y0 - 2.0}]] \
+  [feed_dbu [expr {$reorder_x1 + 1.0}]] [feed_dbu $outline_height]]
+puts [format "rail_feeds.tcl: no twins in the reorder box, x %.1f to %.1f um" $reorder_x0 $reorder_x1]
+
 proc shape_levels {sbox} {
   if {[$sbox isVia]} {
     set via [$sbox getBlockVia]
@@ -94,6 +115,10 @@ foreach net [$block getNets] {
 }
 
 proc clear_of {x1 y1 x2 y2} {
+  lassign $::reorder_box a1 b1 a2 b2
+  if {$a1 < $x2 && $a2 > $x1 && $b1 < $y2 && $b2 > $y1} {
+    return 0
+  }
   foreach box $::obstacles {
     lassign $box a1 b1 a2 b2
     if {$a1 < $x2 + $::margin && $a2 > $x1 - $::margin && $b1 < $y2 + $::margin && $b2 > $y1 - $::margin} {
