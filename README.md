@@ -35,6 +35,21 @@ commit they come from.
   clock slew 68.1 ps on 128 pins. Removal and port skew pass. Setup is
   worse than run 24's -180.9 ps because of one routed detour in the
   reorder box and a routed clock spread of 84 ps.
+- **Top runs 29 and 30.** Run 29 (commit a7d775c) has the following
+  changes:
+  - short twins of the grid's M7 straps, with rail stacks, along the
+    slices' edges (`rail_feeds.tcl`)
+  - the rail stacks' V6 arrays at the deck's cut spacing
+  - the tree's nets on M5 to M7
+  - the last clock nets of slices 2 and 4 guided on M7
+  - slew, capacitance and setup repaired again on the global routes
+
+  At global route, setup read -114.3 ps on 76 endpoints, against -151.9 ps
+  on 1,005 before that repair. Its detailed route converged slowly: 1,187
+  markers after 12 iterations, 877 of them in the reorder box around the
+  twins' stacks. Run 30 (commit b4ab074) leaves the box without twins and
+  is being routed. Their sign-off figures are in `runs/top_route.rst` as
+  they come.
 - **Final revision.** The RTL, bench, model and cases are patches in
   `eco/final`. The slice's fifth ECO run (`make slice-final-eco`) keeps
   the base's clock wires, gives the patch's flops copies of their leaf
@@ -69,8 +84,8 @@ follow the base table.
 | slice static IR drop | 1.2% | met | `signoff_slice8` |
 | top clock tree | port registers within 47.15 ps of the mean at SS, TT and FF; clock slew 60 ps at TT | run 28 after the tree: skew 30.5 / 25.1 / 24.7 ps, PASS at every corner; routed, sign-off port skew met, clock slew 68.1 ps on 128 pins at TT (missed). Run 11 (stock tree): port skew 198.3 / 145.9 / 113.4 ps | `make top-clock-report`, run 28, 1c739af; `so_top28` |
 | top timing after the tree | no negative slack at sign-off | run 24, func: -76.4 ps at `reload_fanout`'s gates (+57.2 ps in run 26 with the reload enable of e2abb25), `writeback_collect`'s output gates -22.6 ps (run 20: -121.3 ps), input paths -60 to -73 ps | `make top-enable-report`, runs 24 and 26 |
-| top global route | no overflow | 11 in run 28 (M4 1, M5 2, M6 8); 12 in run 24 | runs/top_route.rst |
-| top detailed route | no violations | run 28: 24,192 after the first pass, 156 after iteration 15 (capped), 85 of them at the south band's west end and 33 in the reorder box; missed (run 24: 158 after iteration 15) | run 28, 1c739af (runs/top_route.rst) |
+| top global route | no overflow | 15 in run 29 (M6 12), 28 in run 30; 11 in run 28 (M4 1, M5 2, M6 8) | runs/top_route.rst |
+| top detailed route | no violations | run 29: 29,020 after the first pass, 1,187 after iteration 12 (capped), 877 of them in the reorder box among the rail twins' stacks; run 28: 156 after iteration 15; missed | run 29, a7d775c; run 28, 1c739af (runs/top_route.rst) |
 | top setup, routed (sign-off, func) | no negative slack | -352.7 ps SS, 1,279 endpoints, after the ECO's flavour round (-410.6 ps before); output setup -36.0 ps at `reload_ready`; missed (run 24: -180.9 ps) | `so_top28`, run 28, 1c739af |
 | top hold, routed (sign-off) | no negative slack | -70.0 ps FF, 143 endpoints, at slice 4's reload pins; removal met; missed (run 24: -91.8 ps) | `so_top28` |
 | top static IR drop | 0.8% | 1.402% VDD, 1.222% VSS, every pin over the limit in the five rows above the upper slices; missed (run 24: 1.368%) | `so_top28` |
@@ -117,7 +132,10 @@ x = 381.672 um, y = 159.03 um, 150,833 um2.
   band's west end among `reload_fanout`'s lane cells and 33 in the
   `pass_reorder` box. LVS reads 16 shorts. DRC fails 3 of 6 rule items: 51,643 V6 spacing
   markers in the grid's rail stacks, whose cut pitch `pdn.tcl` now sets
-  (not yet routed), and 9 markers in the reorder box.
+  (routed in run 29), and 9 markers in the reorder box. Run 29's route,
+  capped at 12 iterations, left 1,187 markers, 877 of them in the reorder
+  box. There the rail twins' stacks take M3 to M6 at every rail of the
+  box's first rows. Run 30 leaves the box without twins.
 - **Top timing.** Setup misses by 352.7 ps after the route. The worst
   path passes a reorder-box NAND2 whose routed output takes 423.6 ps on
   7.4 fF, and the routed clock spreads by 84 ps against 30.5 ps after the
@@ -135,7 +153,12 @@ x = 381.672 um, y = 159.03 um, 150,833 um2.
   upper slices, where the lower slices' column buffers stand three sites
   apart and each rail segment between two M7 straps draws about 150 uA
   through one via stack. Spreading those buffers (run 27) broke the tree's
-  balance, so the next fix is a grid change that leaves placement alone.
+  balance. Run 29's grid therefore adds short twins of the M7 straps along
+  the slices' edges, with their own stacks. A static analysis of run 28's
+  database with OpenROAD's own power estimate read 2.15 mV above slice 5
+  without them and 0.73 mV with them. This is not sign-off's figure.
+  Run 30 leaves the reorder box without twins, so that box keeps run 28's
+  feed.
 - **Final revision.** The final slice's register skew in the project's
   report is 53.8 ps at SS against 47 ps (listed in `signoff/pending`).
   The final top inherits every miss of the base top. The slices' hand-off
