@@ -59,9 +59,10 @@ commit they come from.
   the slice places (`make geometry` passes at both levels, sign-off's
   frozen check passes) and inherits the base top's misses.
 
-<img src="doc/images/depth_merge_routed.png" width="640" alt="routed depth_merge, run 28">
+<img src="doc/images/depth_merge_routed.png" width="640" alt="routed depth_merge, run 29">
 
-The routed top of run 28 (detailed route capped at 15 iterations): the
+The routed top of run 29 (detailed route capped at 12 iterations,
+`make top-routed-picture`): the
 eight slices, the north band and wall strip with `quad_ingress` and
 `pass_reorder` at the strip's north end, the notch band and the south band.
 
