@@ -47,9 +47,16 @@ commit they come from.
   At global route, setup read -114.3 ps on 76 endpoints, against -151.9 ps
   on 1,005 before that repair. Its detailed route converged slowly: 1,187
   markers after 12 iterations, 877 of them in the reorder box around the
-  twins' stacks. Run 30 (commit b4ab074) leaves the box without twins and
-  is being routed. Their sign-off figures are in `runs/top_route.rst` as
-  they come.
+  twins' stacks. Sign-off run `so_top29` reads:
+  - setup -122.2 ps SS on 210 endpoints (run 28: -352.7 ps on 1,279)
+  - hold -39.6 ps FF (run 28: -70.0 ps)
+  - IR 0.929% on VDD, with VSS met (run 28: 1.402% and 1.222%)
+  - slew misses on 336 pins (run 28: 2,495)
+  - 36 LVS shorts (run 28: 16), from the congested reorder box
+  - output setup now met; removal misses by 13.3 ps
+
+  Run 30 (commit b4ab074) leaves the box without twins and is being
+  routed.
 - **Final revision.** The RTL, bench, model and cases are patches in
   `eco/final`. The slice's fifth ECO run (`make slice-final-eco`) keeps
   the base's clock wires, gives the patch's flops copies of their leaf
@@ -83,14 +90,14 @@ follow the base table.
 | slice register skew | 47 ps (project's clock report) | 44.5 ps SS, met; 47.4 ps FF, missed by 0.4 ps (fourth pass: 47.6 / 48.9 ps); port registers within +22.7 ps | `make slice-clock-report`, flow 4040d66 |
 | compare loop reserve | at least 95 ps at placement | +161.1 ps placed (trial of the split select), +115.3 ps routed (fourth pass) | RTL 6d8de7b |
 | slice static IR drop | 1.2% | met | `signoff_slice8` |
-| top clock tree | port registers within 47.15 ps of the mean at SS, TT and FF; clock slew 60 ps at TT | run 28 after the tree: skew 30.5 / 25.1 / 24.7 ps, PASS at every corner; routed, sign-off port skew met, clock slew 68.1 ps on 128 pins at TT (missed). Run 11 (stock tree): port skew 198.3 / 145.9 / 113.4 ps | `make top-clock-report`, run 28, 1c739af; `so_top28` |
+| top clock tree | port registers within 47.15 ps of the mean at SS, TT and FF; clock slew 60 ps at TT | run 28 after the tree: skew 30.5 / 25.1 / 24.7 ps, PASS at every corner; routed, sign-off port skew met, clock slew 68.1 ps on 128 pins at TT (missed); run 29 routed: clock slew 71.5 ps on 128 pins (missed), the project's report 88.4 ps of register spread at SS. Run 11 (stock tree): port skew 198.3 / 145.9 / 113.4 ps | `make top-clock-report`, run 28, 1c739af; `so_top28` |
 | top timing after the tree | no negative slack at sign-off | run 24, func: -76.4 ps at `reload_fanout`'s gates (+57.2 ps in run 26 with the reload enable of e2abb25), `writeback_collect`'s output gates -22.6 ps (run 20: -121.3 ps), input paths -60 to -73 ps | `make top-enable-report`, runs 24 and 26 |
 | top global route | no overflow | 15 in run 29 (M6 12), 28 in run 30; 11 in run 28 (M4 1, M5 2, M6 8) | runs/top_route.rst |
 | top detailed route | no violations | run 29: 29,020 after the first pass, 1,187 after iteration 12 (capped), 877 of them in the reorder box among the rail twins' stacks; run 28: 156 after iteration 15; missed | run 29, a7d775c; run 28, 1c739af (runs/top_route.rst) |
-| top setup, routed (sign-off, func) | no negative slack | -352.7 ps SS, 1,279 endpoints, after the ECO's flavour round (-410.6 ps before); output setup -36.0 ps at `reload_ready`; missed (run 24: -180.9 ps) | `so_top28`, run 28, 1c739af |
-| top hold, routed (sign-off) | no negative slack | -70.0 ps FF, 143 endpoints, at slice 4's reload pins; removal met; missed (run 24: -91.8 ps) | `so_top28` |
-| top static IR drop | 0.8% | 1.402% VDD, 1.222% VSS, every pin over the limit in the five rows above the upper slices; missed (run 24: 1.368%) | `so_top28` |
-| top LVS | no shorts | 16 shorts; missed (run 11: 385) | `so_top28` |
+| top setup, routed (sign-off, func) | no negative slack | -122.2 ps SS, 210 endpoints, at `writeback_collect`'s lane-7 output gate enable, after the ECO's flavour round (-140.3 ps before); TT -3.8 ps; output setup met; missed (run 28: -352.7 ps, 1,279 endpoints) | `so_top29`, run 29, a7d775c |
+| top hold, routed (sign-off) | no negative slack | -39.6 ps FF, 141 endpoints, at slice 2's reload pins; removal -13.3 ps at `reset_sync`; missed (run 28: -70.0 ps at slice 4, removal met) | `so_top29` |
+| top static IR drop | 0.8% | 0.929% VDD at `clock_north_5_7` in the wall strip, VSS met; missed (run 28: 1.402% VDD, 1.222% VSS, in the rows above the upper slices) | `so_top29` |
+| top LVS | no shorts | 36 shorts, among the 1,187 router markers; missed (run 28: 16) | `so_top29` |
 | top DRC | clean | 3 of 6 rule items fail: V6.S 51,643 (rail stacks' via arrays), M4.S.2 8, V4.S 1; missed | `so_top28_drc` |
 | flat timing, both levels | no negative slack | func SS setup -982.4 ps, hold -156.2 ps; inside the slices -44.9 ps setup, -14.3 ps hold | `make flat-timing`, run 11 |
 | quads accepted per cycle | at least 2.0 | 2.000 | bench `+test=workload`, RTL 6d8de7b |
@@ -137,22 +144,23 @@ x = 381.672 um, y = 159.03 um, 150,833 um2.
   capped at 12 iterations, left 1,187 markers, 877 of them in the reorder
   box. There the rail twins' stacks take M3 to M6 at every rail of the
   box's first rows. Run 30 leaves the box without twins.
-- **Top timing.** Setup misses by 352.7 ps after the route. The worst
-  path passes a reorder-box NAND2 whose routed output takes 423.6 ps on
-  7.4 fF, and the routed clock spreads by 84 ps against 30.5 ps after the
-  tree. The late input paths (`writeback_ready` through `pop`, the quad
-  valids into `quad_ingress/fits`, the lane-1 and lane-3 reload words)
-  miss by 60 to 90 ps already at global route. Hold misses by 70.0 ps at
-  slice 4's reload pins: slice 4's clock pin lies 129 um below its driver,
-  and the route takes that net down the column channel on M3 (221 ps of
-  slew at the pin). A wide rule on it (run 28) did not keep it on M7. The
-  top's ECO stage only swaps flavours, since a top reroute takes hours.
-- **Top clock.** Clock slew at TT is 68.1 ps on 128 pins, at the reorder
-  gates that drive 16 registers from the leaf's place.
-- **Top supply.** Static IR drop is 1.402% on VDD and 1.222% on VSS
-  against 0.8%. Every pin over the limit lies in the five rows above the
-  upper slices, where the lower slices' column buffers stand three sites
-  apart and each rail segment between two M7 straps draws about 150 uA
+- **Top timing.** Run 29 misses setup by 122.2 ps at
+  `writeback_collect`'s lane-7 output gate enable from `writeback_ready`,
+  which read -114.3 ps already at global route after the repair there.
+  Hold misses by 39.6 ps at slice 2's reload pins, and removal by 13.3 ps
+  at `reset_sync` (not yet analysed). The last clock nets of slices 2 and
+  4 now run on M7. Even so, the project's clock report on the routed
+  database puts slices 0 to 5 between +31.5 and +72.1 ps from the register
+  mean at SS, against a spread of 30.5 ps after the tree and 56.2 ps on the
+  global routes. The top's ECO stage only swaps flavours, since a top
+  reroute takes hours.
+- **Top clock.** Clock slew at TT is 71.5 ps on 128 pins (run 29), at
+  the reorder gates that drive 16 registers from the leaf's place.
+- **Top supply.** Run 29 reads 0.929% on VDD against 0.8%, at a clock
+  buffer in the wall strip east of slice 5, where no twin stands; VSS is
+  met. In run 28 the drop was 1.402% on VDD and 1.222% on VSS, and every
+  pin over the limit lay in the five rows above the upper slices, where the lower slices' column buffers stand three sites
+  apart and each rail segment between two M7 straps drew about 150 uA
   through one via stack. Spreading those buffers (run 27) broke the tree's
   balance. Run 29's grid therefore adds short twins of the M7 straps along
   the slices' edges, with their own stacks. A static analysis of run 28's
