@@ -350,7 +350,7 @@ the unit's bounding box.
      - built from the routed slice (fourth pass after one ECO round). The
        Liberty, LEF, netlist and GDS equal the slice flow's own views.
    * - base ``depth_merge``
-     - not built, since the routed top (run 28) is not signed off. The LEF,
+     - not built, since the routed top (runs 28 and 29) is not signed off. The LEF,
        the three Liberty models and both SDC files were tried on run 19 at
        global route.
    * - final ``depth_slice``
