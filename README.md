@@ -95,7 +95,7 @@ follow the base table.
 | top global route | no overflow | 15 in run 29 (M6 12), 28 in run 30; 11 in run 28 (M4 1, M5 2, M6 8) | runs/top_route.rst |
 | top detailed route | no violations | run 29: 29,020 after the first pass, 1,187 after iteration 12 (capped), 877 of them in the reorder box among the rail twins' stacks; run 28: 156 after iteration 15; missed | run 29, a7d775c; run 28, 1c739af (runs/top_route.rst) |
 | top setup, routed (sign-off, func) | no negative slack | -122.2 ps SS, 210 endpoints, at `writeback_collect`'s lane-7 output gate enable, after the ECO's flavour round (-140.3 ps before); TT -3.8 ps; output setup met; missed (run 28: -352.7 ps, 1,279 endpoints) | `so_top29`, run 29, a7d775c |
-| top hold, routed (sign-off) | no negative slack | -39.6 ps FF, 141 endpoints, at slice 2's reload pins; removal -13.3 ps at `reset_sync`; missed (run 28: -70.0 ps at slice 4, removal met) | `so_top29` |
+| top hold, routed (sign-off) | no negative slack | -39.6 ps FF, 141 endpoints, at slice 2's reload pins; removal -13.3 ps at `reset_sync` (its clock 85 ps after the reference register's); missed (run 28: -70.0 ps at slice 4, removal met) | `so_top29` |
 | top static IR drop | 0.8% | 0.929% VDD at `clock_north_5_7` in the wall strip, VSS met; missed (run 28: 1.402% VDD, 1.222% VSS, in the rows above the upper slices) | `so_top29` |
 | top LVS | no shorts | 36 shorts, among the 1,187 router markers; missed (run 28: 16) | `so_top29` |
 | top DRC | clean | 3 of 6 rule items fail: V6.S 51,643 (rail stacks' via arrays), M4.S.2 8, V4.S 1; missed | `so_top28_drc` |
@@ -148,7 +148,8 @@ x = 381.672 um, y = 159.03 um, 150,833 um2.
   `writeback_collect`'s lane-7 output gate enable from `writeback_ready`,
   which read -114.3 ps already at global route after the repair there.
   Hold misses by 39.6 ps at slice 2's reload pins, and removal by 13.3 ps
-  at `reset_sync` (not yet analysed). The last clock nets of slices 2 and
+  at `reset_sync`, whose clock arrives 85 ps after that of the south-band
+  register that `rst_n`'s input delay counts from. The last clock nets of slices 2 and
   4 now run on M7. Even so, the project's clock report on the routed
   database puts slices 0 to 5 between +31.5 and +72.1 ps from the register
   mean at SS, against a spread of 30.5 ps after the tree and 56.2 ps on the
