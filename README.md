@@ -46,8 +46,8 @@ commit they come from.
 
   At global route, setup read -114.3 ps on 76 endpoints, against -151.9 ps
   on 1,005 before that repair. Its detailed route converged slowly: 1,187
-  markers after 12 iterations, 877 of them in the reorder box around the
-  twins' stacks. Sign-off run `so_top29` reads:
+  markers after 12 iterations, 877 of them in the reorder box, partly
+  around the twins' stacks. Sign-off run `so_top29` reads:
   - setup -122.2 ps SS on 210 endpoints (run 28: -352.7 ps on 1,279)
   - hold -39.6 ps FF (run 28: -70.0 ps)
   - IR 0.929% on VDD, with VSS met (run 28: 1.402% and 1.222%)
@@ -55,8 +55,9 @@ commit they come from.
   - 36 LVS shorts (run 28: 16), from the congested reorder box
   - output setup now met; removal misses by 13.3 ps
 
-  Run 30 (commit b4ab074) leaves the box without twins and is being
-  routed.
+  Run 30 (commit b4ab074) leaves the box without twins. After 5
+  iterations it still has 1,026 markers there (run 29: 1,748), most at the
+  grid's own strap pair where run 28's last markers lay.
 - **Final revision.** The RTL, bench, model and cases are patches in
   `eco/final`. The slice's fifth ECO run (`make slice-final-eco`) keeps
   the base's clock wires, gives the patch's flops copies of their leaf
@@ -143,7 +144,10 @@ x = 381.672 um, y = 159.03 um, 150,833 um2.
   (routed in run 29), and 9 markers in the reorder box. Run 29's route,
   capped at 12 iterations, left 1,187 markers, 877 of them in the reorder
   box. There the rail twins' stacks take M3 to M6 at every rail of the
-  box's first rows. Run 30 leaves the box without twins.
+  box's first rows. Run 30 leaves the box without twins, and after 5
+  iterations it still holds 1,026 markers there (run 29: 1,748). Run 29's
+  other changes, the repair on the global routes and the tree on M5 to
+  M7, are not yet separated from the twins.
 - **Top timing.** Run 29 misses setup by 122.2 ps at
   `writeback_collect`'s lane-7 output gate enable from `writeback_ready`,
   which read -114.3 ps already at global route after the repair there.
