@@ -57,7 +57,10 @@ commit they come from.
 
   Run 30 (commit b4ab074) leaves the box without twins. After 5
   iterations it still has 1,026 markers there (run 29: 1,748), most at the
-  grid's own strap pair where run 28's last markers lay.
+  grid's own strap pair where run 28's last markers lay. After 10
+  iterations it has 755 markers in all (run 29: 1,650). The fill step then
+  stopped on one cell overlap (`DPL-0033`), so run 30 has no routed
+  database.
 - **Final revision.** The RTL, bench, model and cases are patches in
   `eco/final`. The slice's fifth ECO run (`make slice-final-eco`) keeps
   the base's clock wires, gives the patch's flops copies of their leaf
