@@ -21,21 +21,28 @@
 # carries no cells or pins and the router already subtracts the straps.
 if {![info exists ::top_route_defaults]} {
   # COLUMN BUFFERS
-  # Repair after the tree sizes some fixed column buffers up in place, where
-  # they overlap their neighbours (DPL-0033 at the flow's placement check).
-  # They are legalized once here and fixed again.
-  set columns {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "FIRM" && [string match column* [$inst getName]]} {
-      $inst setPlacementStatus PLACED
-      lappend columns $inst
+  # Repair sizes some fixed column buffers up in place, where they overlap
+  # their neighbours (DPL-0033 at the flow's placement check). After the
+  # tree they are legalized once here, and after the repair on the global
+  # routes by the legalization that follows it (below). Run 30's fill step
+  # stopped on one such overlap (column0_north_847, sized up to BUFx12f
+  # over column0_north_851), since that legalization still held them fixed.
+  proc ::legalize_columns {args} {
+    set columns {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[$inst getPlacementStatus] eq "FIRM" && [string match column* [$inst getName]]} {
+        $inst setPlacementStatus PLACED
+        lappend columns $inst
+      }
     }
+    ::detailed_placement_stock {*}$args
+    foreach inst $columns {
+      $inst setPlacementStatus FIRM
+    }
+    check_placement
   }
-  detailed_placement
-  foreach inst $columns {
-    $inst setPlacementStatus FIRM
-  }
-  check_placement
+  rename ::detailed_placement ::detailed_placement_stock
+  ::legalize_columns
 
   set_global_routing_layer_adjustment M7 0.0
 
@@ -107,12 +114,11 @@ if {![info exists ::top_route_defaults]} {
     log_cmd repair_timing -setup -setup_margin 0 -repair_tns $::env(TNS_END_PERCENT) \
       -skip_buffer_removal -verbose
   }
-  rename ::detailed_placement ::detailed_placement_stock
   proc ::detailed_placement {args} {
     if {![llength $args]} {
       set args {-max_displacement {2000 400}}
     }
-    ::detailed_placement_stock {*}$args
+    ::legalize_columns {*}$args
   }
 
   # The flow reroutes the nets that power recovery touched without
