@@ -150,6 +150,20 @@ $(TOP_RESULTS)/5_route_unrepaired.odb: $(TOP_RESULTS)/5_1_grt.odb
 	echo "detailed route: $$(grep -c "^violation type" $(TOP_REPORTS)/5_route_drc.rpt || true) markers"
 	mv $(TOP_RESULTS)/5_route.odb $@
 
+# ROUTED TREE TRIM
+# The tree is balanced on estimated wires, and the routed tree spread twice
+# as wide (runs 28 and 29). Its buffers and gates change flavour towards the
+# middle of the sinks' range on the routed parasitics, which moves no wire
+# (flow/depth_merge/tree_trim.tcl). The SPEF is extracted afresh each time.
+$(eval $(call top_stamp,trim,flow/depth_merge/tree_trim.tcl flow/lib/via_resistance.tcl flow/depth_merge/parasitics.tcl $(TOP_SDC) $(TOP_SLICE_VIEWS)/depth_slice_slow.latency $(TOP_SLICE_VIEWS)/depth_slice_fast.latency --config $(TOP_CONFIG) --section LIBRARIES))
+
+$(TOP_RESULTS)/5_route_trimmed.odb: $(TOP_RESULTS)/5_route_unrepaired.odb $(TOP_STAMPS)/trim
+	rm -f $(TOP_RESULTS)/5_route_trim.spef
+	TRIM_INPUT=$(CURDIR)/$< TRIM_OUTPUT=$(CURDIR)/$@ TRIM_SPEF=$(CURDIR)/$(TOP_RESULTS)/5_route_trim.spef \
+		TRIM_SDC=constraints/depth_merge/func.sdc SLICE_LATENCY_DIR=$(CURDIR)/$(TOP_SLICE_VIEWS) \
+		$(TOP_RUN) RUN_SCRIPT=$(CURDIR)/flow/depth_merge/tree_trim.tcl RUN_LOG_NAME_STEM=tree_trim > /dev/null
+	grep "^tree_trim\( before\| after\|:\)" $(TOP_LOGS)/tree_trim.log | tee $(TOP_REPORTS)/tree_trim.txt
+
 # ECO
 # A route of the whole top takes hours, so the top's ECO changes cell
 # flavours only, which moves no wire: cells on setup paths under the margin
@@ -158,7 +172,7 @@ $(TOP_RESULTS)/5_route_unrepaired.odb: $(TOP_RESULTS)/5_1_grt.odb
 # clocks the capture side of others (flow/lib/eco.tcl, no reroute rounds).
 $(eval $(call top_stamp,eco,flow/lib/eco.tcl flow/lib/via_resistance.tcl flow/depth_merge/final_timing.tcl flow/depth_merge/parasitics.tcl $(TOP_SDC) $(TOP_MODE_SDC) --config $(TOP_CONFIG) --section LIBRARIES))
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_route_unrepaired.odb $(TOP_STAMPS)/eco
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_route_trimmed.odb $(TOP_STAMPS)/eco
 	ECO_INPUT=$(CURDIR)/$< ECO_OUTPUT=$(CURDIR)/$@ ECO_SDC=constraints/depth_merge/func.sdc \
 		ECO_ROUNDS=0 ECO_DATA_PATHS=1 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5 \
 		ECO_TIMING_SCRIPT=$(CURDIR)/flow/depth_merge/final_timing.tcl ECO_TIMING_SDC="$(TOP_MODE_SDC)" \
@@ -220,7 +234,7 @@ $(TOP_WORK)/depth_merge_routed.png: $(TOP_RESULTS)/6_final.odb flow/depth_merge/
 		openroad -no_splash -no_init -threads 1 -exit flow/depth_merge/images.tcl
 
 # TARGETS
-.PHONY: top-synth top-floorplan top-gp top-place top-cts top-global-route top-clock-report top-grt-clock-report top-enable-report top-power-sources top-vt-share top-route top-eco top-final top-grt top-checks top-pictures top-routed-picture
+.PHONY: top-synth top-floorplan top-gp top-place top-cts top-global-route top-clock-report top-grt-clock-report top-enable-report top-power-sources top-vt-share top-route top-trim top-eco top-final top-grt top-checks top-pictures top-routed-picture
 top-synth: $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-gp: $(TOP_REPORTS)/gate.txt
@@ -233,6 +247,7 @@ top-enable-report: $(TOP_REPORTS)/enables.txt
 top-power-sources: signoff/depth_merge_power.toml
 top-vt-share: $(TOP_REPORTS)/vt_share.txt
 top-route: $(TOP_RESULTS)/5_route_unrepaired.odb
+top-trim: $(TOP_RESULTS)/5_route_trimmed.odb
 top-eco: $(TOP_RESULTS)/5_route.odb
 top-final: $(TOP_RESULTS)/6_final.gds
 top-grt: $(TOP_RESULTS)/grt.odb
