@@ -219,6 +219,29 @@ proc report {tag} {
   return $found
 }
 
+# CLOCK GATES
+# A clock gate's setup time on its enable grows with a slower flavour (ICGx2
+# at SS: about 36 ps in SL, 45 in L and 58 in R), and the output gates of
+# writeback_collect take their enable from writeback_ready within the cycle.
+# So a gate never takes R here, and a gate whose enable misses setup at the
+# slow corner takes SL before the walk, whose later rounds then even out its
+# registers from the buffers above it.
+set gates 0
+foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 1000 -endpoint_path_count 1 -slack_max 0.0] {
+  set pin [get_property $path endpoint]
+  if {[get_property $pin lib_pin_name] ne "ENA"} {
+    continue
+  }
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set master [[$inst getMaster] getName]
+  set other [flavour $master SL]
+  if {$other ne "" && [string match ICG* $master]} {
+    $inst swapMaster [[ord::get_db] findMaster $other]
+    incr gates
+  }
+}
+puts "tree_trim: $gates clock gates whose enable misses setup take SL"
+
 # WALK
 set found [report before]
 set swaps 0
@@ -246,7 +269,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
       set other ""
       if {$mean > $step_ps} {
         set other [flavour $master [expr {[string match *_R $master] ? "L" : "SL"}]]
-      } elseif {$mean < -$step_ps} {
+      } elseif {$mean < -$step_ps && !([string match ICG* $master] && [string match *_L $master])} {
         set other [flavour $master [expr {[string match *_SL $master] ? "L" : "R"}]]
       }
       if {$other eq ""} {
