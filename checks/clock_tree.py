@@ -1,5 +1,6 @@
 import argparse
 import fnmatch
+import math
 import os
 import statistics
 import sys
@@ -64,13 +65,29 @@ def load(design, arguments):
         tcl(design, "estimate_parasitics -placement")
 
 
-def arrival_ps(timing, iterm):
-    # Midway between the early and the late arrival of the rising edge.
-    early = timing.getPinArrival(iterm, timing.Rise, timing.Min)
-    late = timing.getPinArrival(iterm, timing.Rise, timing.Max)
-    if timing.isTimeInf(early) or timing.isTimeInf(late):
+def arrival_ps(design, iterm):
+    # Midway between the early and the late arrival of the rising edge, from
+    # the timer's own pin properties. OpenROAD's Python Timing.getPinArrival
+    # returned the late arrival for Min as well (checked on the routed top:
+    # 711.1 ps for both, against 608.8 and 711.1 ps from the properties), so
+    # this check read late arrivals only until then.
+    name = f"{iterm.getInst().getName()}/{iterm.getMTerm().getName()}"
+    text = tcl(design,
+               f"set ::clock_tree_pin [get_pins -quiet {{{name}}}]; "
+               "if {[llength $::clock_tree_pin] != 1} {set ::clock_tree_arrival none} else {"
+               "set ::clock_tree_arrival [list [get_property $::clock_tree_pin arrival_min_rise] "
+               "[get_property $::clock_tree_pin arrival_max_rise] [sta::time_ui_sta 1.0]]}; "
+               "set ::clock_tree_arrival")
+    fields = text.split()
+    if fields == ["none"]:
+        raise SystemExit(f"clock_tree FAIL: the timer has no single pin named {name}")
+    try:
+        early, late, scale = (float(field) for field in fields)
+    except ValueError:
         return None
-    return (early + late) / 2 * 1e12
+    if math.isinf(early) or math.isinf(late):
+        return None
+    return (early + late) / 2 * scale * 1e12
 
 
 # SINKS
@@ -103,7 +120,7 @@ def clock_sinks(design, block, timing, arguments):
         pins = [iterm for iterm in inst.getITerms()
                 if iterm.getMTerm().getName() in clock_pin_names(design, master, cache)]
         for iterm in pins:
-            arrival = None if iterm.getNet() is None else arrival_ps(timing, iterm)
+            arrival = None if iterm.getNet() is None else arrival_ps(design, iterm)
             if master.isBlock():
                 if arrival is not None:
                     arrival += block_latency.get(master.getName(), 0.0)

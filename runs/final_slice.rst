@@ -494,6 +494,11 @@ before repair. In a trial up to the route this read each copy within 2.4 ps
 of its leaf and ``lower_bound[11]`` at -16.1 ps, and repair added 9 hold
 buffers where this run added 1. It has not been routed.
 
+The register skew above was read by the project's clock report before
+its fix, when it took the late arrival for both edges (``runs/slice_route.rst``).
+The fixed report reads 46.7 ps at SS and 44.2 ps at FF on this database,
+within the 47 ps target, and the pending row was removed.
+
 Not run
 ~~~~~~~
 

@@ -386,6 +386,15 @@ corner's register skew stays 0.4 ps over the project's limit: the trim
 reads the fast corner from early arrivals, which come out narrower than the
 midway arrivals that the report takes.
 
+The project's clock report was later found to read the late arrival for
+both the early and the late edge: OpenROAD's Python
+``Timing.getPinArrival`` returned 711.1 ps for ``Min`` and ``Max`` on one
+register of the routed top, where the timer's pin properties read 608.8
+and 711.1 ps. The report now takes both from the properties. On this
+slice's signed-off database it reads 42.4 ps at SS and 41.6 ps at FF
+(``make slice-clock-report``), so the skew target is met and its pending
+row was removed.
+
 A whole sign-off run on the same database after those updates,
 ``signoff_slice9`` (commit 3d0ac00)::
 

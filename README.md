@@ -25,7 +25,10 @@ commit they come from.
   `signoff_slice9` again. The ECO
   stage's flavour round swaps 2,633 cells to SL without moving a wire:
   setup +19.9 ps, hold +3.3 ps. The project's clock report reads register
-  skew 44.5 ps at SS and 47.4 ps at FF against 47 ps, a miss of 0.4 ps.
+  skew 42.4 ps at SS and 41.6 ps at FF against 47 ps, met. Before the
+  report was fixed it read the late arrival twice, since OpenROAD's Python
+  `getPinArrival` returns the late arrival for `Min` too, and gave 44.5
+  and 47.4 ps.
 - **Top (base).** Run 28 (commit 1c739af, records in
   `runs/top_route.rst`) is run 26's placement and tree, with `reload_fanout`'s lane gates
   enabled by the registered `reload_ready` (review rows R51 to R53). Its
@@ -91,7 +94,7 @@ follow the base table.
 | slice hold, routed (sign-off, FF) | no negative slack | +3.3 ps, met | `signoff_slice8` |
 | slice slew, routed | 0.32 ns | met (second pass: 0.380 ns at FF on the skid select) | `signoff_slice8` |
 | slice hold cells | | 1,016 (second pass: 4,685) | fourth pass |
-| slice register skew | 47 ps (project's clock report) | 44.5 ps SS, met; 47.4 ps FF, missed by 0.4 ps (fourth pass: 47.6 / 48.9 ps); port registers within +22.7 ps | `make slice-clock-report`, flow 4040d66 |
+| slice register skew | 47 ps (project's clock report) | 42.4 ps SS, 41.6 ps FF, met; port registers within +24.8 ps (the report before its fix read late arrivals only: 44.5 / 47.4 ps) | `make slice-clock-report` on the signed-off slice, checks/clock_tree.py of this commit |
 | compare loop reserve | at least 95 ps at placement | +161.1 ps placed (trial of the split select), +115.3 ps routed (fourth pass) | RTL 6d8de7b |
 | slice static IR drop | 1.2% | met | `signoff_slice8` |
 | top clock tree | port registers within 47.15 ps of the mean at SS, TT and FF; clock slew 60 ps at TT | run 28 after the tree: skew 30.5 / 25.1 / 24.7 ps, PASS at every corner; routed, sign-off port skew met, clock slew 68.1 ps on 128 pins at TT (missed); run 29 routed: clock slew 71.5 ps on 128 pins (missed), the project's report 88.4 ps of register spread at SS. Run 11 (stock tree): port skew 198.3 / 145.9 / 113.4 ps | `make top-clock-report`, run 28, 1c739af; `so_top28` |
@@ -124,7 +127,7 @@ Final revision, in the base outlines and pins:
 | slice slew, routed | 0.32 ns; clock 60 ps at TT | met, electrical PASS; clock slew 43.1 ps at TT, met, since new flops that would pass the fullest leaf get a copy of their leaf (fourth run 83.4 ps on 3 pins) | `so_final_full2` |
 | loop reserve | 95 ps | +96.1 ps bank to write mask, +138.2 ps bank to forward register; met by 1.1 ps (fourth run +105.1 ps) | `final_loop.txt`, fifth ECO run |
 | clock insertion delay against the base | within 10 ps | +1.9 / +1.9 / +2.0 ps at SS / TT / FF, met | `clock_insertion.txt`, fifth ECO run |
-| register skew | 47 ps (project's clock report) | 53.8 ps SS, 49.9 ps FF, missed (fourth run 44.4 / 49.5 ps); hold repair could not see the leaf copies' branches, and the timing stage sped the tree up instead | `checks/clock_tree.py`, fifth ECO run |
+| register skew | 47 ps (project's clock report) | 46.7 ps SS, 44.2 ps FF, met by 0.3 ps at SS (the report before its fix read late arrivals only: 53.8 / 49.9 ps) | `checks/clock_tree.py` of this commit on the fifth ECO run |
 | utilization | near 56%, under 58% at placement | 62.22% of the routed database (fifth ECO run; base 58.70%) | `so_final_full2` |
 | geometry against the base | no difference | slice: `geometry PASS` (1,021 pins) and sign-off's frozen check passes on the fifth ECO run; top: `geometry PASS` on a trial of `make top-final-eco` on run 24 (2,052 pins, 8 slices); the compare fails on a pin moved by one track | `make geometry`, `so_final_full2`, `make geometry-cases` |
 | slice sign-off, final | SIGNOFF PASS | SIGNOFF PASS, 30 checks (DRC, LVS, IR, timing, clocks, electrical, mutants, frozen among them) | `so_final_full2`, fifth ECO run, flow ce6c54b |
@@ -136,9 +139,6 @@ x = 381.672 um, y = 159.03 um, 150,833 um2.
 
 ## Open
 
-- **Slice clock.** Register skew at FF is 47.4 ps against the project's
-  47 ps. The ECO's trim reads the fast corner from early arrivals, which
-  come out narrower than the report's midway figure.
 - **Top routing.** Run 28's route was capped at 15 iterations so that a
   database existed within the session, with 156 markers: 85 at the south
   band's west end among `reload_fanout`'s lane cells and 33 in the
@@ -176,9 +176,7 @@ x = 381.672 um, y = 159.03 um, 150,833 um2.
   without them and 0.73 mV with them. This is not sign-off's figure.
   Run 30 leaves the reorder box without twins, so that box keeps run 28's
   feed.
-- **Final revision.** The final slice's register skew in the project's
-  report is 53.8 ps at SS against 47 ps (listed in `signoff/pending`).
-  The final top inherits every miss of the base top. The slices' hand-off
+- **Final revision.** The final top inherits every miss of the base top. The slices' hand-off
   views of both revisions are built; the tops' are not, since neither top
   is signed off, and `v1.0` is not tagged.
 - **Verification.** The bench's new parts kill three real survivors. Of
