@@ -62,8 +62,26 @@ commit they come from.
   iterations it still has 1,026 markers there (run 29: 1,748), most at the
   grid's own strap pair where run 28's last markers lay. After 10
   iterations it has 755 markers in all (run 29: 1,650). The fill step then
-  stopped on one cell overlap (`DPL-0033`), so run 30 has no routed
-  database.
+  stopped on one cell overlap (`DPL-0033`): the repair on the global
+  routes had sized a fixed column buffer up in place. Commit d935318 fixes
+  that legalization, and run 31 routes run 30's tree again with it.
+- **Routed tree trim.** A new stage (`tree_trim.tcl`, `make top-trim`)
+  changes the flavour of the tree's buffers and gates on the routed
+  parasitics, towards the middle of the sinks' range, without moving a
+  wire. On run 29's routed database the project's clock report went from
+  80.1 to 37.4 ps of register skew at SS, with the slices from up to
+  +89.8 ps to within -26.9 ps of the mean. Sign-off of that database after
+  the flavour ECO (`so_top29t`) reads:
+  - setup -117.6 ps SS on 214 endpoints (`so_top29`: -122.2 ps)
+  - hold -7.8 ps FF on 9 endpoints (`so_top29`: -39.6 ps on 141)
+  - removal -5.8 ps (-13.3 ps)
+  - clock slew 64.1 ps on 21 pins at TT (71.5 ps on 128)
+  - IR 0.895% on VDD (0.929%)
+
+  The setup left is `writeback_ready` to the output gates' enables. Run 32
+  gives each lane its own copy of `pop`'s select and puts
+  `writeback_ready`'s pin in the middle of the lanes: at global route that
+  path reads -58.2 ps against -114.3 ps in run 31.
 - **Final revision.** The RTL, bench, model and cases are patches in
   `eco/final`. The slice's fifth ECO run (`make slice-final-eco`) keeps
   the base's clock wires, gives the patch's flops copies of their leaf
