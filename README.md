@@ -236,7 +236,7 @@ protocol models.
 | `make final-sources`, `make slice-final-eco`, `make top-final-eco` | the final revision's patched sources, its slice as an ECO on the base's routed slice, and its top as the base's routed top with the final slice's views and a flavour ECO |
 | `make geometry`, `make geometry-cases` | the compare of pins, outlines and slice placements between the revisions, and its bad-input case |
 | `make handoff` | the hand-off views of both revisions and levels (GDS, LEF, Liberty per corner, netlist, SPEF, SDC by mode, and the top's own abstract and timing models) |
-| `make top-place`, `make top-global-route`, `make top-route`, `make top-final` | the top to placement, global route, detailed route, and GDS |
+| `make top-place`, `make top-global-route`, `make top-route`, `make top-trim`, `make top-eco`, `make top-final` | the top to placement, global route, detailed route, the routed tree trim, the flavour ECO, and GDS |
 | `make top-clock-report`, `make top-vt-share`, `make top-power-sources` | the top's clock report, SLVT share, and sign-off's feed point table |
 | `make scan-shift`, `make xprop`, `make flat-timing` | the project's own checks |
 | `make mutant-proofs` | the formal proofs for the mutants that survive the bench |
