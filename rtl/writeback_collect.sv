@@ -58,6 +58,19 @@ module writeback_collect (
     logic [63:0] entry_word [3];
     logic [63:0] head_word;
     logic [63:0] out_word;
+    logic        lane_pop;
+
+    // Each lane takes its own copy of pop, next to its output gates, so
+    // that writeback_ready runs to the eight lanes as one buffered net and
+    // passes one gate on the way. From one shared select, the select's
+    // output net ran 80 um to the root of pop's tree and the lane-0 gates
+    // missed their enable setup by 128 ps at SS (top run 29).
+    late_select lane_pop_select (
+      .when_low  (pop_when_empty),
+      .when_high (pop_when_taken),
+      .select    (writeback_ready),
+      .result    (lane_pop)
+    );
 
     assign lane_filled[s] = count != 2'd0;
     assign count_kept = count + 2'(lane_valid[s]);
@@ -69,7 +82,7 @@ module writeback_collect (
       end else begin
         if (lane_valid[s])
           write_pointer <= (write_pointer == 2'd2) ? 2'd0 : write_pointer + 2'd1;
-        count <= pop ? count_kept - 2'd1 : count_kept;
+        count <= lane_pop ? count_kept - 2'd1 : count_kept;
       end
     end
 
@@ -107,7 +120,7 @@ module writeback_collect (
 
       clock_gate out_gate (
         .clk         (clk),
-        .enable      (pop),
+        .enable      (lane_pop),
         .test_enable (scan_en),
         .gated_clk   (out_clock)
       );

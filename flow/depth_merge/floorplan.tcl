@@ -132,7 +132,14 @@ dict for {column lanes} $column_lanes {
 # The stream controls sit below the channel between columns 2 and 3, central
 # to the credit counters of all eight lanes.
 set controls_left [expr {[lindex $column_x 2] + $slice_width + 0.5}]
-place_row {reload_valid reload_ready writeback_valid writeback_ready} $controls_left 0.15 0.96
+place_row {reload_valid reload_ready writeback_valid} $controls_left 0.15 0.96
+
+# writeback_ready enables the output gates of all eight lanes within the
+# cycle, so it sits in the middle of the lanes' span, in the gap between
+# lanes 4 and 5. At the channel with the other controls it lay 332 um from
+# lane 0's gates and 219 um from lane 7's (top run 29).
+set lanes_middle [expr {([lindex $column_x 0] + [lindex $column_x 4] + $slice_width) / 2.0}]
+place_row {writeback_ready} $lanes_middle 0.15 0.96
 
 # SCAN
 # West edge, each slice's chains level with its row; the top's own chains at

@@ -59,6 +59,29 @@ if {[llength $regions] != 16} {
   error "rail_feeds.tcl: expected 8 slices, found [expr {[llength $regions] / 2}]"
 }
 
+# The rows above the upper slices continue east of the last one, through
+# the wall strip to the notch's wall, and there the north branch's trunk
+# stages stand (run 29's worst drop, 0.929%, at clock_north_5_7, 365.6 um
+# east, 7.5 um above the slices' edge, where no twin stood).
+set wall_x1 0
+set wall_y1 0
+foreach region $regions {
+  lassign $region slice rx1 ry1 rx2 ry2
+  set inst [$block findInst $slice]
+  if {[[$inst getBBox] yMax] == $ry1 && [[$inst getBBox] yMin] > [feed_dbu $lower_row_y]} {
+    if {$rx2 > $wall_x1} {
+      set wall_x1 $rx2
+      set wall_y1 $ry1
+    }
+  }
+}
+if {$wall_x1 >= [feed_dbu [expr {$notch_x - 8.5}]]} {
+  error "rail_feeds.tcl: no wall strip east of the upper slices"
+}
+# A twin stands up to 7.2 um east of its strap, so the strip's straps end
+# 8.5 um short of the wall.
+lappend regions [list wall $wall_x1 $wall_y1 [feed_dbu [expr {$notch_x - 8.5}]] [expr {$wall_y1 + [feed_dbu $feed_reach]}]]
+
 # THE REORDER BOX
 # No twin stands in the reorder box (place.tcl puts pass_reorder's cells
 # there, at a quarter of its area, against the wall strip above slice 5).
