@@ -20,7 +20,8 @@ writeback output register, made from the specification and the plan alone.
 Rows R46 to R50 come from a review of the clock gates that take the leaf
 buffers' place in the top's tree, and rows R51 to R53 from a review of the
 reload lane gates' enable, both made from the specification and the plan
-alone.
+alone. Row R54 is the lanes' own copies of ``pop``'s select, changed after
+the routed top missed setup at the output gates' enables.
 
 .. list-table::
    :header-rows: 1
@@ -577,4 +578,29 @@ alone.
      - ``make reload-checks`` (12 of 12 runs, 5,821 words); ``make
        bench-cases`` (``lane_gate_late``, ``lane_ready_late``); sign-off
        bench, 15 of 15 items
-
+   * - R54
+     - ``pop``'s one select (``late_select``, an ``AOI21x1``) stood beside
+       ``writeback_ready``'s pin at x = 358 um and drove an 80 um net to the
+       root of ``pop``'s tree (79 ps at SS, 18.3 fF). The pin, at x = 336.7
+       um with the other stream controls, stood 332 um from lane 0's output
+       gates and 219 um from lane 7's. The gates' enables missed setup by
+       117.6 ps at sign-off after the routed tree trim (``so_top29t``), and
+       by 114.3 ps at global route in run 31.
+     - serious
+     - Each lane takes its own copy of the select, next to its four output
+       gates and its count, from the same registered terms and
+       ``writeback_ready``; the shared copy still drives the read pointer,
+       ``out_valid`` and the lane credit. The copies see the same inputs on
+       every edge, so all lanes pop together as before. A lane whose copy
+       differs pops alone: with lane 3's copy made to pop whatever
+       ``writeback_ready`` says, the bench failed 10 of its 15 runs (beats
+       changed before their transfer, and transfers that stopped). ``writeback_ready``'s
+       pin moves to the middle of the lanes' span (x = 280.5 um), inside
+       the south edge's tile pins, which the plan allows.
+     - bench (15 of 15 items) and the top's default mutant draw (30 of 30,
+       18 of 20 in control; mutant 20, a term of lane 5's copy inverted, is
+       caught; survivors 96 and 109 are the proved 97 and 109 of earlier
+       draws) on this RTL; top run 32: -58.2 ps at the enables at global
+       route, against -114.3 ps in run 31, and -47.6 ps after the route,
+       trim and ECO (run 31: -116.7 ps), where they are no longer the worst
+       paths

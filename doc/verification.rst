@@ -665,7 +665,14 @@ enabled by ``reload_ready``). On that RTL, and with the random idle data of
 review row R53, the bench passes 15 of 15 items and ``make bench-cases``
 catches all nine faults. The top's default draw on it (``build/so_mut_r53``)
 gives 30 of 30 and 19 of 20, with survivor 97 again and one mutant (24) set
-aside by the command's rules. The other five draws were not run again.
+aside by the command's rules. The other five draws were not run again. On
+the RTL with a copy of ``pop``'s select in each lane (review row R54), the
+bench passes 15 of 15 items and the top's default draw (``build/t32_mut``,
+``-j 1``) gives 30 of 30 and 18 of 20. Its survivors 96 and 109 are the
+same mutants as 97 of the draw above and 109 of an earlier one, both
+proved below, and mutant 20, a term of lane 5's copy inverted, is caught.
+With lane 3's copy made to pop whatever ``writeback_ready`` says, the
+bench fails 10 of its 15 runs.
 
 .. list-table::
    :header-rows: 1

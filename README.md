@@ -91,9 +91,9 @@ commit they come from.
   the slice places (`make geometry` passes at both levels, sign-off's
   frozen check passes) and inherits the base top's misses.
 
-<img src="doc/images/depth_merge_routed.png" width="640" alt="routed depth_merge, run 29">
+<img src="doc/images/depth_merge_routed.png" width="640" alt="routed depth_merge, run 32">
 
-The routed top of run 29 (detailed route capped at 12 iterations,
+The routed top of run 32 (detailed route capped at 12 iterations,
 `make top-routed-picture`): the
 eight slices, the north band and wall strip with `quad_ingress` and
 `pass_reorder` at the strip's north end, the notch band and the south band.
@@ -213,6 +213,8 @@ been made since: the `test_mode` gates on the scan ports (the top's RTL,
 after the limits moved the scan budget to the scan mode) and the skid
 buffer's port select and entry enables (the slice, after its sign-off run
 missed setup and slew there). Both are in the review table, rows R21 to R29.
+Later top changes for timing are rows R44 to R54, the last being a copy of
+`writeback_collect`'s `pop` select in each lane (top run 32).
 The outlines are fixed, and the limits hold them as goals:
 
 | level | die (um) | area (um2) | notes |
