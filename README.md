@@ -115,14 +115,14 @@ follow the base table.
 | slice register skew | 47 ps (project's clock report) | 42.4 ps SS, 41.6 ps FF, met; port registers within +24.8 ps (the report before its fix read late arrivals only: 44.5 / 47.4 ps) | `make slice-clock-report` on the signed-off slice, checks/clock_tree.py of this commit |
 | compare loop reserve | at least 95 ps at placement | +161.1 ps placed (trial of the split select), +115.3 ps routed (fourth pass) | RTL 6d8de7b |
 | slice static IR drop | 1.2% | met | `signoff_slice8` |
-| top clock tree | port registers within 47.15 ps of the mean at SS, TT and FF; clock slew 60 ps at TT | run 28 after the tree: skew 30.5 / 25.1 / 24.7 ps, PASS at every corner; routed, sign-off port skew met, clock slew 68.1 ps on 128 pins at TT (missed); run 29 routed: clock slew 71.5 ps on 128 pins (missed), the project's report 88.4 ps of register spread at SS. Run 11 (stock tree): port skew 198.3 / 145.9 / 113.4 ps | `make top-clock-report`, run 28, 1c739af; `so_top28` |
+| top clock tree | port registers within 47.15 ps of the mean at SS, TT and FF; clock slew 60 ps at TT | run 28 after the tree: skew 30.5 / 25.1 / 24.7 ps, PASS at every corner. Routed, after the routed tree trim: sign-off port skew met in runs 31 and 32; the project's report on run 29 trimmed 37.4 ps SS / 30.6 ps FF, PASS (80.1 ps and 17 failures untrimmed); clock slew 72.9 ps on 112 pins at TT in run 32 (run 31: 66.6 ps on 16), missed | `so_top31`, `so_top32`; runs/top_route.rst, "Routed tree trim" |
 | top timing after the tree | no negative slack at sign-off | run 24, func: -76.4 ps at `reload_fanout`'s gates (+57.2 ps in run 26 with the reload enable of e2abb25), `writeback_collect`'s output gates -22.6 ps (run 20: -121.3 ps), input paths -60 to -73 ps | `make top-enable-report`, runs 24 and 26 |
-| top global route | no overflow | 15 in run 29 (M6 12), 28 in run 30; 11 in run 28 (M4 1, M5 2, M6 8) | runs/top_route.rst |
-| top detailed route | no violations | run 29: 29,020 after the first pass, 1,187 after iteration 12 (capped), 877 of them in the reorder box among the rail twins' stacks; run 28: 156 after iteration 15; missed | run 29, a7d775c; run 28, 1c739af (runs/top_route.rst) |
-| top setup, routed (sign-off, func) | no negative slack | -122.2 ps SS, 210 endpoints, at `writeback_collect`'s lane-7 output gate enable, after the ECO's flavour round (-140.3 ps before); TT -3.8 ps; output setup met; missed (run 28: -352.7 ps, 1,279 endpoints) | `so_top29`, run 29, a7d775c |
-| top hold, routed (sign-off) | no negative slack | -39.6 ps FF, 141 endpoints, at slice 2's reload pins; removal -13.3 ps at `reset_sync` (its clock 85 ps after the reference register's); missed (run 28: -70.0 ps at slice 4, removal met) | `so_top29` |
-| top static IR drop | 0.8% | 0.929% VDD at `clock_north_5_7` in the wall strip, VSS met; missed (run 28: 1.402% VDD, 1.222% VSS, in the rows above the upper slices) | `so_top29` |
-| top LVS | no shorts | 36 shorts, among the 1,187 router markers; missed (run 28: 16) | `so_top29` |
+| top global route | no overflow | 46 in run 32, 28 in runs 30 and 31, 15 in run 29 (M6 12), 11 in run 28 | runs/top_route.rst |
+| top detailed route | no violations | run 31: 488 after 15 iterations (capped), 239 in the reorder box, 157 at the south band's west end; run 32: 711 after 12, 476 at that west end; missed | runs 31 and 32 (runs/top_route.rst) |
+| top setup, routed (sign-off, func) | no negative slack | -72.5 ps SS, 209 endpoints, `quad_ingress` to slice 0's command pins; the output gates' enables -47.6 ps (run 31: -114.4 ps, 110 endpoints, at those enables); missed | `so_top32`, run 32 |
+| top hold, routed (sign-off) | no negative slack | -58.9 ps FF on 100 endpoints, -63.7 ps SS, quad data pins to `quad_ingress`'s skid registers; removal met; missed (run 31: -4.9 ps, removal -2.4 ps) | `so_top32` |
+| top static IR drop | 0.8% | 1.287% VDD, 1.320% VSS, in the reorder box without rail twins; missed (run 29 with twins there: 0.929% VDD, VSS met) | `so_top32`, `so_top29` |
+| top LVS | no shorts | 22 shorts in runs 31 and 32, one joining VDD and VSS; missed | `so_top31`, `so_top32` |
 | top DRC | clean | 3 of 6 rule items fail: V6.S 51,643 (rail stacks' via arrays), M4.S.2 8, V4.S 1; missed | `so_top28_drc` |
 | flat timing, both levels | no negative slack | func SS setup -982.4 ps, hold -156.2 ps; inside the slices -44.9 ps setup, -14.3 ps hold | `make flat-timing`, run 11 |
 | quads accepted per cycle | at least 2.0 | 2.000 | bench `+test=workload`, RTL 6d8de7b |
@@ -131,7 +131,7 @@ follow the base table.
 | channels between slices | at most 10 um | 4.9 to 6.2 um | top placement run 9, 6de8fa7 |
 | SLVT share | at most 35% of cells | slice 2.9% routed; top 13.6% routed (run 11) | `checks/vt_share.py` |
 | scan chains | 8 per slice and 8 at the top, at most 700 flops | slice 8 x 608/609, top 8 x 622/623, each top port through one `test_mode` gate | `checks/floorplan.py` on run 15 and the routed slice |
-| mutants caught (top bench) | 26 of 30, 14 of 20 in control | 30 of 30, 19 of 20; the survivor is proved equivalent | CI run of 0e180e8, doc/verification.rst |
+| mutants caught (top bench) | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 on the RTL of review row R54; both survivors proved equivalent (doc/verification.rst) | `build/t32_mut`, run 32's RTL |
 | RTL coverage (top bench) | 90% of lines and branches | 100% and 100% | `make coverage`, 2e37f7f |
 
 Final revision, in the base outlines and pins:
@@ -157,43 +157,31 @@ x = 381.672 um, y = 159.03 um, 150,833 um2.
 
 ## Open
 
-- **Top routing.** Run 28's route was capped at 15 iterations so that a
-  database existed within the session, with 156 markers: 85 at the south
-  band's west end among `reload_fanout`'s lane cells and 33 in the
-  `pass_reorder` box. LVS reads 16 shorts. DRC fails 3 of 6 rule items: 51,643 V6 spacing
-  markers in the grid's rail stacks, whose cut pitch `pdn.tcl` now sets
-  (routed in run 29), and 9 markers in the reorder box. Run 29's route,
-  capped at 12 iterations, left 1,187 markers, 877 of them in the reorder
-  box. There the rail twins' stacks take M3 to M6 at every rail of the
-  box's first rows. Run 30 leaves the box without twins, and after 5
-  iterations it still holds 1,026 markers there (run 29: 1,748). Run 29's
-  other changes, the repair on the global routes and the tree on M5 to
-  M7, are not yet separated from the twins.
-- **Top timing.** Run 29 misses setup by 122.2 ps at
-  `writeback_collect`'s lane-7 output gate enable from `writeback_ready`,
-  which read -114.3 ps already at global route after the repair there.
-  Hold misses by 39.6 ps at slice 2's reload pins, and removal by 13.3 ps
-  at `reset_sync`, whose clock arrives 85 ps after that of the south-band
-  register that `rst_n`'s input delay counts from. The last clock nets of slices 2 and
-  4 now run on M7. Even so, the project's clock report on the routed
-  database puts slices 0 to 5 between +31.5 and +72.1 ps from the register
-  mean at SS, against a spread of 30.5 ps after the tree and 56.2 ps on the
-  global routes. The top's ECO stage only swaps flavours, since a top
-  reroute takes hours.
-- **Top clock.** Clock slew at TT is 71.5 ps on 128 pins (run 29), at
-  the reorder gates that drive 16 registers from the leaf's place.
-- **Top supply.** Run 29 reads 0.929% on VDD against 0.8%, at a clock
-  buffer in the wall strip east of slice 5, where no twin stands; VSS is
-  met. In run 28 the drop was 1.402% on VDD and 1.222% on VSS, and every
-  pin over the limit lay in the five rows above the upper slices, where the lower slices' column buffers stand three sites
-  apart and each rail segment between two M7 straps drew about 150 uA
-  through one via stack. Spreading those buffers (run 27) broke the tree's
-  balance. Run 29's grid therefore adds short twins of the M7 straps along
-  the slices' edges, with their own stacks. A static analysis of run 28's
-  database with OpenROAD's own power estimate read 2.15 mV above slice 5
-  without them and 0.73 mV with them. This is not sign-off's figure.
-  Run 30 leaves the reorder box without twins, so that box keeps run 28's
-  feed.
+- **Top routing.** No top route has converged within a session. Run 31
+  (run 30's placement) left 488 markers after 15 iterations, 239 of them in
+  the reorder box and 157 at the south band's west end; run 32 (new
+  placement) left 711 after 12, 476 of them at that west end, where its
+  global route had already overflowed by the die's edge. Both read 22 LVS
+  shorts, one joining VDD and VSS. Rail twins in the reorder box (run 29)
+  took the box's M3 to M6 tracks and left 877 markers there; without them
+  the box's drop is back at 1.3%. DRC last completed on run 28
+  (`so_top28_drc`); run 29's DRC run did not end.
+- **Top timing.** Run 32 misses setup by 72.5 ps at SS, on the broadcast
+  from `quad_ingress` to slice 0's command pins (`so_top32`); the output
+  gates' enables, the worst path until run 31 (-114.4 ps), now read
+  -47.6 ps. Hold misses by 58.9 ps at FF (and 63.7 ps at SS) from the
+  quad data pins to skid registers placed beside them: after the routed
+  tree trim the capture clock sits at the register mean that the input
+  delay counts from, and the flavour ECO cannot add data delay. Run 31,
+  with the same trim, missed hold by 4.9 ps. The top's ECO only swaps
+  flavours, since a top reroute takes hours.
+- **Top clock.** Clock slew at TT is 72.9 ps on 112 pins in run 32 (run
+  31: 66.6 ps on 16), at the reorder gates that drive 16 registers from
+  the leaf's place.
+- **Top supply.** Run 32 reads 1.287% on VDD and 1.320% on VSS against
+  0.8%, in the reorder box, which has had no rail twins since run 30. Run
+  29, with twins there, read 0.929% on VDD with VSS met. The box needs a
+  feed that leaves its M3 to M6 tracks to the router.
 - **Final revision.** The final top inherits every miss of the base top. The slices' hand-off
   views of both revisions are built; the tops' are not, since neither top
   is signed off, and `v1.0` is not tagged.
