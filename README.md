@@ -80,8 +80,11 @@ commit they come from.
 
   The setup left is `writeback_ready` to the output gates' enables. Run 32
   gives each lane its own copy of `pop`'s select and puts
-  `writeback_ready`'s pin in the middle of the lanes: at global route that
-  path reads -58.2 ps against -114.3 ps in run 31.
+  `writeback_ready`'s pin in the middle of the lanes (review row R54): that
+  path reads -58.2 ps at global route against -114.3 ps in run 31, and
+  -47.6 ps routed. Run 32's sign-off (`so_top32`) reads setup -72.5 ps on
+  another path and a new hold miss of 58.9 ps at the quad data pins (see
+  Open).
 - **Final revision.** The RTL, bench, model and cases are patches in
   `eco/final`. The slice's fifth ECO run (`make slice-final-eco`) keeps
   the base's clock wires, gives the patch's flops copies of their leaf
