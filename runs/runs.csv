@@ -71,6 +71,6 @@ depth_slice,final revision fourth ECO run,final patch,final,+5.6,0,+1.3,0,0,1125
 depth_slice,final revision fifth ECO run,final patch,final,+8.4,0,+2.2,0,0,11259,"leaf copies for new flops that would pass the fullest leaf (3 copies, 568 of 576 clock nets keep the base's wires); so_final_full2 SIGNOFF PASS, 30 checks; clock slew 43.1 ps at TT; loop +96.1 ps; insertion +1.9 ps; register skew 53.8 ps SS and 49.9 ps FF against 47 ps (checks/clock_tree.py); runs/final_slice.rst"
 depth_merge,run 28 detailed route capped at 15 iterations,1c739af,sign-off,-352.7,-87808.3,-70.0,11,156,150833,"8 threads; ECO flavours -410.6 to -352.7 ps; so_top28 FAIL: slack, goals (bench not in the run); open routing (19 of 22 items), IR 1.402% / 1.222%, LVS 16 shorts, clock slew 68.1 ps TT on 128 pins, slew 0.884 ns on 2,495 pins; DRC not run"
 depth_merge,final top on run 28,1c739af with the fifth-run final slice,sign-off,-342.4,-74816.7,-67.9,11,156,150833,"make top-final-eco (flavours only); so_top28_final: frozen and placement PASS, slack FAIL; make geometry PASS at both levels"
-depth_merge,run 29 with the routed tree trim,3835372 (top RTL of a7d775c),sign-off,-117.6,-5549,-7.8,15,1187,150833,"tree_trim.tcl of 9ded78f run on run 29's routed database, then the flavour ECO; so_top29t: removal -5.8 ps, clock slew 64.1 ps on 21 pins at TT, IR 0.895% VDD; routing, LVS and DRC as so_top29"
-depth_merge,run 31 (run 30 with the column buffers' legalization fixed),3835372 (top RTL of d935318),sign-off,-114.4,-3204,-4.9,28,488,150833,"8 threads; route capped at 15 iterations; trim and ECO -134.8 to -116.7 ps; so_top31: removal -2.4 ps, clock slew 66.6 ps on 16 pins, IR 1.358% / 1.204% in the reorder box, 22 LVS shorts, 22 of 25 routing items fail"
-depth_merge,run 32 (lane copies of pop's select; wall-strip twins),R54 RTL (merge 82152f4),sign-off,-72.5,-3587,-58.9,46,711,150833,"4 threads to global route, 7 for the route capped at 12 iterations; trim and ECO -147.7 to -72.5 ps; so_top32: output gate enables -47.6 ps; hold at the quad data pins' skid registers; clock slew 72.9 ps on 112 pins; IR 1.287% / 1.320%; 22 LVS shorts; 27 of 30 routing items fail"
+depth_merge,run 29 with the routed tree trim,a7d775c,sign-off,-117.6,-5549,-7.8,15,1187,150833,"tree_trim.tcl of 9ded78f run on run 29's routed database, then the flavour ECO; so_top29t: removal -5.8 ps, clock slew 64.1 ps on 21 pins at TT, IR 0.895% VDD; routing, LVS and DRC as so_top29"
+depth_merge,run 31 (run 30 with the column buffers' legalization fixed),d935318,sign-off,-114.4,-3204,-4.9,28,488,150833,"8 threads; route capped at 15 iterations; trim and ECO -134.8 to -116.7 ps; so_top31: removal -2.4 ps, clock slew 66.6 ps on 16 pins, IR 1.358% / 1.204% in the reorder box, 22 LVS shorts, 22 of 25 routing items fail"
+depth_merge,run 32 (lane copies of pop's select; wall-strip twins),82152f4,sign-off,-72.5,-3587,-58.9,46,711,150833,"4 threads to global route, 7 for the route capped at 12 iterations; trim and ECO -147.7 to -72.5 ps; so_top32: output gate enables -47.6 ps; hold at the quad data pins' skid registers; clock slew 72.9 ps on 112 pins; IR 1.287% / 1.320%; 22 LVS shorts; 27 of 30 routing items fail"
