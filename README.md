@@ -126,7 +126,7 @@ follow the base table.
 | top hold, routed (sign-off) | no negative slack | -58.9 ps FF on 100 endpoints, -63.7 ps SS, quad data pins to `quad_ingress`'s skid registers; removal met; missed (run 31: -4.9 ps, removal -2.4 ps) | `so_top32` |
 | top static IR drop | 0.8% | 1.287% VDD, 1.320% VSS, in the reorder box without rail twins; missed (run 29 with twins there: 0.929% VDD, VSS met) | `so_top32`, `so_top29` |
 | top LVS | no shorts | 22 shorts in runs 31 and 32, one joining VDD and VSS; missed | `so_top31`, `so_top32` |
-| top DRC | clean | 3 of 6 rule items fail: V6.S 51,643 (rail stacks' via arrays), M4.S.2 8, V4.S 1; missed | `so_top28_drc` |
+| top DRC | clean | 1 of 4 rule items fails: M4.S.2, 8 markers in the reorder box; V6.S passes with the rail stacks' cut pitch (run 28: 51,643); missed | `so_top31_drc`, run 31 (372 of 1,856 windows drawn) |
 | flat timing, both levels | no negative slack | func SS setup -982.4 ps, hold -156.2 ps; inside the slices -44.9 ps setup, -14.3 ps hold | `make flat-timing`, run 11 |
 | quads accepted per cycle | at least 2.0 | 2.000 | bench `+test=workload`, RTL 6d8de7b |
 | accept to pass mask, uncontended | at most 10 cycles | 7 | bench `+test=latency`, RTL 6d8de7b |
@@ -167,8 +167,9 @@ x = 381.672 um, y = 159.03 um, 150,833 um2.
   global route had already overflowed by the die's edge. Both read 22 LVS
   shorts, one joining VDD and VSS. Rail twins in the reorder box (run 29)
   took the box's M3 to M6 tracks and left 877 markers there; without them
-  the box's drop is back at 1.3%. DRC last completed on run 28
-  (`so_top28_drc`); run 29's DRC run did not end.
+  the box's drop is back at 1.3%. DRC of run 31 (`so_top31_drc`) fails
+  only M4.S.2, 8 times in the reorder box; the rail stacks' V6 spacing,
+  51,643 markers in run 28, now passes.
 - **Top timing.** Run 32 misses setup by 72.5 ps at SS, on the broadcast
   from `quad_ingress` to slice 0's command pins (`so_top32`); the output
   gates' enables, the worst path until run 31 (-114.4 ps), now read
