@@ -174,9 +174,11 @@ x = 381.672 um, y = 159.03 um, 150,833 um2.
   from `quad_ingress` to slice 0's command pins (`so_top32`); the output
   gates' enables, the worst path until run 31 (-114.4 ps), now read
   -47.6 ps. Hold misses by 58.9 ps at FF (and 63.7 ps at SS) from the
-  quad data pins to skid registers placed beside them: after the routed
-  tree trim the capture clock sits at the register mean that the input
-  delay counts from, and the flavour ECO cannot add data delay. Run 31,
+  quad data pins to skid registers placed beside them: the register that
+  the input delay counts from and the capture registers hang from two
+  different trunk branches, whose clocks differ by 72 ps early against
+  late at FF, against 26.6 ps of data path, and the flavour ECO cannot add
+  data delay. Run 31,
   with the same trim, missed hold by 4.9 ps. The top's ECO only swaps
   flavours, since a top reroute takes hours.
 - **Top clock.** Clock slew at TT is 72.9 ps on 112 pins in run 32 (run
