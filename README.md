@@ -29,15 +29,18 @@ commit they come from.
   report was fixed it read the late arrival twice, since OpenROAD's Python
   `getPinArrival` returns the late arrival for `Min` too, and gave 44.5
   and 47.4 ps.
-- **Top (base).** Run 28 (commit 1c739af, records in
-  `runs/top_route.rst`) is run 26's placement and tree, with `reload_fanout`'s lane gates
-  enabled by the registered `reload_ready` (review rows R51 to R53). Its
-  detailed route was capped at 15 iterations with 156 markers. Sign-off
-  run `so_top28` (every group but the bench, DRC and the function groups)
-  reads setup -352.7 ps and hold -70.0 ps, IR 1.402%, 16 LVS shorts and
-  clock slew 68.1 ps on 128 pins. Removal and port skew pass. Setup is
-  worse than run 24's -180.9 ps because of one routed detour in the
-  reorder box and a routed clock spread of 84 ps.
+- **Top (base).** The flow of main is run 32's (merge 82152f4, records
+  in `runs/top_route.rst`). Its sign-off run `so_top32` (every group but
+  the bench, DRC and the function groups) reads:
+  - setup -72.5 ps at SS, on `quad_ingress` to slice 0's command pins
+  - hold -58.9 ps at FF, from the quad data pins
+  - IR 1.287% on VDD and 1.320% on VSS, in the reorder box
+  - 22 LVS shorts and 711 router markers, from a route capped at 12
+    iterations
+  - clock slew 72.9 ps on 112 pins
+
+  Port skew and removal pass. Run 28 (commit 1c739af) read -352.7 ps and
+  -70.0 ps.
 - **Top runs 29 and 30.** Run 29 (commit a7d775c) has the following
   changes:
   - short twins of the grid's M7 straps, with rail stacks, along the
