@@ -129,7 +129,7 @@ follow the base table.
 | top hold, routed (sign-off) | no negative slack | -58.9 ps FF on 100 endpoints, -63.7 ps SS, quad data pins to `quad_ingress`'s skid registers; removal met; missed (run 31: -4.9 ps, removal -2.4 ps) | `so_top32` |
 | top static IR drop | 0.8% | 1.287% VDD, 1.320% VSS, in the reorder box without rail twins; missed (run 29 with twins there: 0.929% VDD, VSS met) | `so_top32`, `so_top29` |
 | top LVS | no shorts | 22 shorts in runs 31 and 32, one joining VDD and VSS; missed | `so_top31`, `so_top32` |
-| top DRC | clean | 1 of 4 rule items fails: M4.S.2, 8 markers in the reorder box; V6.S passes with the rail stacks' cut pitch (run 28: 51,643); missed | `so_top31_drc`, run 31 (372 of 1,856 windows drawn) |
+| top DRC | clean | run 32: 5 of 8 rule items fail, M4.S.2 26 in the reorder box and 7 markers in four rules at the south band's west end; run 31: M4.S.2 alone, 8; V6.S passes in both (run 28: 51,643); missed | `so_top32_drc`, `so_top31_drc` (372 of 1,856 windows drawn) |
 | flat timing, both levels | no negative slack | func SS setup -982.4 ps, hold -156.2 ps; inside the slices -44.9 ps setup, -14.3 ps hold | `make flat-timing`, run 11 |
 | quads accepted per cycle | at least 2.0 | 2.000 | bench `+test=workload`, RTL 6d8de7b |
 | accept to pass mask, uncontended | at most 10 cycles | 7 | bench `+test=latency`, RTL 6d8de7b |
