@@ -227,12 +227,18 @@ clock and no clock output. The ``clk`` pin is near the inner corner of the L.
 
 The unit's own tree runs from the pin to the eight slices and the top's
 registers, and is balanced with each slice's own insertion delay. The chip
-tree should be balanced to the unit's insertion delay, which the Liberty
-views give as their clock tree path arcs. The views also give the mean
-register arrival in a ``.latency`` file per corner, the point from which the
-port budgets count. On run 19 (global route, estimated wires) the mean is
-805.1 ps at SS, 682.6 ps at TT and 615.0 ps at FF. The figure of the
-signed-off layout replaces it.
+tree should be balanced to the unit's mean register arrival, which the
+views give in a ``.latency`` file per corner. The port budgets count from
+the same point. In the views of run 32's routed top (``make
+handoff-base``) the mean is 661.4 ps at SS, 518.1 ps at TT and 432.2 ps at
+FF. The top is not signed off, so these figures will change.
+
+The clock tree path arcs of the top's Liberty model must not be used for
+balancing. The model does not look into the slices' own models, so its
+arcs end at the slices' clock pins and at the top's registers. At SS the
+maximum arc (395.3 ps, rising) equals the mean less the slice's own mean
+(661.4 - 267.3 ps). In the FF model of run 32 the minimum arc (409.2 ps)
+lies above the maximum (299.8 ps). We have not traced why.
 
 The final revision holds the slice's mean register arrival within 10 ps of
 the base slice's at every corner, so the top's tree stays balanced.
@@ -299,7 +305,7 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of both revisions and both levels, each
-from its level's signed-off database, under
+from its level's routed database, under
 ``build/handoff/REVISION/LEVEL/`` (``make handoff-base`` and
 ``make handoff-final`` write one revision). The core needs the top's views
 (``depth_merge``). The slice's views serve flat timing of the whole unit.
@@ -347,17 +353,19 @@ the unit's bounding box.
    * - revision and level
      - status
    * - base ``depth_slice``
-     - built from the routed slice (fourth pass after one ECO round). The
-       Liberty, LEF, netlist and GDS equal the slice flow's own views.
+     - built from the signed-off slice (``signoff_slice10``). The Liberty,
+       LEF, netlist and GDS equal the slice flow's own views.
    * - base ``depth_merge``
-     - not built, since the routed top (runs 28 and 29) is not signed off. The LEF,
-       the three Liberty models and both SDC files were tried on run 19 at
-       global route.
+     - built from run 32's routed top, which is not signed off. It misses
+       setup by 72.5 ps and hold by 58.9 ps (``so_top32``), and its route
+       has 22 shorts, so the views serve floorplanning and early timing
+       only.
    * - final ``depth_slice``
-     - built from the signed-off fifth ECO run (``so_final_full2``) by
-       ``make handoff-final-depth_slice``
+     - built from the signed-off fifth ECO run (``so_final_full2``), which
+       ``make slice-final-eco`` rebuilds with the same ECO figures
    * - final ``depth_merge``
-     - not built, since the base top is not signed off
+     - built from ``make top-final-eco`` on run 32, which inherits the base
+       top's misses (setup -66.6 ps, hold -58.9 ps in ``so_top32_final``)
 
 Estimates
 ---------

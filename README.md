@@ -191,9 +191,13 @@ x = 381.672 um, y = 159.03 um, 150,833 um2.
   0.8%, in the reorder box, which has had no rail twins since run 30. Run
   29, with twins there, read 0.929% on VDD with VSS met. The box needs a
   feed that leaves its M3 to M6 tracks to the router.
-- **Final revision.** The final top inherits every miss of the base top. The slices' hand-off
-  views of both revisions are built; the tops' are not, since neither top
-  is signed off, and `v1.0` is not tagged.
+- **Final revision.** The final top inherits every miss of the base top
+  (`so_top32_final`: setup -66.6 ps, hold -58.9 ps, frozen check PASS,
+  `make geometry` PASS). The hand-off views of both revisions and both
+  levels are built (`make handoff`), the tops' from run 32's routed
+  database, which is not signed off. The top model's clock tree arcs end
+  at the slices' clock pins, so the chip balances to the `.latency`
+  figure (doc/integration.rst, "Clocking").
 - **Verification.** The bench's new parts kill three real survivors. Of
   the survivors left in the six draws, some are proved equivalent and six
   are argued only, each listed in `doc/verification.rst`. The
