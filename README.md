@@ -130,7 +130,7 @@ follow the base table.
 | top static IR drop | 0.8% | 1.287% VDD, 1.320% VSS, in the reorder box without rail twins; missed (run 29 with twins there: 0.929% VDD, VSS met) | `so_top32`, `so_top29` |
 | top LVS | no shorts | 22 shorts in runs 31 and 32, one joining VDD and VSS; missed | `so_top31`, `so_top32` |
 | top DRC | clean | run 32: 5 of 8 rule items fail, M4.S.2 26 in the reorder box and 7 markers in four rules at the south band's west end; run 31: M4.S.2 alone, 8; V6.S passes in both (run 28: 51,643); missed | `so_top32_drc`, `so_top31_drc` (372 of 1,856 windows drawn) |
-| flat timing, both levels | no negative slack | func SS setup -982.4 ps, hold -156.2 ps; inside the slices -44.9 ps setup, -14.3 ps hold | `make flat-timing`, run 11 |
+| flat timing, both levels | no negative slack | run 32 with the base slice: func SS setup -192.0 ps on 5,947 endpoints, top into slice 0's skid through the slice's input hold buffer (335.7 ps at the top's 91.5 ps transition, which the slice view's scalar constraint does not see); hold -69.3 ps SS, -32.1 ps FF at the quad data pins and -28.5 ps FF top to slice (494 endpoints); inside the slices setup met, hold -1.4 ps FF; missed (run 11: -982.4 ps, -156.2 ps) | `make flat-timing` on `so_top32` and `signoff_slice10` (runs/top_route.rst, "Flat timing of run 32") |
 | quads accepted per cycle | at least 2.0 | 2.000 | bench `+test=workload`, RTL 6d8de7b |
 | accept to pass mask, uncontended | at most 10 cycles | 7 | bench `+test=latency`, RTL 6d8de7b |
 | slice utilization at placement | 52% at RTL freeze | 52.35% at freeze (RTL 3835372); 53.25% after the skid change, within the 53.36% (58 x 0.92) that leaves the final revision under 58% | `checks/floorplan.py`, RTL 3835372 and 6d8de7b |
@@ -184,6 +184,14 @@ x = 381.672 um, y = 159.03 um, 150,833 um2.
   data delay. Run 31,
   with the same trim, missed hold by 4.9 ps. The top's ECO only swaps
   flavours, since a top reroute takes hours.
+- **Slice views.** Flat timing of run 32 misses setup by 192.0 ps where
+  the top's sign-off, which times the slices by their views, reads
+  -72.5 ps. Each slice input with hold delay has a delay cell ahead of the
+  slice's input buffer, and the views' setup and hold constraints are
+  scalars written at the views' own input transition. At the top's 91.5 ps
+  transition into slice 0's `cmd_data1[406]` that cell takes 335.7 ps. The
+  hold delay behind the input buffer in the slice, or a transition limit on
+  the top's nets into the slices, is the next step; neither is built.
 - **Top clock.** Clock slew at TT is 72.9 ps on 112 pins in run 32 (run
   31: 66.6 ps on 16), at the reorder gates that drive 16 registers from
   the leaf's place.
