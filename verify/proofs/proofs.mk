@@ -5,9 +5,10 @@ PROOF_WORK := build/proofs
 PROOF_RUN := $(PYTHON) verify/proofs/mutant_proof.py
 PROOF_HOLDS := bank_hazard writable_mask writeback_bank0 pop_unchanged
 PROOF_EQUIVALENT := bank1_write_clock bank_zero_mask_write bank_idle_address held_advance result_index_load \
-	bank1_read_always
+	bank1_read_always hazard_issue_pair0 hazard_issue_pair1 hazard_issue_pair2 hazard_issue_pair3
 PROOF_DIFFERENT := bank1_write_clock_unguarded bank_zero_mask_write_unguarded bank_idle_address_unguarded \
-	hazard_off first_inverted reject_held result_index_port0 bank1_read_never
+	hazard_off first_inverted reject_held result_index_port0 bank1_read_never \
+	hazard_compare_pair1
 PROOF_ALL := $(PROOF_HOLDS) $(PROOF_EQUIVALENT) $(PROOF_DIFFERENT)
 
 .PHONY: mutant-proofs $(addprefix proof-,$(PROOF_ALL))
