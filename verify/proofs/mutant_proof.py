@@ -180,21 +180,20 @@ def write_harness(proof, registers, memories, ports, work):
 
 def write_job(proof, sources, work):
     memories = ["memory_map", "opt -fast"] if proof.get("map_memories") else []
+    defines = " ".join(f"-D {name}" for name in proof.get("defines", []))
     if proof["kind"] == "bank" and proof.get("multiclock", True):
         multiclock = "on"
-        defines = " ".join(f"-D {name}" for name in proof.get("defines", []))
         script = [f"read_verilog -formal {HERE / 'formal_clock.v'}",
                   f"read_slang --top proof_top {defines} " + " ".join(sources),
                   "prep -top proof_top", *memories]
     elif proof["kind"] == "bank":
-        defines = " ".join(f"-D {name}" for name in proof.get("defines", []))
         multiclock = "off"
         script = [f"read_slang --top proof_top {defines} " + " ".join(sources), "prep -top proof_top", *memories]
     else:
         # Every register is on the root clock once the clock gates are turned
         # into enables, so one step is one cycle.
         netlist = work / "proof.json"
-        yosys(f"read_slang --top proof_top {' '.join(sources)} {HERE / 'clock_gate_cell.sv'}; "
+        yosys(f"read_slang --top proof_top {defines} {' '.join(sources)} {HERE / 'clock_gate_cell.sv'}; "
               f"hierarchy -top proof_top; proc; flatten; write_json {work / 'gated.json'}")
         subprocess.run([sys.executable, str(HERE / "clock_enables.py"), str(work / "gated.json"), str(netlist)],
                        check=True)

@@ -3,7 +3,7 @@
 # same harnesses must reject. Each proof takes two solver processes.
 PROOF_WORK := build/proofs
 PROOF_RUN := $(PYTHON) verify/proofs/mutant_proof.py
-PROOF_HOLDS := bank_hazard writable_mask writeback_bank0 pop_unchanged
+PROOF_HOLDS := bank_hazard writable_mask writeback_bank0 pop_unchanged reload_order
 PROOF_EQUIVALENT := bank1_write_clock bank_zero_mask_write bank_idle_address held_advance result_index_load \
 	bank1_read_always hazard_issue_pair0 hazard_issue_pair1 hazard_issue_pair2 hazard_issue_pair3
 PROOF_DIFFERENT := bank1_write_clock_unguarded bank_zero_mask_write_unguarded bank_idle_address_unguarded \
