@@ -8,7 +8,7 @@ PROOF_EQUIVALENT := bank1_write_clock bank_zero_mask_write bank_idle_address hel
 	bank1_read_always hazard_issue_pair0 hazard_issue_pair1 hazard_issue_pair2 hazard_issue_pair3
 PROOF_DIFFERENT := bank1_write_clock_unguarded bank_zero_mask_write_unguarded bank_idle_address_unguarded \
 	hazard_off first_inverted reject_held result_index_port0 bank1_read_never \
-	hazard_compare_pair1
+	hazard_compare_pair1 reload_word7
 PROOF_ALL := $(PROOF_HOLDS) $(PROOF_EQUIVALENT) $(PROOF_DIFFERENT)
 
 .PHONY: mutant-proofs $(addprefix proof-,$(PROOF_ALL))
