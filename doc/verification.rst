@@ -885,8 +885,15 @@ Survivors of the seed 2 and seed 3 draws
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 We went through every survivor of these draws. Two are mutants whose proofs
-stand above and one has a proof of its own. The others change no outcome
-that the specification fixes, for the reasons below. All stay listed.
+stand above and three have proofs of their own. The others change no
+outcome that the specification fixes, for the reasons below. All stay
+listed. The draw records are not kept, so the edits of survivors 23, 90 and
+99 in the proof entries were written from the descriptions below and were
+not compared with the tool's own edits. The proof script now passes an
+entry's defines to the slice harnesses as well. After that change we ran
+``bank_zero_mask_write``, ``writable_mask``, ``hazard_issue_pair1``,
+``bank1_read_always`` and the two bad inputs of these proofs again, with the
+same verdicts, and not the other entries.
 
 - ``held_started`` stuck at 0 in ``pop_on_reject`` (top, seed 2, 103, in
   slice 3) is the slice's default survivor 18, and ``held_quad`` stuck at 1
@@ -916,23 +923,41 @@ that the specification fixes, for the reasons below. All stay listed.
   a configuration or tile packet right behind the quad waits one cycle
   longer for the pipeline to drain. That is timing under contention, which
   the specification leaves open.
-- The reload word select of word 3 stuck at 1 (slice, seed 2, 23), so that
-  lane pair 3 also writes words 0 to 2 and 4 to 6 of each quad position into
-  bank 3. Words 3 and 7, which belong to bank 3, always come last in their
-  group and overwrite those writes before any quad can read the tile. The
-  extra writes widen the summary only with depths that their own words
-  write into the same subblock anyway.
-- Bank 1's read enable stuck at 1 (slice, seed 2, 90). The extra reads
-  change only the bank's read data. The lanes take bank data into a result
-  or a write only for covered samples, whose word was read on the edge
-  before, and the writeback buffer takes it only on the edge after its own
-  read. A read on the edge of a write to the same word changes the read
-  data, never the word.
+- The reload word select of word 3 stuck at 1 (slice, seed 2, 23) makes
+  lane pair 3 also write words 0 to 2 and 4 to 6 of each quad position into
+  bank 3. Words 3 and 7 always come last in their group and overwrite those
+  writes before any quad can read the tile. The extra writes widen the
+  summary only with depths that their own words write anyway.
+  ``reload_order`` proves on the original slice that reload words pass the
+  compare and retire stages in index order and set exactly their own valid
+  bits (Z3, 12 s). Under these rules, ``reload_word3`` compares two copies of
+  the slice without its skid buffer, banks 0 to 2 and summary store
+  (``slice_part.sv``). It gave no verdict within 600 s with Z3 or Yices, nor
+  within 1500 s with Z3, so it is not counted as a proof, and ``make
+  mutant-proofs`` leaves it out. The same harness catches the select of word
+  7 stuck at 1 (``reload_word7``) after four steps (31 s).
+- Bank 1's read enable stuck at 1 (slice, seed 2, 90) is proved equivalent
+  by ``bank1_read_always``. Two copies of the issue stage get the same free
+  inputs. Each copy has bank 1, the compare lanes, the result register and
+  the writeback buffer, connected as in the slice (``issue_lanes.sv``), and
+  the mutant's bank 1 reads on every edge. Bank 1's read data must match
+  after every read of the original, and the forward registers of lanes 2
+  and 3 must match wherever pair 1 is active and forwards. Lane writes must
+  match while the compare stage holds an operation, because the retire and
+  range registers read them only with ``retire_valid``. Every other output
+  and register must match at all times (Z3, 241 s). With the read enable
+  stuck at 0 (``bank1_read_never``), the same part gives another writeback
+  word after three steps (7 s).
 - The hazard check's issue select of one lane pair stuck at 1 (slice, seed
-  3, 99). A pair without coverage may then be forwarded. Its lanes neither
-  pass nor write, so only their forward registers take another value, and
-  the next operation forwards from a pair only when that pair was active in
-  the compare stage, which a pair without coverage never is.
+  3, 99) is proved equivalent on the same part. The description does not
+  name the pair, so ``hazard_issue_pair0`` to ``hazard_issue_pair3`` prove
+  each of the four. A pair's bank and forward selects may differ only while
+  the pair has no covered sample, and a forward register must match
+  wherever a covered lane takes it. Every output and every other register
+  must match at all times, lane writes included (Z3, 170 s to 339 s). With
+  the compare select of pair 1 stuck at 1 instead
+  (``hazard_compare_pair1``), pair 1 forwards stale data and the part reads
+  bank 1 differently after one step (3 s).
 - The asynchronous clear of the synchronizer's first stage stuck inactive
   (top, seed 2, 22). The second stage is still set by ``rst_n``, so the unit
   enters reset as before and leaves it one edge earlier, through one
