@@ -210,8 +210,9 @@ x = 381.672 um, y = 159.03 um, 150,833 um2.
   the survivors left in the six draws, some are proved equivalent, among
   them now survivors 90 and 99 of the seed draws (`bank1_read_always`,
   `hazard_issue_pair0` to `3`). The proof of survivor 23 ended without a
-  verdict and is not counted. Four are argued only, each listed in
-  `doc/verification.rst`. The
+  verdict and is not counted. Five are argued only (the reject finish
+  term in three draws, survivor 23 and the synchronizer's clear), each
+  listed in `doc/verification.rst`. The
   mutant draws ran on the RTL before the top's gate changes. The top
   chains' `test_mode` gates are added by the stitcher, not the RTL (R22).
   The reload lane check of R53 passes and runs in CI.
