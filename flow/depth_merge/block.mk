@@ -119,7 +119,7 @@ $(TOP_REPORTS)/clock_tree_cts.txt: $(TOP_RESULTS)/4_cts.odb checks/clock_tree.py
 # The top's GDS takes in the slice's own, from its finished database.
 TOP_SLICE_GDS ?= $(CURDIR)/build/depth_slice/$(TOP_REVISION)/results/asap7/depth_slice/base/6_final.gds
 
-$(eval $(call top_stamp,route,flow/depth_merge/global_route.tcl --config $(TOP_CONFIG) --section LIBRARIES --section ROUTING))
+$(eval $(call top_stamp,route,flow/depth_merge/global_route.tcl flow/depth_merge/port_hold.tcl --config $(TOP_CONFIG) --section LIBRARIES --section ROUTING))
 $(eval $(call top_stamp,finish,flow/depth_merge/final.tcl flow/lib/via_resistance.tcl $(TOP_SLICE_GDS) --config $(TOP_CONFIG) --section LIBRARIES --section FINISHING))
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_STAMPS)/route

@@ -108,11 +108,29 @@ if {![info exists ::top_route_defaults]} {
   puts "global_route.tcl: non-default rule taken off $ndr_nets nets, kept on $kept_nets slice clock nets"
 
   # REPAIR ON THE GLOBAL ROUTES
-  # Setup only, at no margin (config.mk), and legalization with the reach
-  # that placement has, for repeaters in the notch or over a slice.
+  # Setup at no margin (config.mk), then hold at the flow's hold margin with
+  # the global routes' parasitics, then delay cells at the registers that
+  # capture from input ports where that repair leaves them (port_hold.tcl).
+  # Up to run 32 this stage repaired setup only, and the hold that the tree
+  # stage's repair left at the quad data pins (-64.4 ps in run 32) went to
+  # sign-off (-58.9 ps at FF). The resizer's hold passes stop at 300: on
+  # the global routes each pass takes about a second and a half, and once
+  # the endpoints that it can mend are mended it keeps retrying the ones
+  # that it cannot (run 33's first try: 240 passes in six minutes, with the
+  # worst endpoint at quad_ingress/skid_data1[0], -26.3 ps, throughout).
+  # The delay cells aim at 50 ps of hold slack here, where the resizer aims
+  # at 15: run 32's worst port endpoint, quad_ingress/skid_data1[0], read
+  # -26.3 ps on these routes (the same repair as run 33's up to this point)
+  # and -58.9 ps at sign-off, after the route and the tree trim. A cell goes
+  # in only where setup keeps 100 ps. Legalization has the reach that
+  # placement has, for repeaters in the notch or over a slice.
+  source [file join [file dirname [file normalize [info script]]] port_hold.tcl]
   proc ::repair_timing_helper {args} {
     log_cmd repair_timing -setup -setup_margin 0 -repair_tns $::env(TNS_END_PERCENT) \
       -skip_buffer_removal -verbose
+    log_cmd repair_timing -hold -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) \
+      -skip_buffer_removal -max_passes 300 -verbose
+    ::pad_port_holds 50 100 4 HB4xp67_ASAP7_75t_L
   }
   proc ::detailed_placement {args} {
     if {![llength $args]} {
