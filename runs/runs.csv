@@ -74,3 +74,6 @@ depth_merge,final top on run 28,1c739af with the fifth-run final slice,sign-off,
 depth_merge,run 29 with the routed tree trim,a7d775c,sign-off,-117.6,-5549,-7.8,15,1187,150833,"tree_trim.tcl of 9ded78f run on run 29's routed database, then the flavour ECO; so_top29t: removal -5.8 ps, clock slew 64.1 ps on 21 pins at TT, IR 0.895% VDD; routing, LVS and DRC as so_top29"
 depth_merge,run 31 (run 30 with the column buffers' legalization fixed),d935318,sign-off,-114.4,-3204,-4.9,28,488,150833,"8 threads; route capped at 15 iterations; trim and ECO -134.8 to -116.7 ps; so_top31: removal -2.4 ps, clock slew 66.6 ps on 16 pins, IR 1.358% / 1.204% in the reorder box, 22 LVS shorts, 22 of 25 routing items fail"
 depth_merge,run 32 (lane copies of pop's select; wall-strip twins),82152f4,sign-off,-72.5,-3587,-58.9,46,711,150833,"4 threads to global route, 7 for the route capped at 12 iterations; trim and ECO -147.7 to -72.5 ps; so_top32: output gate enables -47.6 ps; hold at the quad data pins' skid registers; clock slew 72.9 ps on 112 pins; IR 1.287% / 1.320%; 22 LVS shorts; 27 of 30 routing items fail"
+depth_merge,run 33 (hold repair on the global routes; port delay cells),eb06229,sign-off,-84.3,-4562,-1.1,46,973,150833,"run 32 placement and tree; 4 threads to global route (847 HB4xp67 at port registers, 41 hold buffers), 13 threads for the route capped at 13 iterations; trim and ECO -171.3 to -84.3 ps, hold -1.8 ps; so_top33: hold met at SS and TT, -1.1 ps FF on 4 endpoints; clock slew 73.2 ps on 112 pins; IR 1.270% / 1.312%; 32 LVS shorts; 28 of 31 routing items fail; 656 router markers at the south-west corner"
+depth_merge,final top on run 32,82152f4 with the fifth-run final slice (rebuilt by make),sign-off,-66.6,-2512,-58.9,46,711,150833,"make top-final-eco (105 cells changed); so_top32_final stopped in its ir group for memory: placement, grid, frozen, macros, parasitics, corners and power PASS, slack and electrical and lvs as the base; make geometry PASS; make handoff built from it"
+depth_merge,run 33 first route,eb06229,detailed route,not run,not run,not run,46,"11,257 after 3 iterations",150833,"16 iterations on 10 threads; ended by the kernel for memory after 47 min while the final top sign-off and hand-off ran beside it"

@@ -29,15 +29,19 @@ commit they come from.
   report was fixed it read the late arrival twice, since OpenROAD's Python
   `getPinArrival` returns the late arrival for `Min` too, and gave 44.5
   and 47.4 ps.
-- **Top (base).** The flow of main is run 32's (merge 82152f4, records
-  in `runs/top_route.rst`). Its sign-off run `so_top32` (every group but
-  the bench, DRC and the function groups) reads:
-  - setup -72.5 ps at SS, on `quad_ingress` to slice 0's command pins
-  - hold -58.9 ps at FF, from the quad data pins
-  - IR 1.287% on VDD and 1.320% on VSS, in the reorder box
-  - 22 LVS shorts and 711 router markers, from a route capped at 12
-    iterations
-  - clock slew 72.9 ps on 112 pins
+- **Top (base).** The flow of main is run 33's (merge 7d3828c, records
+  in `runs/top_route.rst`). It repairs hold on the global routes and puts
+  delay cells in front of the registers that capture from input ports.
+  Its sign-off run `so_top33` (every group but the bench, DRC and the
+  function groups) reads:
+  - setup -84.3 ps at SS, on `quad_ingress` to slice 0's command pins
+    (run 32: -72.5 ps)
+  - hold -1.1 ps at FF on 4 endpoints, met at SS and TT (run 32: -58.9 ps
+    on 100)
+  - IR 1.270% on VDD and 1.312% on VSS, in the reorder box
+  - 32 LVS shorts and 973 router markers, from a route capped at 13
+    iterations, 656 of them at the south band's west end
+  - clock slew 73.2 ps on 112 pins
 
   Port skew and removal pass. Run 28 (commit 1c739af) read -352.7 ps and
   -70.0 ps.
@@ -97,9 +101,9 @@ commit they come from.
   the slice places (`make geometry` passes at both levels, sign-off's
   frozen check passes) and inherits the base top's misses.
 
-<img src="doc/images/depth_merge_routed.png" width="640" alt="routed depth_merge, run 32">
+<img src="doc/images/depth_merge_routed.png" width="640" alt="routed depth_merge, run 33">
 
-The routed top of run 32 (detailed route capped at 12 iterations,
+The routed top of run 33 (detailed route capped at 13 iterations,
 `make top-routed-picture`): the
 eight slices, the north band and wall strip with `quad_ingress` and
 `pass_reorder` at the strip's north end, the notch band and the south band.
@@ -121,14 +125,14 @@ follow the base table.
 | slice register skew | 47 ps (project's clock report) | 42.4 ps SS, 41.6 ps FF, met; port registers within +24.8 ps (the report before its fix read late arrivals only: 44.5 / 47.4 ps) | `make slice-clock-report` on the signed-off slice, checks/clock_tree.py of this commit |
 | compare loop reserve | at least 95 ps at placement | +161.1 ps placed (trial of the split select), +115.3 ps routed (fourth pass) | RTL 6d8de7b |
 | slice static IR drop | 1.2% | met | `signoff_slice8` |
-| top clock tree | port registers within 47.15 ps of the mean at SS, TT and FF; clock slew 60 ps at TT | run 28 after the tree: skew 30.5 / 25.1 / 24.7 ps, PASS at every corner. Routed, after the routed tree trim: sign-off port skew met in runs 31 and 32; the project's report on run 29 trimmed 37.4 ps SS / 30.6 ps FF, PASS (80.1 ps and 17 failures untrimmed); clock slew 72.9 ps on 112 pins at TT in run 32 (run 31: 66.6 ps on 16), missed | `so_top31`, `so_top32`; runs/top_route.rst, "Routed tree trim" |
+| top clock tree | port registers within 47.15 ps of the mean at SS, TT and FF; clock slew 60 ps at TT | run 28 after the tree: skew 30.5 / 25.1 / 24.7 ps, PASS at every corner. Routed, after the routed tree trim: sign-off port skew met in runs 31 to 33; the project's report on run 29 trimmed 37.4 ps SS / 30.6 ps FF, PASS (80.1 ps and 17 failures untrimmed); clock slew 73.2 ps on 112 pins at TT in run 33 (run 32: 72.9 ps; run 31: 66.6 ps on 16), missed | `so_top31`, `so_top32`, `so_top33`; runs/top_route.rst, "Routed tree trim" |
 | top timing after the tree | no negative slack at sign-off | run 24, func: -76.4 ps at `reload_fanout`'s gates (+57.2 ps in run 26 with the reload enable of e2abb25), `writeback_collect`'s output gates -22.6 ps (run 20: -121.3 ps), input paths -60 to -73 ps | `make top-enable-report`, runs 24 and 26 |
 | top global route | no overflow | 46 in run 32, 28 in runs 30 and 31, 15 in run 29 (M6 12), 11 in run 28 | runs/top_route.rst |
-| top detailed route | no violations | run 31: 488 after 15 iterations (capped), 239 in the reorder box, 157 at the south band's west end; run 32: 711 after 12, 476 at that west end; missed | runs 31 and 32 (runs/top_route.rst) |
-| top setup, routed (sign-off, func) | no negative slack | -72.5 ps SS, 209 endpoints, `quad_ingress` to slice 0's command pins; the output gates' enables -47.6 ps (run 31: -114.4 ps, 110 endpoints, at those enables); missed | `so_top32`, run 32 |
-| top hold, routed (sign-off) | no negative slack | -58.9 ps FF on 100 endpoints, -63.7 ps SS, quad data pins to `quad_ingress`'s skid registers; removal met; missed (run 31: -4.9 ps, removal -2.4 ps) | `so_top32` |
-| top static IR drop | 0.8% | 1.287% VDD, 1.320% VSS, in the reorder box without rail twins; missed (run 29 with twins there: 0.929% VDD, VSS met) | `so_top32`, `so_top29` |
-| top LVS | no shorts | 22 shorts in runs 31 and 32, one joining VDD and VSS; missed | `so_top31`, `so_top32` |
+| top detailed route | no violations | run 31: 488 after 15 iterations (capped), 239 in the reorder box, 157 at the south band's west end; run 32: 711 after 12, 476 at that west end; run 33: 973 after 13, 656 at that west end; missed | runs 31 to 33 (runs/top_route.rst) |
+| top setup, routed (sign-off, func) | no negative slack | -72.5 ps SS, 209 endpoints, `quad_ingress` to slice 0's command pins; the output gates' enables -47.6 ps (run 31: -114.4 ps, 110 endpoints, at those enables; run 33: -84.3 ps, 242 endpoints, on the same broadcast); missed | `so_top32`, run 32; `so_top33` |
+| top hold, routed (sign-off) | no negative slack | -1.1 ps FF on 4 endpoints (`reload_data[2]` to lane 0's reload word), met at SS and TT; removal met; missed (run 32: -58.9 ps FF on 100 endpoints at the quad data pins; run 31: -4.9 ps) | `so_top33`, run 33 |
+| top static IR drop | 0.8% | 1.270% VDD, 1.312% VSS, in the reorder box without rail twins (run 32: 1.287%, 1.320%); missed (run 29 with twins there: 0.895% VDD after the trim, VSS met) | `so_top33`, `so_top29t` |
+| top LVS | no shorts | 22 shorts in runs 31 and 32, one joining VDD and VSS; 32 in run 33; missed | `so_top31`, `so_top32`, `so_top33` |
 | top DRC | clean | run 32: 5 of 8 rule items fail, M4.S.2 26 in the reorder box and 7 markers in four rules at the south band's west end; run 31: M4.S.2 alone, 8; V6.S passes in both (run 28: 51,643); missed | `so_top32_drc`, `so_top31_drc` (372 of 1,856 windows drawn) |
 | flat timing, both levels | no negative slack | run 32 with the base slice: func SS setup -192.0 ps on 5,947 endpoints, top into slice 0's skid through the slice's input hold buffer (335.7 ps at the top's 91.5 ps transition, which the slice view's scalar constraint does not see); hold -69.3 ps SS, -32.1 ps FF at the quad data pins and -28.5 ps FF top to slice (494 endpoints); inside the slices setup met, hold -1.4 ps FF; missed (run 11: -982.4 ps, -156.2 ps) | `make flat-timing` on `so_top32` and `signoff_slice10` (runs/top_route.rst, "Flat timing of run 32") |
 | quads accepted per cycle | at least 2.0 | 2.000 | bench `+test=workload`, RTL 6d8de7b |
@@ -164,26 +168,24 @@ x = 381.672 um, y = 159.03 um, 150,833 um2.
 ## Open
 
 - **Top routing.** No top route has converged within a session. Run 31
-  (run 30's placement) left 488 markers after 15 iterations, 239 of them in
-  the reorder box and 157 at the south band's west end; run 32 (new
-  placement) left 711 after 12, 476 of them at that west end, where its
-  global route had already overflowed by the die's edge. Both read 22 LVS
-  shorts, one joining VDD and VSS. Rail twins in the reorder box (run 29)
-  took the box's M3 to M6 tracks and left 877 markers there; without them
-  the box's drop is back at 1.3%. DRC of run 31 (`so_top31_drc`) fails
-  only M4.S.2, 8 times in the reorder box; the rail stacks' V6 spacing,
-  51,643 markers in run 28, now passes.
-- **Top timing.** Run 32 misses setup by 72.5 ps at SS, on the broadcast
-  from `quad_ingress` to slice 0's command pins (`so_top32`); the output
-  gates' enables, the worst path until run 31 (-114.4 ps), now read
-  -47.6 ps. Hold misses by 58.9 ps at FF (and 63.7 ps at SS) from the
-  quad data pins to skid registers placed beside them: the register that
-  the input delay counts from and the capture registers hang from two
-  different trunk branches, whose clocks differ by 72 ps early against
-  late at FF, against 26.6 ps of data path, and the flavour ECO cannot add
-  data delay. Run 31,
-  with the same trim, missed hold by 4.9 ps. The top's ECO only swaps
-  flavours, since a top reroute takes hours.
+  left 488 markers after 15 iterations, run 32 711 after 12 and run 33 973
+  after 13, most of them at the south band's west end (656 in run 33) and
+  in the reorder box. The south band is 10.8 um tall, and lane 0's logic
+  with its hold delay fills its west end to about 90% of the rows. Runs 31
+  and 32 read 22 LVS shorts and run 33 32, one joining VDD and VSS. Rail
+  twins in the reorder box (run 29) took the box's M3 to M6 tracks and
+  left 877 markers there. DRC of run 31 (`so_top31_drc`) fails only
+  M4.S.2, 8 times in the reorder box; the rail stacks' V6 spacing, 51,643
+  markers in run 28, now passes.
+- **Top timing.** Run 33 misses setup by 84.3 ps at SS (run 32: 72.5 ps),
+  on the broadcast from `quad_ingress` at the wall to slice 0's command
+  pins at the die's west end. The output gates' enables, the worst path
+  until run 31 (-114.4 ps), read -47.6 ps in run 32. Hold is met at SS and
+  TT and misses by 1.1 ps at FF on 4 reload inputs, since run 33 repairs
+  hold on the global routes and pads the port registers there. In run 32
+  the tree stage's hold repair had stalled at the quad data pins and hold
+  missed by 58.9 ps. The top's ECO only swaps flavours, since a top
+  reroute takes hours.
 - **Slice views.** Flat timing of run 32 misses setup by 192.0 ps where
   the top's sign-off, which times the slices by their views, reads
   -72.5 ps. Each slice input with hold delay has a delay cell ahead of the
@@ -192,10 +194,10 @@ x = 381.672 um, y = 159.03 um, 150,833 um2.
   transition into slice 0's `cmd_data1[406]` that cell takes 335.7 ps. The
   hold delay behind the input buffer in the slice, or a transition limit on
   the top's nets into the slices, is the next step; neither is built.
-- **Top clock.** Clock slew at TT is 72.9 ps on 112 pins in run 32 (run
+- **Top clock.** Clock slew at TT is 73.2 ps on 112 pins in run 33 (run
   31: 66.6 ps on 16), at the reorder gates that drive 16 registers from
   the leaf's place.
-- **Top supply.** Run 32 reads 1.287% on VDD and 1.320% on VSS against
+- **Top supply.** Run 33 reads 1.270% on VDD and 1.312% on VSS against
   0.8%, in the reorder box, which has had no rail twins since run 30. Run
   29, with twins there, read 0.929% on VDD with VSS met. The box needs a
   feed that leaves its M3 to M6 tracks to the router.
