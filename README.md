@@ -133,7 +133,7 @@ follow the base table.
 | top hold, routed (sign-off) | no negative slack | -1.1 ps FF on 4 endpoints (`reload_data[2]` to lane 0's reload word), met at SS and TT; removal met; missed (run 32: -58.9 ps FF on 100 endpoints at the quad data pins; run 31: -4.9 ps) | `so_top33`, run 33 |
 | top static IR drop | 0.8% | 1.270% VDD, 1.312% VSS, in the reorder box without rail twins (run 32: 1.287%, 1.320%); missed (run 29 with twins there: 0.895% VDD after the trim, VSS met) | `so_top33`, `so_top29t` |
 | top LVS | no shorts | 22 shorts in runs 31 and 32, one joining VDD and VSS; 32 in run 33; missed | `so_top31`, `so_top32`, `so_top33` |
-| top DRC | clean | run 32: 5 of 8 rule items fail, M4.S.2 26 in the reorder box and 7 markers in four rules at the south band's west end; run 31: M4.S.2 alone, 8; V6.S passes in both (run 28: 51,643); missed | `so_top32_drc`, `so_top31_drc` (372 of 1,856 windows drawn) |
+| top DRC | clean | run 33: 8 of 11 rule items fail, M4.S.2 34 in the reorder box and at the south band's west end, and 21 markers in seven rules at that west end; run 32: 5 of 8 fail; run 31: M4.S.2 alone, 8; the grid's V6 spacing passes since run 31 (run 28: 51,643); missed | `so_top33_drc`, `so_top32_drc`, `so_top31_drc` (372 of 1,856 windows drawn) |
 | flat timing, both levels | no negative slack | run 32 with the base slice: func SS setup -192.0 ps on 5,947 endpoints, top into slice 0's skid through the slice's input hold buffer (335.7 ps at the top's 91.5 ps transition, which the slice view's scalar constraint does not see); hold -69.3 ps SS, -32.1 ps FF at the quad data pins and -28.5 ps FF top to slice (494 endpoints); inside the slices setup met, hold -1.4 ps FF; missed (run 11: -982.4 ps, -156.2 ps) | `make flat-timing` on `so_top32` and `signoff_slice10` (runs/top_route.rst, "Flat timing of run 32") |
 | quads accepted per cycle | at least 2.0 | 2.000 | bench `+test=workload`, RTL 6d8de7b |
 | accept to pass mask, uncontended | at most 10 cycles | 7 | bench `+test=latency`, RTL 6d8de7b |
