@@ -123,27 +123,59 @@ $(SLICE_WORK)/depth_slice_placed.png: $(SLICE_RESULTS)/3_place.odb flow/lib/pict
 # The hand-off views come from the routed slice, with its clock tree, in
 # flow/depth_slice/backend.mk.
 
+# MODE VIEWS
+# A block's Liberty view per corner carries both modes: the functional model,
+# with the scan model's arcs added where the functional one has none (scan
+# ports, scan_en, and test_mode at the top). Each mode and corner is written
+# in a session of its own. $(1) level, $(2) corner, $(3) view, $(4) database
+# and parasitics settings, $(5) ORFS run command, $(6) log name prefix.
+VIEW_FREE_depth_merge := test_mode
+
+define mode_views
+	mkdir -p $(dir $(3))modes
+	for mode in func scan; do \
+		$(4) VIEW_CORNER=$(2) VIEW_SDC=constraints/$(1)/$$mode.sdc \
+			VIEW_LIB=$(abspath $(dir $(3)))/modes/$(1)_$${mode}_$(2).lib \
+			VIEW_FREE="$$(test $$mode = scan && echo $(VIEW_FREE_$(1)))" \
+			$(5) RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl RUN_LOG_NAME_STEM=$(6)$${mode}_$(2) > /dev/null || exit 1; \
+	done
+	$(PYTHON) flow/lib/merge_views.py $(dir $(3))modes/$(1)_func_$(2).lib $(dir $(3))modes/$(1)_scan_$(2).lib $(3)
+	cp $(dir $(3))modes/$(1)_func_$(2).latency $(basename $(3)).latency
+endef
+
+# SCAN ARCS
+# Every scan port must carry its arcs in a block's view: setup and hold on
+# the inputs, clock-to-output on the outputs.
+SCAN_ARCS_depth_slice := --inputs scan_en 'scan_in[*]' --outputs 'scan_out[*]'
+SCAN_ARCS_depth_merge := --inputs scan_en test_mode 'scan_in[*]' --outputs 'scan_out[*]'
+scan_arcs = $(PYTHON) checks/scan_arcs.py $(2) $(SCAN_ARCS_$(1))
+
 # TRIAL VIEWS
 # CI synthesizes the top and holds its constraints against views of the
 # globally placed slice, with estimated wires and no clock tree. Their clock
 # arcs mean nothing, and no figure comes from them.
 SLICE_TRIAL_VIEWS := $(SLICE_WORK)/trial_views
 SLICE_TRIAL_SOURCE := $(SLICE_RESULTS)/3_3_place_gp.odb
-$(eval $(call slice_stamp,trial_views,flow/lib/views.tcl $(SLICE_SDC) $(SLICE_MODE_SDC)))
+$(eval $(call slice_stamp,trial_views,flow/lib/views.tcl flow/lib/merge_views.py $(SLICE_SDC) $(SLICE_MODE_SDC)))
 
 $(SLICE_TRIAL_VIEWS)/depth_slice.lef: $(SLICE_TRIAL_SOURCE) $(SLICE_STAMPS)/trial_views
 	mkdir -p $(@D)
 	VIEW_ODB=$(CURDIR)/$(SLICE_TRIAL_SOURCE) VIEW_LEF=$(CURDIR)/$@ \
 		$(SLICE_RUN) RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl RUN_LOG_NAME_STEM=trial_views_lef > /dev/null
 
-$(SLICE_TRIAL_VIEWS)/depth_slice_%.lib: $(SLICE_TRIAL_SOURCE) $(SLICE_STAMPS)/trial_views
-	mkdir -p $(@D)
-	VIEW_ODB=$(CURDIR)/$(SLICE_TRIAL_SOURCE) VIEW_CORNER=$* VIEW_LIB=$(CURDIR)/$@ \
-		VIEW_SDC=constraints/depth_slice/func.sdc \
-		$(SLICE_RUN) RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl RUN_LOG_NAME_STEM=trial_views_$* > /dev/null
+$(SLICE_TRIAL_VIEWS)/depth_slice_%.lib: $(SLICE_TRIAL_SOURCE) $(SLICE_STAMPS)/trial_views flow/lib/merge_views.py
+	$(call mode_views,depth_slice,$*,$@,VIEW_ODB=$(CURDIR)/$(SLICE_TRIAL_SOURCE),$(SLICE_RUN),trial_views_)
+
+# The merged views pass, and the functional model alone fails.
+$(SLICE_TRIAL_VIEWS)/scan_arcs.txt: $(addprefix $(SLICE_TRIAL_VIEWS)/,depth_slice_slow.lib depth_slice_typ.lib depth_slice_fast.lib) checks/scan_arcs.py
+	for view in $(filter %.lib,$^); do $(call scan_arcs,depth_slice,$$view) || exit 1; done > $@.log
+	$(SLICE_EXPECT) "scan_arcs FAIL" "scan_en (no setup or hold)" -- \
+		$(call scan_arcs,depth_slice,$(SLICE_TRIAL_VIEWS)/modes/depth_slice_func_slow.lib) >> $@.log
+	cat $@.log
+	mv $@.log $@
 
 .PHONY: slice-trial-views
-slice-trial-views: $(addprefix $(SLICE_TRIAL_VIEWS)/,depth_slice.lef depth_slice_slow.lib depth_slice_typ.lib depth_slice_fast.lib)
+slice-trial-views: $(addprefix $(SLICE_TRIAL_VIEWS)/,depth_slice.lef depth_slice_slow.lib depth_slice_typ.lib depth_slice_fast.lib scan_arcs.txt)
 
 # BAD INPUTS
 # Each of the project's own checks is shown failing on an input kept for it.
@@ -167,6 +199,10 @@ check-cases: $(SLICE_RESULTS)/3_3_place_gp.odb
 	$(SLICE_EXPECT) "overlaps" "off their layer's routing tracks" "is not on a POWER net" -- \
 		env GATE_ODB=$(CURDIR)/$(SLICE_RESULTS)/broken.odb GATE_SDC=constraints/depth_slice/flow.sdc \
 		$(SLICE_RUN) RUN_SCRIPT=$(CURDIR)/flow/lib/gate.tcl RUN_LOG_NAME_STEM=gate_broken
+	BREAK_INPUT=$< BREAK_OUTPUT=$(SLICE_RESULTS)/broken_pin.odb $(SLICE_OPENROAD) $(SLICE_CASES)/move_macro_pin.tcl
+	$(SLICE_EXPECT) "off their layer's routing tracks" -- \
+		env GATE_ODB=$(CURDIR)/$(SLICE_RESULTS)/broken_pin.odb GATE_SDC=constraints/depth_slice/flow.sdc \
+		$(SLICE_RUN) RUN_SCRIPT=$(CURDIR)/flow/lib/gate.tcl RUN_LOG_NAME_STEM=gate_broken_pin
 
 # TARGETS
 .PHONY: slice-synth slice-floorplan slice-gp slice-place views ci-flow slice-checks slice-picture FORCE
@@ -209,9 +245,28 @@ include flow/final.mk
 ci:
 	bash flow/ci.sh
 
+# SLVT SHARE
+# Every level of both revisions, on its finished database, since the ECOs'
+# flavour rounds swap cells to SLVT after placement.
+VT_SHARE_DATABASES = $(SLICE_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb \
+	$(FINAL_SLICE_ROUTED) $(TOP_FINAL_RESULTS)/6_final.odb
+
+.PHONY: vt-share
+vt-share:
+	mkdir -p build/vt_share
+	status=0; for database in $(VT_SHARE_DATABASES); do \
+		log=build/vt_share/$$(echo $$database | tr / _).log; \
+		if test -f $$database; then \
+			$(SLICE_PYTHON_ODB) checks/vt_share.py $$database > $$log 2>&1 || status=1; \
+			echo "$$database: $$(grep "^vt_share" $$log | tr '\n' ' ')"; \
+		else \
+			echo "$$database: vt_share FAIL, no database"; status=1; \
+		fi; \
+	done > build/vt_share.txt; cat build/vt_share.txt; exit $$status
+
 # SIGN-OFF
-# Both levels to GDS, each level's sign-off run, and the project's own checks
-# on the final databases.
+# Both levels of both revisions to GDS, each one's sign-off run, and the
+# project's own checks on each revision.
 .PHONY: signoff
 signoff:
 	bash flow/signoff.sh

@@ -116,7 +116,9 @@ proc macro_pins_on_tracks {block inst} {
       set centre [expr {([$box xMin] + [$box xMax]) / 2}]
       set grid [$tracks getGridX]
     }
-    return [expr {[lsearch -exact -integer -sorted $grid $centre] >= 0}]
+    if {[lsearch -exact -integer -sorted $grid $centre] < 0} {
+      return 0
+    }
   }
   return 1
 }
