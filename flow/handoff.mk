@@ -28,8 +28,8 @@ handoff_run = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_VARIANT
 	run RUN_SCRIPT=$(CURDIR)/flow/lib/$(3).tcl RUN_LOG_NAME_STEM=$(4)
 
 # VIEWS
-# $(1) revision, $(2) level. Each Liberty corner is written in a session of
-# its own, from the mode func SDC without its driving cells (flow/lib/views.tcl).
+# $(1) revision, $(2) level. Each Liberty corner carries both modes
+# (mode_views in the Makefile).
 define handoff_views
 $(HANDOFF_WORK)/$(1)/$(2)/$(2).gds: $(call handoff_results,$(1),$(2))/6_final.gds
 	mkdir -p $$(@D)
@@ -46,9 +46,9 @@ $(HANDOFF_WORK)/$(1)/$(2)/$(2).v $(HANDOFF_WORK)/$(1)/$(2)/$(2).spef &: \
 		$$(call handoff_run,$(1),$(2),handoff,netlist) > /dev/null
 
 $(HANDOFF_WORK)/$(1)/$(2)/$(2)_%.lib: $(call handoff_results,$(1),$(2))/6_final.odb $(HANDOFF_WORK)/$(1)/$(2)/$(2).spef \
-		flow/lib/views.tcl constraints/$(2)/func.sdc $(if $(filter depth_merge,$(2)),$(HANDOFF_WORK)/$(1)/depth_slice/depth_slice_%.lib)
-	VIEW_ODB=$$< VIEW_SPEF=$(CURDIR)/$(HANDOFF_WORK)/$(1)/$(2)/$(2).spef VIEW_CORNER=$$* VIEW_LIB=$(CURDIR)/$$@ \
-		VIEW_SDC=constraints/$(2)/func.sdc $$(call handoff_run,$(1),$(2),views,liberty_$$*) > /dev/null
+		flow/lib/views.tcl flow/lib/merge_views.py constraints/$(2)/func.sdc constraints/$(2)/scan.sdc \
+		$(if $(filter depth_merge,$(2)),$(HANDOFF_WORK)/$(1)/depth_slice/depth_slice_%.lib)
+	$$(call mode_views,$(2),$$*,$$@,VIEW_ODB=$$< VIEW_SPEF=$(CURDIR)/$(HANDOFF_WORK)/$(1)/$(2)/$(2).spef,$$(call handoff_run,$(1),$(2),views,liberty),liberty_)
 
 $(HANDOFF_WORK)/$(1)/$(2)/$(2)_%.sdc: $(call handoff_results,$(1),$(2))/6_final.odb $(HANDOFF_WORK)/$(1)/$(2)/$(2).spef \
 		flow/lib/handoff.tcl constraints/$(2)/%.sdc constraints/$(2)/interface.sdc \
@@ -56,15 +56,28 @@ $(HANDOFF_WORK)/$(1)/$(2)/$(2)_%.sdc: $(call handoff_results,$(1),$(2))/6_final.
 	HANDOFF_ODB=$$< HANDOFF_SPEF=$(CURDIR)/$(HANDOFF_WORK)/$(1)/$(2)/$(2).spef HANDOFF_SDC=constraints/$(2)/$$*.sdc \
 		HANDOFF_CONSTRAINTS=$(CURDIR)/$$@ $$(call handoff_run,$(1),$(2),handoff,sdc_$$*) > /dev/null
 
+# Every scan port has its arcs in each corner's view.
+$(HANDOFF_WORK)/$(1)/$(2)/scan_arcs.txt: $(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/$(1)/$(2)/$(2)_%.lib) checks/scan_arcs.py
+	for view in $$(filter %.lib,$$^); do $$(call scan_arcs,$(2),$$$$view) || exit 1; done > $$@.log
+	cat $$@.log
+	mv $$@.log $$@
+
 .PHONY: handoff-$(1)-$(2)
-handoff-$(1)-$(2): $(call handoff_files,$(1),$(2))
+handoff-$(1)-$(2): $(call handoff_files,$(1),$(2)) $(HANDOFF_WORK)/$(1)/$(2)/scan_arcs.txt
 endef
 
 $(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,depth_slice depth_merge, \
 	$(eval $(call handoff_views,$(revision),$(level)))))
 
 # TARGETS
+# BAD INPUT
+# The functional model of the base top alone lacks the scan arcs.
+.PHONY: handoff-cases
+handoff-cases: $(HANDOFF_WORK)/base/depth_merge/depth_merge_slow.lib
+	$(SLICE_EXPECT) "scan_arcs FAIL" "scan_en (no setup or hold)" "scan_out[0] (no clock-to-output)" -- \
+		$(call scan_arcs,depth_merge,$(HANDOFF_WORK)/base/depth_merge/modes/depth_merge_func_slow.lib)
+
 .PHONY: handoff handoff-base handoff-final
 handoff-base: handoff-base-depth_slice handoff-base-depth_merge
 handoff-final: handoff-final-depth_slice handoff-final-depth_merge
-handoff: handoff-base handoff-final
+handoff: handoff-base handoff-final handoff-cases

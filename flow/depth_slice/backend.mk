@@ -7,7 +7,7 @@ $(eval $(call slice_stamp,cts,$(SLICE_TCL_COMMON) $(SLICE_FLOW_DIR)/clock.tcl fl
 $(eval $(call slice_stamp,grt,$(SLICE_FLOW_DIR)/derates.tcl --config $(SLICE_CONFIG) --section LIBRARIES --section "GLOBAL ROUTE"))
 $(eval $(call slice_stamp,finish,$(SLICE_FLOW_DIR)/derates.tcl $(SLICE_FLOW_DIR)/final_report.tcl flow/lib/via_resistance.tcl --config $(SLICE_CONFIG) --section LIBRARIES --section FINISH))
 $(eval $(call slice_stamp,final_report,$(SLICE_FLOW_DIR)/final_timing.tcl $(SLICE_TCL_COMMON) $(SLICE_SDC) $(SLICE_MODE_SDC)))
-$(eval $(call slice_stamp,routed_views,flow/lib/views.tcl $(SLICE_SDC) $(SLICE_MODE_SDC)))
+$(eval $(call slice_stamp,routed_views,flow/lib/views.tcl flow/lib/merge_views.py $(SLICE_SDC) $(SLICE_MODE_SDC)))
 
 # CLOCK TREE
 $(SLICE_RESULTS)/4_cts.odb: $(SLICE_RESULTS)/3_place.odb $(SLICE_STAMPS)/cts
@@ -112,9 +112,9 @@ clock-report-cases: $(SLICE_RESULTS)/4_cts.odb
 		$(SLICE_CLOCK_LIMITS)
 
 # VIEWS
-# From the routed slice. Each Liberty corner is written in a session of its
-# own, because with several corners loaded every view gets the slow corner's
-# clock-to-output.
+# From the routed slice. Each Liberty corner and mode is written in a session
+# of its own, because with several corners loaded every view gets the slow
+# corner's clock-to-output.
 SLICE_ROUTED_VIEWS := $(SLICE_VIEWS)/depth_slice.lef $(SLICE_VIEWS)/depth_slice_slow.lib \
 	$(SLICE_VIEWS)/depth_slice_typ.lib $(SLICE_VIEWS)/depth_slice_fast.lib \
 	$(SLICE_VIEWS)/depth_slice.v $(SLICE_VIEWS)/depth_slice.spef $(SLICE_VIEWS)/depth_slice.gds
@@ -125,11 +125,8 @@ $(SLICE_VIEWS)/depth_slice.lef: $(SLICE_ROUTED) $(SLICE_STAMPS)/routed_views
 		$(SLICE_RUN) RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_lef > /dev/null
 
 $(SLICE_VIEWS)/depth_slice_%.lib: $(SLICE_ROUTED) $(SLICE_STAMPS)/routed_views
-	mkdir -p $(@D)
-	VIEW_ODB=$(CURDIR)/$(SLICE_ROUTED) VIEW_SPEF=$(CURDIR)/$(SLICE_SPEF) VIEW_CORNER=$* VIEW_LIB=$(CURDIR)/$@ \
-		VIEW_SDC=constraints/depth_slice/func.sdc \
-		$(SLICE_RUN) RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_$* > /dev/null
-	grep -A2 "clock_tree_path" $@ | grep -m2 "values" || true
+	$(call mode_views,depth_slice,$*,$@,VIEW_ODB=$(CURDIR)/$(SLICE_ROUTED) VIEW_SPEF=$(CURDIR)/$(SLICE_SPEF),$(SLICE_RUN),views_)
+	$(call scan_arcs,depth_slice,$@)
 
 $(SLICE_VIEWS)/depth_slice.v: $(SLICE_ROUTED)
 	mkdir -p $(@D)

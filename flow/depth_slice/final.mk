@@ -138,7 +138,7 @@ $(FINAL_SLICE_REPORTS)/vt_share.txt: $(FINAL_SLICE_ROUTED) checks/vt_share.py
 # VIEWS
 # One corner a session, as for the base slice, and written again when the
 # view script or the slice's constraints change, as for the base slice.
-$(eval $(call final_slice_stamp,routed_views,flow/lib/views.tcl $(SLICE_SDC) $(SLICE_MODE_SDC)))
+$(eval $(call final_slice_stamp,routed_views,flow/lib/views.tcl flow/lib/merge_views.py $(SLICE_SDC) $(SLICE_MODE_SDC)))
 
 $(FINAL_SLICE_VIEWS)/depth_slice.lef: $(FINAL_SLICE_ROUTED) $(FINAL_SLICE_STAMPS)/routed_views
 	mkdir -p $(@D)
@@ -146,10 +146,8 @@ $(FINAL_SLICE_VIEWS)/depth_slice.lef: $(FINAL_SLICE_ROUTED) $(FINAL_SLICE_STAMPS
 		$(FINAL_SLICE_RUN) RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_lef > /dev/null
 
 $(FINAL_SLICE_VIEWS)/depth_slice_%.lib: $(FINAL_SLICE_ROUTED) $(FINAL_SLICE_STAMPS)/routed_views
-	mkdir -p $(@D)
-	VIEW_ODB=$(CURDIR)/$(FINAL_SLICE_ROUTED) VIEW_SPEF=$(CURDIR)/$(FINAL_SLICE_SPEF) VIEW_CORNER=$* VIEW_LIB=$(CURDIR)/$@ \
-		VIEW_SDC=constraints/depth_slice/func.sdc \
-		$(FINAL_SLICE_RUN) RUN_SCRIPT=$(CURDIR)/flow/lib/views.tcl RUN_LOG_NAME_STEM=views_$* > /dev/null
+	$(call mode_views,depth_slice,$*,$@,VIEW_ODB=$(CURDIR)/$(FINAL_SLICE_ROUTED) VIEW_SPEF=$(CURDIR)/$(FINAL_SLICE_SPEF),$(FINAL_SLICE_RUN),views_)
+	$(call scan_arcs,depth_slice,$@)
 
 $(FINAL_SLICE_VIEWS)/depth_slice.v: $(FINAL_SLICE_ROUTED)
 	mkdir -p $(@D)

@@ -58,10 +58,23 @@ read_db $::env(VIEW_ODB)
 # is read without set_driving_cell.
 rename set_driving_cell view_set_driving_cell
 proc set_driving_cell {args} {}
+
+# Mode inputs named in VIEW_FREE keep no case analysis, so the model carries
+# their arcs (test_mode in the top's scan model).
+set ::view_free [expr {[info exists ::env(VIEW_FREE)] ? $::env(VIEW_FREE) : {}}]
+rename set_case_analysis view_set_case_analysis
+proc set_case_analysis {value objects} {
+  set held [lmap port $objects {expr {[get_full_name $port] in $::view_free ? [continue] : $port}}]
+  if {[llength $held]} {
+    view_set_case_analysis $value $held
+  }
+}
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 rename set_driving_cell {}
 rename view_set_driving_cell set_driving_cell
+rename set_case_analysis {}
+rename view_set_case_analysis set_case_analysis
 set_propagated_clock [all_clocks]
 
 # A trial view of the placed slice has no extraction yet.
