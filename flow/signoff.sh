@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# Both levels to GDS, sign-off of each level, then the project's own checks on
-# the final databases. Every step runs, and the summary counts them.
+# Both levels of both revisions to GDS, sign-off of each, then the project's
+# own checks on each revision. Every step runs, and the summary counts them.
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
@@ -28,8 +28,10 @@ step() {
   grep -h "^SIGNOFF " "$log" | sed 's/^/   /' || true
 }
 
-slice_odb=build/depth_slice/base/results/asap7/depth_slice/base/6_final.odb
-top_odb=build/depth_merge/base/results/asap7/depth_merge/base/6_final.odb
+slice_results=build/depth_slice/base/results/asap7/depth_slice/base
+top_results=build/depth_merge/base/results/asap7/depth_merge/base
+final_slice_results=build/depth_slice/final/results/asap7/depth_slice/base
+final_top_results=build/depth_merge/final/results/asap7/depth_merge/base
 
 # SLICE
 step slice_signoff make slice-signoff
@@ -51,9 +53,19 @@ step final_top_signoff signoff run signoff/depth_merge_final.toml --out build/si
 step geometry make geometry
 
 # OWN CHECKS
-step scan_shift make scan-shift VERIFY_SLICE_ODB="$slice_odb" VERIFY_TOP_ODB="$top_odb"
-step xprop make xprop VERIFY_SLICE_ODB="$slice_odb" VERIFY_TOP_ODB="$top_odb"
+# Scan shift, four-state reset and flat timing on each revision's databases,
+# and the SLVT share of every level of both.
+step scan_shift make scan-shift VERIFY_SLICE_ODB="$slice_results/6_final.odb" VERIFY_TOP_ODB="$top_results/6_final.odb"
+step xprop make xprop VERIFY_SLICE_ODB="$slice_results/6_final.odb" VERIFY_TOP_ODB="$top_results/6_final.odb"
 step flat_timing make flat-timing
+step scan_shift_final make scan-shift VERIFY_WORK=build/verif_final \
+  VERIFY_SLICE_ODB="$final_slice_results/6_final.odb" VERIFY_TOP_ODB="$final_top_results/6_final.odb"
+step xprop_final make xprop VERIFY_WORK=build/verif_final \
+  VERIFY_SLICE_ODB="$final_slice_results/6_final.odb" VERIFY_TOP_ODB="$final_top_results/6_final.odb" \
+  VERIFY_SLICE_SYNTH="$final_slice_results/1_2_yosys.v" VERIFY_TOP_SYNTH="$final_top_results/1_2_yosys.v"
+step flat_timing_final make flat-timing FLAT_WORK=build/flat_final \
+  FLAT_SLICE_RUN=build/signoff_slice_final FLAT_TOP_RUN=build/signoff_top_final
+step vt_share make vt-share
 
 echo
 echo "failed steps: ${failures[*]:-none}"
