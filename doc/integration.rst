@@ -163,11 +163,12 @@ these rules:
 - The reload source must not wait for quads to be accepted. It can send the
   beats of a tile before the ``TILE_OPEN`` that uses them, and
   ``reload_ready`` falls while the slices' reload buffers are full.
-- The writeback receiver must not wait for reload beats to be accepted.
+- The writeback receiver must not wait for reload beats or quads to be
+  accepted, nor for a pass mask.
 - The pass mask receivers must not wait for quads to be accepted. Each port
   holds at most 16 quads between acceptance and the pass mask transfer, so a
   receiver that holds ``pass0_ready`` or ``pass1_ready`` low stops the quad
-  ports soon after.
+  ports once 16 quads of its port wait for their masks.
 
 The unit can stop taking quads while it waits on any of these outputs. There
 is no order between the two pass ports, nor between pass masks and writeback

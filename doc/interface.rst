@@ -355,7 +355,8 @@ The unit takes a reload beat only when every slice has a free reload buffer
 entry. The transfer source must not wait for reload beats to be accepted
 before it offers the ``TILE_OPEN`` with reload that they belong to.
 The source of reload beats must not wait for quads to be accepted, and the
-receiver of writeback beats must not wait for reload beats to be accepted.
+receiver of writeback beats must not wait for reload beats or quads to be
+accepted, nor for a pass mask.
 The unit can stop taking quads while it waits for either.
 
 Writeback port
@@ -364,7 +365,9 @@ Writeback port
 Beat ``i`` of a flushed tile carries word ``i`` of every slice, slice ``s`` in
 bits ``64s+63 : 64s``. Beats leave in the order of the flushes and, within a
 flush, in word order. A slice can run ahead of the others by a few words. The
-top sends beat ``i`` when every slice has word ``i`` ready.
+top sends beat ``i`` when every slice has word ``i`` ready. With
+``writeback_ready`` high, a flush sends its 256 beats in about 426 cycles,
+3 beats every 5 cycles.
 
 Reset
 -----
@@ -395,16 +398,21 @@ never seen before they are written again.
 Latency and throughput
 ----------------------
 
-A fully covered quad takes ``16 / LANES`` issue cycles in its slice, one
-cycle for each half-quad at ``LANES = 8``. A half-quad without coverage is
-skipped, and a coarse-rejected quad takes one cycle. Without contention the
-pass mask is offered ``5 + 16 / LANES`` cycles after the edge that accepted
-the quad: 7 at ``LANES = 8``. A transfer ahead of the quad in its slice is
-contention, and so is a drain: a configuration packet that drains the
-pipeline delays the quads behind it by the drain. The unit accepts two quads per cycle as long as
-no slice is offered more than ``LANES`` samples per cycle on average and the
-outputs are ready. Each port has 16 pass mask entries, so a port can have at
-most 16 quads between acceptance and pass mask transfer.
+A quad takes one issue cycle for each group of ``LANES`` samples (samples
+``LANES * g`` to ``LANES * g + LANES - 1``) that holds a covered sample, so a
+fully covered quad takes ``16 / LANES`` rounded up. A coarse-rejected quad, or
+one without coverage, takes one cycle. Without contention the pass mask is
+offered ``5 + 16 / LANES`` cycles after the edge that accepted the quad: 7 at
+``LANES = 8``. A transfer ahead of the quad that still holds its slice's
+issue stage when the quad reaches it is contention, and so are a drain and an
+older quad on the same port whose mask has not yet been sent, since masks
+return in order.
+
+The unit accepts two quads per cycle as long as no slice is offered more than
+``LANES`` samples per cycle on average, counting ``LANES`` samples for each
+issue cycle of a quad, and the outputs are ready. Each port has 16 pass mask
+entries, and all 16 can be in use, so a port can have at most 16 quads
+between acceptance and pass mask transfer.
 
 Slice ports
 -----------

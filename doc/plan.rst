@@ -98,10 +98,11 @@ half of the flops of a slice.
 Pipeline
 --------
 
-A quad issues in ``n`` cycles in its slice. ``n`` is ``16/LANES`` for a fully
-covered quad (2 at ``LANES = 8``), less when a half-quad has no coverage, and
-1 when the quad is coarse-rejected. Edges are counted from the edge that
-accepts the quad at the top.
+A quad issues in ``n`` cycles in its slice, one issue cycle for each group of
+``LANES`` samples (samples ``LANES*g`` to ``LANES*g + LANES - 1``) that holds a
+covered sample, so a fully covered quad takes ``16/LANES`` rounded up (2 at
+``LANES = 8``). A coarse-rejected quad, or one without coverage, takes one
+cycle. Edges are counted from the edge that accepts the quad at the top.
 
 .. list-table::
    :header-rows: 1
