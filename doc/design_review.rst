@@ -462,9 +462,10 @@ the routed top missed setup at the output gates' enables.
        configuration packet queued ahead of a quad counts as contention; a
        depth-mode change beside a quad delays it by the drain.
      - minor
-     - The specification now counts any transfer ahead of the quad in its
-       slice, and a drain, as contention. The drain's length in cycles is
-       not stated.
+     - The specification counts as contention a transfer that still holds
+       the slice's issue stage when the quad reaches it, a drain, and an
+       older quad of the same port whose mask has not been sent. The drain's
+       length in cycles is not stated.
      - bench ``latency`` (lone quads only)
    * - R44
      - A data enable in place of the clock gate on ``writeback_collect``'s

@@ -402,8 +402,8 @@ A quad takes one issue cycle for each group of ``LANES`` samples (samples
 ``LANES * g`` to ``LANES * g + LANES - 1``) that holds a covered sample, so a
 fully covered quad takes ``16 / LANES`` rounded up. A coarse-rejected quad, or
 one without coverage, takes one cycle. Without contention the pass mask is
-offered ``5 + 16 / LANES`` cycles after the edge that accepted the quad: 7 at
-``LANES = 8``. A transfer ahead of the quad that still holds its slice's
+offered ``5 + n`` cycles after the edge that accepted the quad, where ``n``
+is its issue cycles: 7 for a fully covered quad at ``LANES = 8``. A transfer ahead of the quad that still holds its slice's
 issue stage when the quad reaches it is contention, and so are a drain and an
 older quad on the same port whose mask has not yet been sent, since masks
 return in order.

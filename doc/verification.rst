@@ -121,8 +121,9 @@ follows:
 - A quad is uncontended when it is offered after every earlier pass mask has
   been taken and four further idle cycles have passed, with no reload merge
   or flush ahead of it. Its mask must then be offered exactly 5 + n cycles
-  after the accepting edge, where n is the number of half-quads with coverage,
-  or 1 when the quad is coarse-rejected or has no coverage. The model gives n
+  after the accepting edge, where n is the quad's issue cycles: the number of
+  groups of ``LANES`` samples with coverage, or 1 when the quad is
+  coarse-rejected or has no coverage. The model gives n
   from its own coarse test, which follows the specification's summary rules.
 - A pulse that no rising edge sees still resets the unit when ``test_mode`` is
   0, since the synchronizer is cleared asynchronously. With ``test_mode`` at 1
@@ -131,8 +132,8 @@ follows:
 - With ``pass0_ready`` held low and the unit otherwise idle, port 0 must take
   16 quads before quad ready falls, since the port has 16 pass mask entries.
   The ``config_order`` run fails if the unit refuses quads earlier.
-- A coarse-rejected quad, or a quad whose coverage lies in one half, issues
-  in one cycle, so a slice fed only such quads takes one per cycle. The
+- A coarse-rejected quad, or a quad whose coverage lies in one group of
+  ``LANES`` samples, issues in one cycle, so a slice fed only such quads takes one per cycle. The
   ``latency`` run feeds two slices and requires 1.8 quads per cycle, which
   leaves room for the credit round trip.
 
