@@ -40,7 +40,7 @@ step slice_clock make slice-clock-report
 
 # TOP
 step top_final make top-final
-step top_checks make top-checks
+step top_checks make top-checks top-clock-rule
 step top_signoff signoff run signoff/depth_merge.toml --out build/signoff_top
 
 # FINAL REVISION

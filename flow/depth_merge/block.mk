@@ -205,7 +205,23 @@ $(TOP_REPORTS)/vt_share.txt: $(TOP_RESULTS)/6_final.odb checks/vt_share.py
 	grep -q "^vt_share PASS" $@.log
 	mv $@.log $@
 
+# The trunk's nets keep clock_trunk through the route and are drawn at its
+# width (checks/clock_rule.py), against the tree stage's database.
+$(TOP_REPORTS)/clock_rule.txt: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/4_cts.odb checks/clock_rule.py
+	$(TOP_PYTHON_ODB) checks/clock_rule.py $< --reference $(TOP_RESULTS)/4_cts.odb 2>&1 | grep "^clock_rule" > $@.log; cat $@.log
+	grep -q "^clock_rule PASS" $@.log
+	mv $@.log $@
+
 # BAD INPUT
+# The trunk's rule taken off one net of the routed top, as the global route
+# stage once left every trunk net.
+.PHONY: clock-rule-cases
+clock-rule-cases: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/4_cts.odb
+	BREAK_INPUT=$< BREAK_OUTPUT=$(TOP_RESULTS)/broken_rule.odb \
+		openroad -no_splash -no_init -exit tests/cases/flow_checks/drop_trunk_rule.tcl
+	$(PYTHON) tests/cases/flow_checks/expect_failure.py "has lost clock_trunk" -- \
+		$(TOP_PYTHON_ODB) checks/clock_rule.py $(TOP_RESULTS)/broken_rule.odb --reference $(TOP_RESULTS)/4_cts.odb
+
 # The top's section of the floorplan check, shown failing on a broken copy of
 # the placed top and a configuration that routes too high.
 TOP_CASES := tests/cases/flow_checks
@@ -234,7 +250,7 @@ $(TOP_WORK)/depth_merge_routed.png: $(TOP_RESULTS)/6_final.odb flow/depth_merge/
 		openroad -no_splash -no_init -threads 1 -exit flow/depth_merge/images.tcl
 
 # TARGETS
-.PHONY: top-synth top-floorplan top-gp top-place top-cts top-global-route top-clock-report top-grt-clock-report top-enable-report top-power-sources top-vt-share top-route top-trim top-eco top-final top-grt top-checks top-pictures top-routed-picture
+.PHONY: top-synth top-floorplan top-gp top-place top-cts top-global-route top-clock-report top-grt-clock-report top-enable-report top-power-sources top-vt-share top-clock-rule top-route top-trim top-eco top-final top-grt top-checks top-pictures top-routed-picture
 top-synth: $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-gp: $(TOP_REPORTS)/gate.txt
@@ -246,6 +262,7 @@ top-grt-clock-report: $(TOP_REPORTS)/clock_tree_grt.txt
 top-enable-report: $(TOP_REPORTS)/enables.txt
 top-power-sources: signoff/depth_merge_power.toml
 top-vt-share: $(TOP_REPORTS)/vt_share.txt
+top-clock-rule: $(TOP_REPORTS)/clock_rule.txt
 top-route: $(TOP_RESULTS)/5_route_unrepaired.odb
 top-trim: $(TOP_RESULTS)/5_route_trimmed.odb
 top-eco: $(TOP_RESULTS)/5_route.odb

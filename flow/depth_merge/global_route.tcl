@@ -85,27 +85,31 @@ if {![info exists ::top_route_defaults]} {
   puts "global_route.tcl: default vias for the route: $::top_route_defaults, none on M7"
 
   # CLOCK NETS
-  # The tree's nets carry a double-spacing rule. Where a gcell overflows, the
-  # router drops the rule from the nets there and runs all its rounds again,
-  # which at the top went on for over an hour without end. The rule is taken
-  # off every net before the route, so that the rounds run once; the clock
-  # nets are then routed at the default width and spacing. The eight nets
-  # into the slices' clock pins keep their wide rule (trunk.tcl).
-  set ndr_nets 0
-  set kept_nets 0
+  # The router drops a net's rule where a gcell overflows and then runs all
+  # its rounds again, net by net, which at the top did not end. Every rule
+  # comes off for the global route, and the trunk's clock_trunk goes back on
+  # after it (below), so that detailed routing draws the trunk at twice the
+  # width and spacing. The slice clock pin nets keep their rule throughout.
+  set ::top_route_trunk {}
+  set dropped 0
+  set kept 0
   foreach net [[ord::get_db_block] getNets] {
     set rule [$net getNonDefaultRule]
     if {$rule eq "NULL" || $rule eq ""} {
       continue
     }
     if {[$rule getName] eq "clock_slice_pin"} {
-      incr kept_nets
+      incr kept
       continue
     }
+    if {[$rule getName] eq "clock_trunk"} {
+      lappend ::top_route_trunk [$net getName]
+    } else {
+      incr dropped
+    }
     $net setNonDefaultRule NULL
-    incr ndr_nets
   }
-  puts "global_route.tcl: non-default rule taken off $ndr_nets nets, kept on $kept_nets slice clock nets"
+  puts "global_route.tcl: clock_trunk held back from [llength $::top_route_trunk] trunk nets, other rules taken off $dropped nets, clock_slice_pin kept on $kept nets"
 
   # REPAIR ON THE GLOBAL ROUTES
   # Setup at no margin (config.mk), then hold at the flow's hold margin with
@@ -246,6 +250,20 @@ foreach inst [$block getInsts] {
   lappend rerouted "[$net getName] ([$inst getName], [format %.1f [expr {abs([$pin_box yCenter] - [$driver_box yCenter]) / 1000.0}]] um)"
 }
 puts "global_route.tcl: slice clock nets guided on M7: [join $rerouted {, }]"
+
+# TRUNK RULE
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+if {$trunk_rule eq "NULL" || $trunk_rule eq ""} {
+  error "global_route.tcl: no clock_trunk rule in the database"
+}
+foreach name $::top_route_trunk {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || $net eq ""} {
+    error "global_route.tcl: trunk net $name is gone after the route"
+  }
+  $net setNonDefaultRule $trunk_rule
+}
+puts "global_route.tcl: clock_trunk back on [llength $::top_route_trunk] trunk nets for detailed routing"
 
 # CLOCK AFTER GLOBAL ROUTING
 # The tree is balanced on estimated wires. The routed tree of runs 24 and 28
