@@ -323,7 +323,7 @@ from its level's routed database, under
      - abstract with the pins, every used layer blocked over the die
    * - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
      - timing model at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V,
-       0 C), in mode ``func``
+       0 C), for both modes
    * - ``LEVEL_slow.latency`` and the same for typ and fast
      - mean register arrival in ps
    * - ``LEVEL.v``
@@ -334,11 +334,23 @@ from its level's routed database, under
    * - ``LEVEL_func.sdc``, ``LEVEL_scan.sdc``
      - the mode's constraints as sign-off reads them, written out whole
 
-Each Liberty model is written in an OpenROAD session with that corner's
-libraries alone, from the mode ``func`` constraints without their driving
-cells. The chip drives every pin from its own cells, and a driving cell in
-the model would be counted into every arc. The top's model is written with
-the slices' Liberty models of the same revision and corner.
+One Liberty model per corner serves both chip modes. It is written twice,
+each time in an OpenROAD session with that corner's libraries alone: from
+the ``func`` constraints, and from the ``scan`` constraints with
+``test_mode`` left free. The functional model is kept whole, and every arc
+of the scan model that it lacks is added, which gives the scan ports,
+``scan_en`` and ``test_mode`` their arcs. The chip times each mode with the
+same model and its own case analysis (``test_mode`` and ``scan_en`` low in
+``func``, ``test_mode`` high in ``scan``), as the mode's SDC file does.
+``test_mode``'s arcs are those of a data input, so they time its fan-out
+where the chip does not hold it by case analysis. ``make handoff`` checks
+that every scan port has its setup and hold or clock-to-output arcs in each
+model.
+
+Both models are written from constraints without their driving cells. The
+chip drives every pin from its own cells, and a driving cell in the model
+would be counted into every arc. The top's model is written with the
+slices' Liberty models of the same revision and corner.
 
 A model's check arcs are scalars, taken at one transition on each input.
 Each model is therefore written twice in its session, at no input
