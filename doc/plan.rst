@@ -348,7 +348,12 @@ of the notch band and the east margin (east branches) or of the north band
 its delay scales between the corners as the rest of the tree does. A
 chain of buffers at one spot scales about 0.55 from SS to FF and could not
 do this. The trunk nets, root to taps, get a rule of twice the width and
-spacing.
+spacing (``clock_trunk``). The global router plans them at the default
+width, because it drops a rule net by net where a gcell overflows and then
+restarts its rounds, and detailed routing draws them at the rule. The
+nets into the slices' clock pins keep a rule of three times the width
+throughout, and the tree builder's own nets below the taps are routed at
+the default rule.
 
 Derivation
 ^^^^^^^^^^
