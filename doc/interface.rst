@@ -406,6 +406,9 @@ no slice is offered more than ``LANES`` samples per cycle on average and the
 outputs are ready. Each port has 16 pass mask entries, so a port can have at
 most 16 quads between acceptance and pass mask transfer.
 
+A reload merges one word per cycle in every slice once its merge has begun,
+so its 256 words take 256 cycles when the beats are waiting.
+
 Slice ports
 -----------
 

@@ -81,6 +81,8 @@ Checks made on every edge:
   ready and ``reload_ready`` high within 12 cycles
 - where a case marks a window with a lowest rate, at least that many quads
   accepted per cycle in it
+- where a case times a reload, its 256 words merged within the cycles that
+  the step allows
 
 A reset step gives the pulse's length and shape. Besides whole cycles from
 one falling edge to another, a pulse can lie between two rising edges, end
@@ -135,6 +137,16 @@ follows:
   in one cycle, so a slice fed only such quads takes one per cycle. The
   ``latency`` run feeds two slices and requires 1.8 quads per cycle, which
   leaves room for the credit round trip.
+- The reload rate is one word per cycle once the merge has begun. The ports
+  show it only while the beats wait, because each merged word then frees an
+  entry in every slice's reload buffer and the unit takes the next beat. The
+  bench times a reload by those beats, and both ends of the count trail
+  their word by the same credit return. The count leaves out the open's path to the slices, the
+  summary store read before the first word and the drain after the last,
+  which hold the transfers behind the open but merge no word. The last four
+  words let in beats of the next tile, so a timed reload needs that tile's
+  beats on offer. A timed reload whose beats were not waiting, or that the
+  run never saw whole, fails the run.
 
 Skid buffer assertions
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -375,7 +387,12 @@ plan, and each is described in the row of the run that covers it.
        bound is clear in the first round and set in the second, so a stored
        bound one code high rejects the quad at the bound and one code low
        lets the quad past it through. This is the only run where coarse
-       reject is seen, through timing.
+       reject is seen, through timing. The two reloads of the tiles widened
+       by reload words are timed. ``FIGURE reload_cycles`` is the longer of
+       their two counts of edges, both ends included, from the edge that
+       accepts beat 256(n-1)+4 of the n-th reload, which takes the entry
+       freed by its first merged word, to the edge that accepts beat
+       256n+3, which takes the entry freed by its last.
    * - ``+test=partial_cover +seed=3``
      - R1, R16 and case 5. Slices 0 to 3 are filled with 0x100000 and
        flushed, then a fresh tile gets quads on the low samples of each word,
@@ -572,7 +589,8 @@ repeated on the current RTL.
      - pass, ``quads_per_cycle`` 2.000
    * - latency
      - 11,414
-     - pass, ``pass_latency_cycles`` 7, bursts at 2.00 quads per cycle
+     - pass, ``pass_latency_cycles`` 7, ``reload_cycles`` 256, bursts at
+       2.00 quads per cycle
    * - partial_cover
      - 3,438
      - pass
@@ -1016,6 +1034,18 @@ every earlier pulse falls outside a merge. With the writeback word count left
 out of the reset (``writeback_index_unreset``), both runs fail already at the
 flush after their second pulse, which falls inside a flush.
 
+The timed reloads are shown failing by ``make bench-cases`` on a copy of
+``reload_merge.sv`` that takes a word on every second cycle at most
+(``merge_half_rate``). ``latency`` fails at both timed reloads and prints
+``FIGURE reload_cycles 511``:
+
+.. code-block:: text
+
+   ERROR cycle 2165: reload of step 776 merged 256 words in 511 cycles, above the 256 expected
+
+The other eleven runs pass with this fault, since a slower merge changes no
+outcome and no other check has a bound on it.
+
 A missing case folder fails every run.
 
 Gate-level models
@@ -1196,6 +1226,10 @@ Not covered
 - A reload of a slot that no flush has written since reset, whose outcome is
   undefined.
 - Throughput with unbalanced slices, and latency under contention.
-- The skid assertions and the reload lane check in sign-off's bench and in
-  CI. They run only through ``make skid-checks``, ``make reload-checks`` and
-  ``make bench-cases``.
+- The skid assertions and the reload lane check in sign-off's bench. They
+  run through ``make skid-checks`` and ``make reload-checks``, which CI
+  runs, and ``make bench-cases``, which it does not.
+- The cycles that a reload holds the transfers behind it beyond its 256
+  words (the open's path to the slices, the summary store read and the
+  drain), which the specification does not bound, and the merge rate in
+  runs with a seed, whose reload source leaves gaps.

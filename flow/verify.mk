@@ -129,8 +129,10 @@ reload-checks: $(VERIFY_CELLS)
 # over the head and a seventh command credit, which the skid assertions must
 # catch, a summary bound saved one code off, a maximum tree compare that
 # keeps the wrong operand and a lane pair active without coverage, which the
-# coarse reject and forward parts must catch, and two reload lane gates that
-# open an edge late, which the reload lane check must catch.
+# coarse reject and forward parts must catch, two reload lane gates that
+# open an edge late, which the reload lane check must catch, and a reload
+# merge at half its rate, which the timed reloads of the latency run must
+# catch.
 bench-cases: $(VERIFY_CELLS)
 	mkdir -p $(BENCH_WORK)/cases
 	for fault in merge_index_unreset writeback_index_unreset; do \
@@ -167,3 +169,7 @@ bench-cases: $(VERIFY_CELLS)
 	$(VERIFY_EXPECT) "random_b +seed=2: FAIL" "took reload word" -- \
 		$(BENCH_RUN) --name lane_ready_late --rtl $(BENCH_WORK)/cases/lane_ready_late/rtl \
 		--extra tb/reload_lane_checks.sv --runs random_b --work $(BENCH_WORK)/cases/lane_ready_late
+	$(BENCH_BREAK) merge_half_rate $(BENCH_WORK)/cases/merge_half_rate/rtl
+	$(VERIFY_EXPECT) "latency: FAIL" "in 511 cycles, above the 256 expected" -- \
+		$(BENCH_RUN) --name merge_half_rate --rtl $(BENCH_WORK)/cases/merge_half_rate/rtl \
+		--runs latency --work $(BENCH_WORK)/cases/merge_half_rate

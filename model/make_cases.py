@@ -233,10 +233,13 @@ def coarse_timing(case):
     def one_per_half(first, second):
         return 1 << (first % 8) | 1 << (8 + second % 8)
 
+    # Both reloads are timed at one word a cycle. The bench sees the last
+    # words of a merge only through the next tile's beats, so reloads follow
+    # each of them.
     def reload_again(slot, check):
         case.step(tile_close(slot, flush=True))
         case.reload_tile(case.flushed())
-        case.step(tile_open(slot, reload=True))
+        case.step(tile_open(slot, reload=True), argument=WORDS)
         case.step(check(0), flags=DRAIN)
         for slice_index in range(SLICES):
             case.isolated(check(slice_index), slice_index % 2)

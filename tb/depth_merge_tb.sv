@@ -13,6 +13,8 @@ module depth_merge_tb;
   localparam int MAX_ERRORS = 10;
   localparam int DRAIN_CYCLES = 64;
   localparam int HOLD_RELEASE_CYCLES = 24;
+  localparam int TILE_WORDS = 256;
+  localparam int RELOAD_ENTRIES = 4;  // reload buffer of a slice
   localparam int INITIAL_RESET_CYCLES = 16;
   localparam real SETTLE_PERIODS = 0.1;  // output check after the first reset edge
 
@@ -30,6 +32,10 @@ module depth_merge_tb;
   localparam int BETWEEN_EDGES = 1;  // inside one period, seen by no rising edge
   localparam int PAST_AN_EDGE = 2;   // ends just after a rising edge
   localparam int ACROSS_AN_EDGE = 3; // starts just before a rising edge
+
+  // PACKET FIELDS
+  localparam logic [3:0] TILE_OPEN = 4'd3;
+  localparam int RELOAD_BIT = 11;
 
   localparam logic [15:0] NO_GATE = 16'hFFFF;
   localparam logic [7:0] END_PHASE = 8'hFF;
@@ -142,6 +148,22 @@ module depth_merge_tb;
   int  reloads_sent = 0;
   bit  reload_restart = 1'b0;  // the source starts again at the reset's first edge
 
+  // timed reload merges
+  typedef struct {
+    int step;
+    int number;  // among the opens with reload
+    int limit;
+  } timed_reload_t;
+
+  timed_reload_t timed_reloads [$];
+  int  reload_opens = 0;
+  int  reload_beats = 0;
+  int  merge_start_edge = -1;
+  bit  merge_gap = 1'b0;
+  bit  beat_refused = 1'b0;    // a beat was on offer and refused on the edge before
+  int  reloads_timed = 0;
+  int  reload_cycles = 0;
+
   bit  hold_pass0 = 1'b0;
   int  hold_low_cycles = 0;
 
@@ -203,6 +225,8 @@ module depth_merge_tb;
       $display("FIGURE quads_per_cycle %0.3f", quads_per_cycle);
     if (test_name == "latency")
       $display("FIGURE pass_latency_cycles %0d", max_latency);
+    if (reloads_timed > 0)
+      $display("FIGURE reload_cycles %0d", reload_cycles);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -469,6 +493,8 @@ module depth_merge_tb;
       outstanding[1]++;
       if (window_open) window_quads++;
     end
+    count_reload_opens(record[420], record[416:0]);
+    count_reload_opens(record[844], record[840:424]);
     for (int port = 0; port < 2; port++)
       if (outstanding[port] > PORT_ENTRIES)
         report_error($sformatf("port %0d accepted a quad with %0d pass masks already outstanding",
@@ -561,10 +587,86 @@ module depth_merge_tb;
 
   // RELOAD
   task automatic observe_reload();
-    if (!(ports_open && reload_valid && reload_ready)) return;
+    bit accepted;
+    accepted = ports_open && reload_valid && reload_ready;
+    time_merge(accepted);
+    beat_refused = ports_open && reload_valid && !reload_ready;
+    if (!accepted) return;
+
     last_progress = cycle;
     reload_ptr++;
     reloads_sent++;
+    reload_beats++;
+  endtask
+
+  // RELOAD MERGE TIMING
+  // A step whose argument is not taken by a flag times the merge of every
+  // TILE_OPEN with reload in it, and the argument is the most cycles allowed.
+  task automatic count_reload_opens(logic valid, logic [416:0] transfer);
+    timed_reload_t timed;
+    if (!valid || !transfer[0] || transfer[4:1] != TILE_OPEN || !transfer[RELOAD_BIT]) return;
+
+    reload_opens++;
+    if (step_flag(step_ptr, RESET) || step_flag(step_ptr, HOLD_WRITEBACK) || step_flag(step_ptr, WINDOW_END) ||
+        step_argument(step_ptr) == 0)
+      return;
+    timed.step = step_ptr;
+    timed.number = reload_opens;
+    timed.limit = step_argument(step_ptr);
+    timed_reloads.push_back(timed);
+  endtask
+
+  // With the beats waiting, every word that a slice merges frees a reload
+  // buffer entry, and the unit takes the next beat as soon as every slice has
+  // one. The merge of the n-th reload therefore lets in beats 256(n-1)+4 to
+  // 256n+3, one per merged word, each a fixed number of edges after its word.
+  // The beats of the next tile must be on offer too, to see the last words.
+  task automatic time_merge(bit accepted);
+    int first_beat;
+    int last_beat;
+    int cycles;
+    if (timed_reloads.size() == 0 || !ports_open) return;
+
+    first_beat = TILE_WORDS * (timed_reloads[0].number - 1) + RELOAD_ENTRIES;
+    last_beat = first_beat + TILE_WORDS - 1;
+    if (merge_start_edge < 0) begin
+      if (!accepted || reload_beats != first_beat) return;
+      if (!beat_refused) begin
+        report_error($sformatf("reload of step %0d not timed: beat %0d was taken without waiting",
+                               timed_reloads[0].step, first_beat));
+        void'(timed_reloads.pop_front());
+        return;
+      end
+      merge_start_edge = cycle;
+      merge_gap = 1'b0;
+      return;
+    end
+
+    if (!reload_valid) merge_gap = 1'b1;
+    if (!accepted || reload_beats != last_beat) return;
+
+    cycles = cycle - merge_start_edge + 1;
+    if (merge_gap) begin
+      report_error($sformatf("reload of step %0d not timed: the source left a gap in beats %0d to %0d",
+                             timed_reloads[0].step, first_beat, last_beat));
+    end else begin
+      reloads_timed++;
+      if (cycles > reload_cycles) reload_cycles = cycles;
+      if (cycles > timed_reloads[0].limit)
+        report_error($sformatf("reload of step %0d merged %0d words in %0d cycles, above the %0d expected",
+                               timed_reloads[0].step, TILE_WORDS, cycles, timed_reloads[0].limit));
+    end
+    void'(timed_reloads.pop_front());
+    merge_start_edge = -1;
+  endtask
+
+  task automatic drop_timed_reloads(string reason);
+    timed_reload_t timed;
+    merge_start_edge = -1;
+    while (timed_reloads.size() > 0) begin
+      timed = timed_reloads.pop_front();
+      report_error($sformatf("reload of step %0d not timed: %s", timed.step, reason));
+    end
   endtask
 
   // STEP DRIVER
@@ -657,6 +759,10 @@ module depth_merge_tb;
     writeback_hold = 0;
     hold_pass0 = 1'b0;
     reload_restart = 1'b1;
+    drop_timed_reloads("a reset came first");
+    reload_opens = 0;
+    reload_beats = 0;
+    beat_refused = 1'b0;
     skip_old_phases();
   endtask
 
@@ -753,7 +859,10 @@ module depth_merge_tb;
         writeback_mem[writeback_ptr][519:512] == END_PHASE && reload_mem[reload_ptr][551:544] == END_PHASE &&
         rst_n) begin
       done_cycles++;
-      if (done_cycles >= DRAIN_CYCLES) finish_run();
+      if (done_cycles >= DRAIN_CYCLES) begin
+        drop_timed_reloads("the run ended first");
+        finish_run();
+      end
     end else begin
       done_cycles = 0;
     end

@@ -46,6 +46,11 @@ FAULTS = {
                         "    clock_gate gate (\n      .clk         (clk),\n      .enable      (reload_ready),",
                         "    logic ready_late;\n\n    always_ff @(posedge clk) begin\n      ready_late <= reload_ready;\n    end\n\n"
                         "    clock_gate gate (\n      .clk         (clk),\n      .enable      (ready_late),"),
+    # The merge takes a word on every second cycle at most, so a tile takes 511 cycles.
+    "merge_half_rate": ("reload_merge.sv",
+                        "  assign word_valid = active && head_valid;",
+                        "  logic took_last;\n\n  always_ff @(posedge clk) begin\n    took_last <= reset_n && word_valid;\n  end\n\n"
+                        "  assign word_valid = active && head_valid && !took_last;"),
 }
 
 

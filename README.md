@@ -150,6 +150,7 @@ follow the base table.
 | flat timing, both levels | no negative slack | run 35 with the base slice: func SS setup -185.3 ps on 4,709 endpoints, top into slice 0's skid through the slice's input hold cell (328.2 ps, 132 ps at no transition), where the top misses the views' 80 ps input limit; hold met at SS, -6.4 ps FF top to slice (119 endpoints); the top's own paths met; inside the slices setup met and hold -1.8 ps FF (bank write data; run 32: -1.4 ps); scan SS passes; missed (run 32: -192.0 ps, hold -69.3 ps SS and -32.1 ps FF at the quad pins) | `make flat-timing` on `so_top35` and `signoff_slice10` (runs/top_route.rst, "Flat timing of run 35") |
 | quads accepted per cycle | at least 2.0 | 2.000 | bench `+test=workload`, RTL 6d8de7b |
 | accept to pass mask, uncontended | at most 10 cycles | 7 | bench `+test=latency`, RTL 6d8de7b |
+| tile reload merge | 256 cycles | 256 (timed at the reload port with the beats waiting) | bench `+test=latency`, RTL a0e8aae |
 | slice utilization at placement | 52% at RTL freeze | 52.35% at freeze (RTL 3835372); 53.25% after the skid change, within the 53.36% (58 x 0.92) that leaves the final revision under 58% | `checks/floorplan.py`, RTL 3835372 and 6d8de7b |
 | channels between slices | at most 10 um | 4.9 to 6.2 um | top placement run 9, 6de8fa7 |
 | SLVT share | at most 35% of cells | slice 2.9% routed; top 13.6% routed (run 11) | `checks/vt_share.py` |
