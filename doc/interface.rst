@@ -414,8 +414,10 @@ issue cycle of a quad, and the outputs are ready. Each port has 16 pass mask
 entries, and all 16 can be in use, so a port can have at most 16 quads
 between acceptance and pass mask transfer.
 
-A reload merges one word per cycle in every slice once its merge has begun,
-so its 256 words take 256 cycles when the beats are waiting.
+A reload merges one word per cycle in every slice, so its 256 words take
+256 cycles when the beats are waiting. In an idle unit the first word merges
+on the fifth edge after the one that accepted the ``TILE_OPEN``, so the last
+word merges 260 edges after it.
 
 Slice ports
 -----------
