@@ -13,6 +13,7 @@ depth_merge-base,setup_slack_ns,-0.969887
 depth_merge-base,synth_cells,19919
 depth_slice-base,bench_pass_latency_cycles,7
 depth_slice-base,bench_quads_per_cycle,2
+depth_slice-base,bench_reload_cycles,256
 depth_slice-base,cell_area_um2,4821.39
 depth_slice-base,core_area_um2,10805.6
 depth_slice-base,die_area_um2,11259.3
@@ -20,7 +21,7 @@ depth_slice-base,excepted_endpoints,0
 depth_slice-base,exceptions,1
 depth_slice-base,hold_slack_ns,0.003252
 depth_slice-base,period_ns,0.943
-depth_slice-base,power_mw,49.1218
+depth_slice-base,power_mw,49.2546
 depth_slice-base,setup_slack_ns,0.019877
 depth_slice-base,synth_cells,31377
 depth_slice-base,timed_endpoints,26648
