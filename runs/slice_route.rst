@@ -416,3 +416,28 @@ TT and FF. Sign-off on the rebuilt database, ``signoff_slice10`` (4 jobs,
 
     figures: ... setup_slack_ns=0.019877 hold_slack_ns=0.003252 timed_endpoints=26648 ...
     SIGNOFF PASS depth_slice-base: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Rebuilt with views for both modes
+---------------------------------
+
+The machine was replaced again, and the slice was built from synthesis with
+the flow of commit 470ec2a (``make slice-final``, 8 threads, 64 minutes to
+GDS). Every figure repeated::
+
+    ECO flavours setup    20.0 ps (total      0.0), hold    3.3 ps (total     0.0), limit misses 0, 1.6 min
+    ECO flavours: 2633 cells changed flavour or drive, 0 width changes undone, register spread 44.5 ps
+
+The views are now written per mode and merged (``mode_views``). The merge
+adds the scan model's two arcs on ``scan_en`` (setup 155.8 ps at SS, hold
+118.9 ps at FF), and ``checks/scan_arcs.py`` passes on all three corners. The mean register latency is unchanged at
+267.3, 207.6 and 173.4 ps.
+
+The first sign-off run failed its record check alone, because the bench's
+new figure ``bench_reload_cycles`` was missing from ``runs/signoff.csv``.
+The run with ``--record`` (``signoff_slice``, 3 jobs)::
+
+    figures: ... setup_slack_ns=0.019877 hold_slack_ns=0.003252 timed_endpoints=26648 ...
+    SIGNOFF PASS depth_slice-base: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``checks/vt_share.py`` on the finished database reads SLVT 3,960 of 34,821
+cells (11.4%), after the ECO's flavour round.
