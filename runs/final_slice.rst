@@ -506,3 +506,27 @@ Not run
   ``checks/clock_tree.py`` ran by hand with that target's arguments.
 - The geometry compare, the views' hand-off and the top's final ECO did not
   run on this database.
+
+Rebuilt with views for both modes
+---------------------------------
+
+On a new machine the fifth run's ECO was made again from the rebuilt base
+slice (``make slice-final-eco``, 4 threads, 12:10 to 13:49), with the flow of
+commit 470ec2a. Its figures repeated: SLVT 5,375 of 37,391 cells (14.4%),
+clock insertion +1.9, +1.9 and +2.0 ps at SS, TT and FF against the base,
+and the routed database at 62.22% (``utilization.txt``, which fails its
+58% bar as before). The views carry the scan model's arcs on ``scan_en``.
+Sign-off with ``--record``, since the bench's ``bench_reload_cycles`` was
+new (``signoff_slice_final``, 3 jobs)::
+
+    figures: ... setup_slack_ns=0.008387 hold_slack_ns=0.002188 timed_endpoints=26903 ...
+    SIGNOFF PASS depth_slice-final: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The project's own checks on the final slice's database (``build/verif_final``):
+
+- scan shift: ``SCAN SHIFT PASS slice: 8 chains, 4976 flops, longest 665``
+  (the base slice: 4,925 flops, longest 616)
+- four-state reset: ``XPROP PASS`` on the synthesized and the layout netlist
+- ``make scan-shift-cases`` on the final slice (chain 3 cut at its 100th
+  flop, chain 5 bypassing its 200th) fails as it must:
+  ``SCAN SHIFT FAIL slice-broken: 2 of 8 chains failed, 0 errors``

@@ -28,16 +28,17 @@ depth_slice-base,timed_endpoints,26648
 depth_slice-base,wire_length_um,217309
 depth_slice-final,bench_pass_latency_cycles,7
 depth_slice-final,bench_quads_per_cycle,2
-depth_slice-final,cell_area_um2,5123.19
+depth_slice-final,bench_reload_cycles,256
+depth_slice-final,cell_area_um2,5124.32
 depth_slice-final,core_area_um2,10805.6
-depth_slice-final,core_utilisation_pct,62.204
+depth_slice-final,core_utilisation_pct,62.2175
 depth_slice-final,die_area_um2,11259.3
 depth_slice-final,excepted_endpoints,0
 depth_slice-final,exceptions,1
-depth_slice-final,hold_slack_ns,0.001267
+depth_slice-final,hold_slack_ns,0.002188
 depth_slice-final,period_ns,0.943
-depth_slice-final,power_mw,49.5709
-depth_slice-final,setup_slack_ns,0.005609
+depth_slice-final,power_mw,49.8556
+depth_slice-final,setup_slack_ns,0.008387
 depth_slice-final,synth_cells,33383
 depth_slice-final,timed_endpoints,26903
-depth_slice-final,wire_length_um,237867
+depth_slice-final,wire_length_um,238242
