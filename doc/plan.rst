@@ -348,9 +348,12 @@ of the notch band and the east margin (east branches) or of the north band
 its delay scales between the corners as the rest of the tree does. A
 chain of buffers at one spot scales about 0.55 from SS to FF and could not
 do this. The trunk nets, root to taps, get a rule of twice the width and
-spacing (``clock_trunk``). The global router plans them at the default
-width, because it drops a rule net by net where a gcell overflows and then
-restarts its rounds, and detailed routing draws them at the rule. The
+spacing (``clock_trunk``) at the tree stage, but the routed trunk does not
+keep it. The global router drops a rule net by net where a gcell overflows
+and then restarts its rounds, so every rule but the slice clock pin nets'
+comes off for the global route. Put back for detailed routing, the rule
+kept the router from converging (run 37, runs/top_route.rst), so the trunk
+is routed at the default width and spacing, which misses this rule. The
 nets into the slices' clock pins keep a rule of three times the width
 throughout, and the tree builder's own nets below the taps are routed at
 the default rule.

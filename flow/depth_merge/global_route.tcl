@@ -87,9 +87,8 @@ if {![info exists ::top_route_defaults]} {
   # CLOCK NETS
   # The router drops a net's rule where a gcell overflows and then runs all
   # its rounds again, net by net, which at the top did not end. Every rule
-  # comes off for the global route, and the trunk's clock_trunk goes back on
-  # after it (below), so that detailed routing draws the trunk at twice the
-  # width and spacing. The slice clock pin nets keep their rule throughout.
+  # but the slice clock pin nets' comes off for the global route. The
+  # trunk's nets are recorded for the rule's return below.
   set ::top_route_trunk {}
   set dropped 0
   set kept 0
@@ -252,6 +251,11 @@ foreach inst [$block getInsts] {
 puts "global_route.tcl: slice clock nets guided on M7: [join $rerouted {, }]"
 
 # TRUNK RULE
+# Detailed routing with clock_trunk on the trunk did not converge: run 37
+# went from 36,656 to 16,418 violations in three passes, where run 35
+# without it reached 479 in six. The rule goes back on only with
+# TOP_TRUNK_RULE=1, and the trunk is otherwise routed at the default rule.
+set restore [expr {[info exists ::env(TOP_TRUNK_RULE)] && $::env(TOP_TRUNK_RULE)}]
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 if {$trunk_rule eq "NULL" || $trunk_rule eq ""} {
   error "global_route.tcl: no clock_trunk rule in the database"
@@ -261,9 +265,11 @@ foreach name $::top_route_trunk {
   if {$net eq "NULL" || $net eq ""} {
     error "global_route.tcl: trunk net $name is gone after the route"
   }
-  $net setNonDefaultRule $trunk_rule
+  if {$restore} {
+    $net setNonDefaultRule $trunk_rule
+  }
 }
-puts "global_route.tcl: clock_trunk back on [llength $::top_route_trunk] trunk nets for detailed routing"
+puts "global_route.tcl: clock_trunk [expr {$restore ? {back on} : {left off}}] [llength $::top_route_trunk] trunk nets for detailed routing"
 
 # CLOCK AFTER GLOBAL ROUTING
 # The tree is balanced on estimated wires. The routed tree of runs 24 and 28
