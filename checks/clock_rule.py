@@ -32,7 +32,11 @@ def main():
     if rule is None:
         verdict.fail(f"no rule {arguments.rule} in {arguments.database}")
         verdict.finish()
-    widths = {layer_rule.getLayer().getName(): layer_rule.getWidth() for layer_rule in rule.getLayerRules()}
+    widths = {}
+    for layer in block.getTech().getLayers():
+        layer_rule = rule.getLayerRule(layer)
+        if layer_rule is not None:
+            widths[layer.getName()] = layer_rule.getWidth()
 
     # WIRES
     # Every wire segment above M1 of every trunk net is drawn at the rule's
