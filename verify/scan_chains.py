@@ -9,6 +9,7 @@ import odb
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_")
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_")
 INVERTER = re.compile(r"^INV\w*_ASAP7_75t_")
+AND_GATE = re.compile(r"^AND2x\d+_ASAP7_75t_")
 PORT = re.compile(r"^scan_out\[(\d+)\]$")
 
 
@@ -22,6 +23,19 @@ def driver_of(net):
     return None
 
 
+def from_port(net, name):
+    while net is not None:
+        driver = driver_of(net)
+        if driver is None:
+            return False
+        if isinstance(driver, odb.dbBTerm):
+            return driver.getName() == name
+        if not BUFFER.match(driver.getInst().getMaster().getName()):
+            return False
+        net = input_net(driver.getInst(), "A")
+    return False
+
+
 def input_net(inst, pin):
     iterm = inst.findITerm(pin)
     return iterm.getNet() if iterm is not None else None
@@ -29,8 +43,8 @@ def input_net(inst, pin):
 
 # BACKWARD TRACE
 # From a scan_out port back to its scan_in port, through buffers, inverters,
-# scan flops (SI to QN, which inverts) and hardened blocks (scan_in[k] to
-# scan_out[k]). Each net has one driver, so the trace cannot fork.
+# test_mode gates, scan flops (SI to QN, which inverts) and hardened blocks
+# (scan_in[k] to scan_out[k]). Each net has one driver, so the trace cannot fork.
 def trace(block, index, errors):
     port = block.findBTerm(f"scan_out[{index}]")
     net = port.getNet() if port is not None else None
@@ -67,6 +81,15 @@ def trace(block, index, errors):
         elif INVERTER.match(master):
             steps.append(("inverter", inst.getName()))
             net = input_net(inst, "A")
+        elif AND_GATE.match(master):
+            # A top port's test_mode gate passes the chain on its other input.
+            inputs = [input_net(inst, pin) for pin in ("A", "B")]
+            held = [from_port(net, "test_mode") for net in inputs]
+            if held.count(True) != 1:
+                errors.append(f"chain {index}: {inst.getName()} ({master}) drives the chain without test_mode")
+                return None
+            steps.append(("gate", inst.getName()))
+            net = inputs[held.index(False)]
         elif inst.getMaster().isBlock() and PORT.match(driver.getMTerm().getName()):
             chain = int(PORT.match(driver.getMTerm().getName()).group(1))
             steps.append(("block", inst.getName(), master, chain))
