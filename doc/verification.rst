@@ -1105,27 +1105,32 @@ summary, and fails on any miss.
      - flops per chain
      - result
      - time
-   * - ``make scan-shift-slice``
-     - slice, placed
-     - 8
-     - 608 (even chains), 609 (odd chains)
-     - pass
-     - 106 s build, under 1 s run
-   * - ``make scan-shift-top``
-     - top, placed, with the placed slice in all eight places
-     - 72
-     - 622 and 623 (chains 0 to 7), 608 and 609 (chains 8 to 71)
-     - pass
-     - 300 s build, under 1 s run
+   * - ``make scan-shift`` (base)
+     - slice and top, finished databases of top run 37
+     - 8 and 72
+     - slice 615 or 616; top 622 or 623 (chains 0 to 7), 615 or 616 (chains 8 to 71)
+     - pass, 4,925 and 44,380 flops
+     - 167 s build of the top, under 1 s run
+   * - ``make scan-shift`` (final, ``VERIFY_WORK=build/verif_final``)
+     - final slice and final top, finished databases of top run 37
+     - 8 and 72
+     - slice 615 to 665; top up to 665
+     - pass, 4,976 and 44,788 flops
+     - about the same
 
-The slice has 4,868 scan flops and the top 4,980 of its own, 43,924 on all
-72 chains. The plan estimated about 490 flops per top chain. The measured 623
-is still under the limit.
+The base slice has 4,925 scan flops and the top 4,980 of its own, 44,380 on
+all 72 chains. The final revision's ECO splices 51 new flops into the slice
+chains, so its longest chain holds 665. The plan estimated about 490 flops
+per top chain, and every chain is under the limit of 700. The tracer passes
+each top port's ``test_mode`` gate on its chain input, and stops with an
+error at any gate whose other input is not ``test_mode``.
 
 ``make scan-shift-cases`` breaks a copy of the slice's layout netlist with
 ``tests/cases/verify/break_netlist.py``: chain 3 is cut at its 100th flop,
 whose SI is tied low, and chain 5 bypasses its 200th flop. The target passes
-only when the script fails on exactly these two chains:
+only when the script fails on exactly these two chains. On the final slice
+(``VERIFY_WORK=build/verif_final``) it reads ``SCAN SHIFT FAIL slice-broken:
+2 of 8 chains failed``, as on the base slice:
 
 .. code-block:: text
 
@@ -1181,15 +1186,16 @@ flop of a chain and may be a data flop without reset.
    * - slice, synthesized
      - pass, all 109 samples known
      - 12 s
-   * - slice, placed
+   * - slice, finished database of top run 37 (base and final)
      - pass, all 109 samples known
-     - 16 s
-   * - top, synthesized, with the synthesized slice
+     - 7 s
+   * - top, synthesized, with the synthesized slice (base and final)
      - pass, all 113 samples known
-     - 79 s
-   * - top, placed, with the placed slice
+     - 43 s
+   * - top, finished database of top run 37, with the finished slice (base
+       and final)
      - pass, all 113 samples known
-     - 110 s
+     - 60 s
 
 At the end of every run the three ready outputs are 1 and the three valids
 0. Judged from the first edge, the slice's four outputs are unknown there, so
