@@ -230,10 +230,9 @@ The unit's own tree runs from the pin to the eight slices and the top's
 registers, and is balanced with each slice's own insertion delay. The chip
 tree should be balanced to the unit's mean register arrival, which the
 views give in a ``.latency`` file per corner. The port budgets count from
-the same point. In the views of run 35's routed top (``make
-handoff-base``) the mean is 653.3 ps at SS, 508.8 ps at TT and 423.8 ps at
-FF (run 32: 661.4, 518.1 and 432.2 ps). The top is not signed off, so these
-figures will change.
+the same point. In the views of run 37's routed tops (``make handoff``, both
+revisions) the mean is 643.9 ps at SS, 499.5 ps at TT and 414.2 ps at FF.
+The top is not signed off, so these figures will change.
 
 The clock tree path arcs of the top's Liberty model must not be used for
 balancing. The model does not look into the slices' own models, so its

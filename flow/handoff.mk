@@ -74,7 +74,7 @@ $(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,depth_slice depth_merge,
 # The functional model of the base top alone lacks the scan arcs.
 .PHONY: handoff-cases
 handoff-cases: $(HANDOFF_WORK)/base/depth_merge/depth_merge_slow.lib
-	$(SLICE_EXPECT) "scan_arcs FAIL" "scan_en (no setup or hold)" "scan_out[0] (no clock-to-output)" -- \
+	$(SLICE_EXPECT) "scan_arcs FAIL" "146 of 146 scan ports without their arcs" "scan_en (no setup or hold)" -- \
 		$(call scan_arcs,depth_merge,$(HANDOFF_WORK)/base/depth_merge/modes/depth_merge_func_slow.lib)
 
 .PHONY: handoff handoff-base handoff-final
