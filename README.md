@@ -14,244 +14,166 @@ The picture shows one routed slice: the four depth banks in two facing
 columns, the summary store in the south-east corner, and the skid buffer
 along the north edge.
 
-**Status: not signed off.** Both slices have SIGNOFF PASS: the base in
-run `signoff_slice10` (rebuilt from synthesis on a new machine, commit
-e251d42) and the final revision in run `so_final_full2` (fifth ECO run,
-flow ce6c54b). Neither top has. The figures below name the run and the
-commit they come from.
+## Status
 
-- **Slice (base).** SIGNOFF PASS in run `signoff_slice10` (RTL 6d8de7b,
-  flow 590fe57, 29 checks pass, 5 not applicable), with every figure of
-  `signoff_slice9` again. The ECO
-  stage's flavour round swaps 2,633 cells to SL without moving a wire:
-  setup +19.9 ps, hold +3.3 ps. The project's clock report reads register
-  skew 42.4 ps at SS and 41.6 ps at FF against 47 ps, met. Before the
-  report was fixed it read the late arrival twice, since OpenROAD's Python
-  `getPinArrival` returns the late arrival for `Min` too, and gave 44.5
-  and 47.4 ps. Since run 35 the slice's Liberty views limit each data
-  input to 80 ps of transition and take their setup arcs there
-  (doc/integration.rst, "Hand-off views"); the slice's database and its
-  sign-off are unchanged.
-- **Top (base).** The flow of main is run 35's (merge 74be1d9, records
-  in `runs/top_route.rst`, "Runs 34 to 36" and "Run 35, route and
-  sign-off"). Against run 33 it places the tile streams lane by lane under
-  their pins, starts the reorder box 9 um above the upper slices with rail
-  twins below it, makes the clock gates in the leaves' place `ICGx3`,
-  takes the slice views' setup arcs at an 80 ps input transition with that
-  limit on every slice data input, and makes the column buffers `BUFx8`.
-  Its sign-off run `so_top35` (every group but the bench, DRC and the
-  function groups) reads:
-  - hold met: +3.4 ps at FF (run 33: -1.1 ps on 4 endpoints)
-  - clock slew 51.8 ps at TT, met (run 33: 73.2 ps on 112 pins)
-  - IR 0.719% on the worse rail, met on both (run 33: 1.270% and 1.312%)
-  - setup -92.4 ps at SS on 232 endpoints, on `quad_ingress` to slice 0's
-    command pins (run 33: -84.3 ps, with views that did not see the
-    slices' input transitions)
-  - slew over the limit on 1,911 pins, 1,613 of them slice inputs over the
-    views' new 80 ps, mostly the lower slices' command pins behind the
-    column buffers
-  - 5 LVS shorts and 116 router markers, from a route capped at 15
-    iterations (run 33: 32 and 973 after 13)
-  - DRC (`so_top35_drc`): every judged rule item passes on the 372
-    windows that the deck draws (run 33: 8 of 11 failed)
+**Not signed off.** The slices of both revisions have SIGNOFF PASS, and
+neither top has. Every figure below comes from one build made from
+synthesis on one machine with the flow of commit 493112a and the own checks
+of commit 64a850d (top run 37), unless its row names another run.
 
-  Port skew (18.6 ps) and removal pass. Run 28 (commit 1c739af) read
-  -352.7 ps and -70.0 ps.
-- **Top runs 29 and 30.** Run 29 (commit a7d775c) has the following
-  changes:
-  - short twins of the grid's M7 straps, with rail stacks, along the
-    slices' edges (`rail_feeds.tcl`)
-  - the rail stacks' V6 arrays at the deck's cut spacing
-  - the tree's nets on M5 to M7
-  - the last clock nets of slices 2 and 4 guided on M7
-  - slew, capacitance and setup repaired again on the global routes
+| level | revision | sign-off run | verdict | open items |
+|---|---|---|---|---|
+| `depth_slice` | base | `signoff_slice` | SIGNOFF PASS, 28 checks | |
+| `depth_slice` | final | `signoff_slice_final` | SIGNOFF PASS, 29 checks | |
+| `depth_merge` | base | `signoff_top` | not signed off; its DRC had not finished when this was written | setup, hold and removal; slew; IR; LVS; routing |
+| `depth_merge` | final | `signoff_top_final` | not signed off; its DRC had not finished when this was written | the base top's, inherited |
 
-  At global route, setup read -114.3 ps on 76 endpoints, against -151.9 ps
-  on 1,005 before that repair. Its detailed route converged slowly: 1,187
-  markers after 12 iterations, 877 of them in the reorder box, partly
-  around the twins' stacks. Sign-off run `so_top29` reads:
-  - setup -122.2 ps SS on 210 endpoints (run 28: -352.7 ps on 1,279)
-  - hold -39.6 ps FF (run 28: -70.0 ps)
-  - IR 0.929% on VDD, with VSS met (run 28: 1.402% and 1.222%)
-  - slew misses on 336 pins (run 28: 2,495)
-  - 36 LVS shorts (run 28: 16), from the congested reorder box
-  - output setup now met; removal misses by 13.3 ps
+The project's own checks on the same build:
 
-  Run 30 (commit b4ab074) leaves the box without twins. After 5
-  iterations it still has 1,026 markers there (run 29: 1,748), most at the
-  grid's own strap pair where run 28's last markers lay. After 10
-  iterations it has 755 markers in all (run 29: 1,650). The fill step then
-  stopped on one cell overlap (`DPL-0033`): the repair on the global
-  routes had sized a fixed column buffer up in place. Commit d935318 fixes
-  that legalization, and run 31 routes run 30's tree again with it.
-- **Routed tree trim.** A new stage (`tree_trim.tcl`, `make top-trim`)
-  changes the flavour of the tree's buffers and gates on the routed
-  parasitics, towards the middle of the sinks' range, without moving a
-  wire. On run 29's routed database the project's clock report went from
-  80.1 to 37.4 ps of register skew at SS, with the slices from up to
-  +89.8 ps to within -26.9 ps of the mean. Sign-off of that database after
-  the flavour ECO (`so_top29t`) reads:
-  - setup -117.6 ps SS on 214 endpoints (`so_top29`: -122.2 ps)
-  - hold -7.8 ps FF on 9 endpoints (`so_top29`: -39.6 ps on 141)
-  - removal -5.8 ps (-13.3 ps)
-  - clock slew 64.1 ps on 21 pins at TT (71.5 ps on 128)
-  - IR 0.895% on VDD (0.929%)
+| check | base | final |
+|---|---|---|
+| scan shift through every chain (`make scan-shift`) | PASS: slice 8 chains, 4,925 flops; top 72 chains, 44,380 flops, longest 623 | PASS: slice 8 chains, 4,976 flops; top 72 chains, 44,788 flops, longest 665 |
+| four-state reset simulation (`make xprop`) | PASS, synthesized and layout netlists of both levels | PASS, synthesized and layout netlists of both levels |
+| flat timing across the hierarchy (`make flat-timing`) | FAIL: setup -190.5 ps at SS (13,147 endpoints), hold -5.1 ps at FF (35 endpoints) | FAIL: setup -184.6 ps at SS (13,105 endpoints), hold -4.8 ps at FF inside the final slice (14 endpoints) |
+| SLVT share of every level (`make vt-share`) | PASS: slice 11.4%, top 25.8% | PASS: slice 14.4%, top 25.8% |
+| trunk routed at its rule (`make top-clock-rule`) | FAIL: the 99 trunk nets are routed at the default rule (listed miss) | |
+| scan arcs in every hand-off view (`make handoff`) | PASS: 3 slice and 3 top views (17 and 146 scan ports); the functional model alone fails | PASS: 3 slice and 3 top views |
+| geometry against the base (`make geometry`) | | PASS: slice 1,021 pins, top 2,052 pins and 8 slices |
 
-  The setup left is `writeback_ready` to the output gates' enables. Run 32
-  gives each lane its own copy of `pop`'s select and puts
-  `writeback_ready`'s pin in the middle of the lanes (review row R54): that
-  path reads -58.2 ps at global route against -114.3 ps in run 31, and
-  -47.6 ps routed. Run 32's sign-off (`so_top32`) reads setup -72.5 ps on
-  another path and a new hold miss of 58.9 ps at the quad data pins (see
-  Open).
-- **Final revision.** The RTL, bench, model and cases are patches in
-  `eco/final`. The slice's fifth ECO run (`make slice-final-eco`) keeps
-  the base's clock wires, gives the patch's flops copies of their leaf
-  buffers, routes clean, and signs off (`so_final_full2`, SIGNOFF PASS,
-  30 checks). The final top (`make top-final-eco`) is the base's routed
-  top with the final slice's views. It keeps every pin, the outline and
-  the slice places (`make geometry` passes at both levels, sign-off's
-  frozen check passes) and inherits the base top's misses.
+No clean-checkout `make signoff` has been run. The runs above are its
+steps, run one by one in that build.
 
-<img src="doc/images/depth_merge_routed.png" width="640" alt="routed depth_merge, run 35">
+<img src="doc/images/depth_merge_routed.png" width="640" alt="routed depth_merge, run 37">
 
-The routed top of run 35 (detailed route capped at 15 iterations,
-`make top-routed-picture`): the
-eight slices, the north band and wall strip with `quad_ingress` and
-`pass_reorder` at the strip's north end, the notch band and the south band.
+The routed top of run 37 (`make top-routed-picture`): the eight slices, the
+north band and wall strip with `quad_ingress` and `pass_reorder` at the
+strip's north end, the notch band and the south band.
 
 ## Targets and results
 
 Figures at SS with scan flops, clock gates, 5% OCV, 10% on the typical-only
-memories and 30 ps of setup uncertainty. Placement, tree and global-route
-figures use estimated wires. Figures that pass through the memories rest on
-their typical-only view and are estimates. The final revision's figures
-follow the base table.
+memories and 30 ps of setup uncertainty. Figures that pass through the
+memories rest on their typical-only view and are estimates.
+
+### Base revision
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| slice setup, routed (sign-off, func, SS) | no negative slack | +19.9 ps after the ECO's flavour round (fourth pass: -0.7 ps, 3 endpoints; reroute rounds read -5.2, -0.5 and -6.4 ps and are not kept); met | `signoff_slice8`, RTL 6d8de7b, flow 4040d66 (runs/slice_route.rst) |
-| slice hold, routed (sign-off, FF) | no negative slack | +3.3 ps, met | `signoff_slice8` |
-| slice slew, routed | 0.32 ns | met (second pass: 0.380 ns at FF on the skid select) | `signoff_slice8` |
-| slice hold cells | | 1,016 (second pass: 4,685) | fourth pass |
-| slice register skew | 47 ps (project's clock report) | 42.4 ps SS, 41.6 ps FF, met; port registers within +24.8 ps (the report before its fix read late arrivals only: 44.5 / 47.4 ps) | `make slice-clock-report` on the signed-off slice, checks/clock_tree.py of this commit |
-| compare loop reserve | at least 95 ps at placement | +161.1 ps placed (trial of the split select), +115.3 ps routed (fourth pass) | RTL 6d8de7b |
-| slice static IR drop | 1.2% | met | `signoff_slice8` |
-| top clock tree | port registers within 47.15 ps of the mean at SS, TT and FF; clock slew 60 ps at TT | run 28 after the tree: skew 30.5 / 25.1 / 24.7 ps, PASS at every corner. Routed, after the routed tree trim: sign-off port skew met in runs 31 to 35 (18.6 ps in run 35); the project's report on run 29 trimmed 37.4 ps SS / 30.6 ps FF, PASS (80.1 ps and 17 failures untrimmed); clock slew 51.8 ps at TT in run 35 with `ICGx3` gates in the leaves' place, met (run 33: 73.2 ps on 112 pins) | `so_top35`, run 35; `so_top33`; runs/top_route.rst, "Routed tree trim" |
-| top timing after the tree | no negative slack at sign-off | run 24, func: -76.4 ps at `reload_fanout`'s gates (+57.2 ps in run 26 with the reload enable of e2abb25), `writeback_collect`'s output gates -22.6 ps (run 20: -121.3 ps), input paths -60 to -73 ps | `make top-enable-report`, runs 24 and 26 |
-| top global route | no overflow | 14 in run 35 (11 in run 34 without the views' limit, 30 in run 36 without the lane split), 46 in run 32, 28 in runs 30 and 31, 15 in run 29; missed | runs/top_route.rst, "Runs 34 to 36" |
-| top detailed route | no violations | run 35: 116 after 15 iterations (capped), none at the south band's west end, 47 in the rows above slices 3 and 5, 26 in the notch band, still falling by about 10% an iteration; run 33: 973 after 13, 656 at that west end; run 31: 488 after 15; missed | run 35 (runs/top_route.rst, "Run 35, route and sign-off") |
-| top setup, routed (sign-off, func) | no negative slack | -92.4 ps SS, 232 endpoints, `quad_ingress` to slice 0's command pins, with the views' setup arcs taken at 80 ps (16 to 26 ps longer than before); missed (run 33: -84.3 ps, run 32: -72.5 ps, both with views that did not see the slices' input transitions) | `so_top35`, run 35 |
-| top hold, routed (sign-off) | no negative slack | +3.4 ps FF, +11.1 ps TT, +14.4 ps SS; removal met; met (run 33: -1.1 ps FF on 4 endpoints; run 32: -58.9 ps on 100) | `so_top35`, run 35 |
-| top static IR drop | 0.8% | 0.719% on the worse rail, met on both, with the reorder box 9 um above the slices and rail twins below it (run 33: 1.270% VDD, 1.312% VSS) | `so_top35`, run 35 |
-| top LVS | no shorts | 5 shorts in run 35, among them VDD and VSS to signal nets; missed (run 33: 32; runs 31 and 32: 22) | `so_top35`, run 35 |
-| top slew, routed (sign-off) | 0.32 ns; 80 ps at the slices' data inputs since run 35 | 1,911 pins over at SS: 1,613 slice inputs, worst 367.8 ps at `slice4/cmd_data1[167]`, about 250 on each command bus of slices 0, 2 and 4 behind the column buffers, and 298 other pins, worst 0.426 ns; missed (run 33 without the slices' limit: 432 pins, 0.575 ns) | `so_top35`, run 35 |
-| top DRC | clean | run 35: every judged rule item passes on the 372 of 1,856 windows that the deck draws (the 18 rules that stock blocks break too are not judged); run 33: 8 of 11 rule items failed, where its capped route left its markers; run 31: M4.S.2 alone, 8; met on the drawn windows | `so_top35_drc` (runs/top_route.rst, "Run 35, route and sign-off") |
-| flat timing, both levels | no negative slack | run 35 with the base slice: func SS setup -185.3 ps on 4,709 endpoints, top into slice 0's skid through the slice's input hold cell (328.2 ps, 132 ps at no transition), where the top misses the views' 80 ps input limit; hold met at SS, -6.4 ps FF top to slice (119 endpoints); the top's own paths met; inside the slices setup met and hold -1.8 ps FF (bank write data; run 32: -1.4 ps); scan SS passes; missed (run 32: -192.0 ps, hold -69.3 ps SS and -32.1 ps FF at the quad pins) | `make flat-timing` on `so_top35` and `signoff_slice10` (runs/top_route.rst, "Flat timing of run 35") |
-| quads accepted per cycle | at least 2.0 | 2.000 | bench `+test=workload`, RTL 6d8de7b |
-| accept to pass mask, uncontended | at most 10 cycles | 7 | bench `+test=latency`, RTL 6d8de7b |
-| tile reload merge | 256 cycles | 256 (timed at the reload port with the beats waiting) | bench `+test=latency`, RTL a0e8aae |
-| slice utilization at placement | 52% at RTL freeze | 52.35% at freeze (RTL 3835372); 53.25% after the skid change, within the 53.36% (58 x 0.92) that leaves the final revision under 58% | `checks/floorplan.py`, RTL 3835372 and 6d8de7b |
+| slice setup, routed (sign-off, func, SS) | no negative slack | +19.9 ps after the ECO's flavour round, met | `signoff_slice`, RTL a0e8aae, flow 470ec2a (runs/slice_route.rst) |
+| slice hold, routed (sign-off, FF) | no negative slack | +3.3 ps, met | `signoff_slice` |
+| slice slew, routed | 0.32 ns | met | `signoff_slice` |
+| slice register skew | 47 ps (project's clock report) | 42.4 ps SS, 41.6 ps FF, met | `make slice-clock-report`, flow 470ec2a |
+| compare loop reserve | at least 95 ps at placement | +161.1 ps placed (trial of the split select), +115.3 ps routed | RTL 6d8de7b (runs/slice_route.rst) |
+| slice static IR drop | 1.2% | met | `signoff_slice` |
+| top clock tree | port registers within 47.15 ps of the mean; clock slew 60 ps at TT | met: port skew and clock slew pass (clocks group, 10 of 10); the routed tree trim brought the register spread from 130.1 / 90.3 ps to 42.9 / 45.2 ps at SS / FF | `signoff_top`, run 37 |
+| top global route | no overflow | 2 after the main route, run 37 (run 35: 14 after the stage's repairs); missed | run 37 (runs/top_route.rst) |
+| top detailed route | no violations | 96 markers after 15 iterations (capped; run 35: 116); missed | run 37 |
+| top setup, routed (sign-off, func) | no negative slack | -127.2 ps at SS on 208 endpoints, `quad_ingress/fits[1]` to `slice1/cmd_take[1]`; missed (run 35: -92.4 ps) | `signoff_top`, run 37 |
+| top hold, routed (sign-off) | no negative slack | -8.0 ps at FF on 61 endpoints, `reload_data[60]` to `reload_fanout`'s lane 0 registers, and removal -5.6 ps at `rst_n` to the reset synchronizer's second stage; missed (run 35: met) | `signoff_top`, run 37 |
+| top static IR drop | 0.8% | 1.014% VDD and 0.989% VSS, at slices 7 and 6; missed (run 35: 0.719%) | `signoff_top`, run 37 |
+| top LVS | no shorts | 2 shorts, VDD to `column2_north_727_net` and two more nets, VSS to three nets; missed (run 35: 5) | `signoff_top`, run 37 |
+| top slew, routed (sign-off) | 0.32 ns; 80 ps at the slices' data inputs | 1,860 pins over at SS, worst 0.388 ns at `slice4/cmd_data1[345]` against the views' 80 ps; missed | `signoff_top`, run 37 |
+| top DRC | clean | not finished when this was written (run 35: every judged rule item passes on the 372 windows that the deck draws) | `signoff_top`, run 37 |
+| trunk rule | twice the width and spacing, root to taps (plan, Top clock tree) | the 99 trunk nets are routed at the default rule: with the rule, detailed routing went from 41,001 to 16,418 violations in three passes and was stopped; missed | run 37 (runs/top_route.rst, "Trunk rule in detailed routing"), `make top-clock-rule` |
+| flat timing, both levels | no negative slack | func SS setup -190.5 ps on 13,147 endpoints, top to slice 0's skid buffer, where the slices' command pins see up to 0.39 ns; hold met at SS, -5.1 ps at FF top to slice 7's reload buffer (35 endpoints) and -1.8 ps inside the slices (bank write data); the top's own paths -2.9 ps at SS (`writeback_ready`); scan SS passes; missed | `make flat-timing` on `signoff_top` and `signoff_slice` |
+| scan shift, every chain | every chain shifts | 8 slice chains (4,925 flops, longest 616) and 72 top chains (44,380 flops, longest 623) shift, met | `make scan-shift` on the finished databases, run 37 |
+| four-state reset | no unknown control output after reset | every control output known from the judged edge, synthesized and layout netlists of both levels, met | `make xprop` on the finished databases, run 37 |
+| quads accepted per cycle | at least 2.0 | 2.000 | bench `+test=workload`, RTL a0e8aae |
+| accept to pass mask, uncontended | at most 10 cycles | 7 | bench `+test=latency`, RTL a0e8aae |
+| tile reload merge | 256 cycles | 256, timed at the reload port with the beats waiting; the last word merges 260 edges after the `TILE_OPEN` is accepted, since the first merges on the fifth | bench `+test=latency` (`bench_reload_cycles` in `signoff_slice`), RTL a0e8aae |
+| slice utilization at placement | 52% at RTL freeze | 52.35% at freeze (RTL 3835372); 53.25% after the skid change | `checks/floorplan.py`, RTL 3835372 and 6d8de7b |
 | channels between slices | at most 10 um | 4.9 to 6.2 um | top placement run 9, 6de8fa7 |
-| SLVT share | at most 35% of cells | slice 2.9% routed; top 13.6% routed (run 11) | `checks/vt_share.py` |
-| scan chains | 8 per slice and 8 at the top, at most 700 flops | slice 8 x 608/609, top 8 x 622/623, each top port through one `test_mode` gate | `checks/floorplan.py` on run 15 and the routed slice |
-| mutants caught (top bench) | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 on the RTL of review row R54; both survivors proved equivalent (doc/verification.rst) | `build/t32_mut`, run 32's RTL |
+| SLVT share | at most 35% of cells | slice 11.4% and top 25.8% of the finished databases, after the ECOs' flavour rounds; met | `make vt-share` on the finished databases, run 37 |
+| scan chains | 8 per slice and 8 at the top, at most 700 flops | slice 8 chains, 4,925 flops, longest 616; top 8 chains of 622 or 623 flops, each port through one `test_mode` gate | `make scan-shift`, run 37 |
+| mutants caught (top bench) | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20; both survivors proved equivalent (doc/verification.rst) | `build/t32_mut`, RTL a0e8aae |
 | RTL coverage (top bench) | 90% of lines and branches | 100% and 100% | `make coverage`, 2e37f7f |
 
-Final revision, in the base outlines and pins:
+### Final revision, in the base outlines and pins
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| bench on the patched RTL | every run passes | 12 of 12 runs, bounds, reversed compare and R15 cases among them | `signoff run signoff/depth_slice_final.toml --only design,bench`, 1ec2e2b |
-| mutants on the patched RTL | the bars of the limits | met; every mutant in the new logic killed, 4 survivors in base logic | `build/so_final_mut`, 1ec2e2b |
-| slice setup, routed | no negative slack | +8.4 ps SS, met (fourth ECO run +5.6 ps, third -4.8 ps, first -257.8 ps) | `so_final_full2`, fifth ECO run, flow ce6c54b (runs/final_slice.rst) |
-| slice hold, routed | no negative slack | +2.2 ps FF, met; the ECO keeps the base's clock wires on 568 of 576 clock nets (third run -10.5 ps) | `so_final_full2` |
-| slice slew, routed | 0.32 ns; clock 60 ps at TT | met, electrical PASS; clock slew 43.1 ps at TT, met, since new flops that would pass the fullest leaf get a copy of their leaf (fourth run 83.4 ps on 3 pins) | `so_final_full2` |
-| loop reserve | 95 ps | +96.1 ps bank to write mask, +138.2 ps bank to forward register; met by 1.1 ps (fourth run +105.1 ps) | `final_loop.txt`, fifth ECO run |
-| clock insertion delay against the base | within 10 ps | +1.9 / +1.9 / +2.0 ps at SS / TT / FF, met | `clock_insertion.txt`, fifth ECO run |
-| register skew | 47 ps (project's clock report) | 46.7 ps SS, 44.2 ps FF, met by 0.3 ps at SS (the report before its fix read late arrivals only: 53.8 / 49.9 ps) | `checks/clock_tree.py` of this commit on the fifth ECO run |
-| utilization | near 56%, under 58% at placement | 62.22% of the routed database (fifth ECO run; base 58.70%) | `so_final_full2` |
-| geometry against the base | no difference | slice: `geometry PASS` (1,021 pins) and sign-off's frozen check passes on the fifth ECO run; top: `geometry PASS` on a trial of `make top-final-eco` on run 24 (2,052 pins, 8 slices); the compare fails on a pin moved by one track | `make geometry`, `so_final_full2`, `make geometry-cases` |
-| slice sign-off, final | SIGNOFF PASS | SIGNOFF PASS, 30 checks (DRC, LVS, IR, timing, clocks, electrical, mutants, frozen among them) | `so_final_full2`, fifth ECO run, flow ce6c54b |
-
-Slice at first synthesis: 31,031 cells (29,002 logic cells without
-buffers), 4,868 flops, 55 clock gates, at `LANES = 8`. Slice die
-106.11 x 106.11 um. Top outline 636.12 x 289.17 um with the notch from
-x = 381.672 um, y = 159.03 um, 150,833 um2.
+| bench on the patched RTL | every run passes | 12 of 12 runs, bounds, reversed compare and R15 cases among them | `signoff_slice_final` |
+| slice setup, routed | no negative slack | +8.4 ps SS, met | `signoff_slice_final`, flow 470ec2a (runs/final_slice.rst) |
+| slice hold, routed | no negative slack | +2.2 ps FF, met | `signoff_slice_final` |
+| slice slew, routed | 0.32 ns; clock 60 ps at TT | met, electrical PASS | `signoff_slice_final` |
+| loop reserve | 95 ps | +96.1 ps bank to write mask, +138.2 ps bank to forward register, met | `final_loop.txt`, flow 470ec2a |
+| clock insertion delay against the base | within 10 ps | +1.9 / +1.9 / +2.0 ps at SS / TT / FF, met | `clock_insertion.txt`, flow 470ec2a |
+| register skew | 47 ps (project's clock report) | 46.7 ps SS, 44.2 ps FF, met | `checks/clock_tree.py` on the fifth ECO run |
+| utilization | near 56%, under 58% at placement | 62.22% of the routed database (base 58.70%) | `utilization.txt`, flow 470ec2a |
+| geometry against the base | no difference | slice `geometry PASS` (1,021 pins), top `geometry PASS` (2,052 pins, 8 slices) | `make geometry`, run 37 |
+| slice sign-off, final | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `signoff_slice_final`, flow 470ec2a |
+| top sign-off, final | SIGNOFF PASS | not signed off: setup -136.1 ps on 158 endpoints, hold -8.0 ps and removal -5.6 ps at FF, slew 1,865 pins, IR 1.026%, 2 LVS shorts, 11 of 14 routing items; DRC not finished when this was written | `signoff_top_final`, run 37 |
+| flat timing, final | no negative slack | func SS setup -184.6 ps on 13,105 endpoints (the base top's cause); hold met at SS, -4.8 ps at FF inside the final slice from `issue_stage/held` to the new `configuration/upper_bound` registers (14 endpoints); scan SS passes; missed | `make flat-timing` on `signoff_top_final` and `signoff_slice_final` |
+| scan shift, every chain | every chain shifts | 8 slice chains (4,976 flops, longest 665) and 72 top chains (44,788 flops, longest 665) shift, met | `make scan-shift` on the final databases, run 37 |
+| four-state reset | no unknown control output after reset | the same on the final netlists, met | `make xprop` on the final databases, run 37 |
+| SLVT share | at most 35% of cells | slice 14.4%, top 25.8%, met | `make vt-share`, run 37 |
 
 ## Open
 
-- **Top routing.** No top route has converged within a session. Run 35
-  left 116 markers after 15 iterations (capped; run 33: 973 after 13),
-  still falling by about 10% an iteration: 47 in the rows above slices 3
-  and 5 and 26 in the notch band, 101 of them shorts. The south band's
-  west end, which held 656 of run 33's markers, holds none since the tile
-  streams are placed lane by lane. LVS reads 5 shorts (run 33: 32). An
-  uncapped route of run 35's global routes has not run to its end: a first
-  start was stopped for memory beside the sign-off runs, and a second was
-  still running when these records were written. DRC of run 35
-  (`so_top35_drc`) passes every judged rule item on the 372 windows that
-  the deck draws (run 33: 8 of 11 failed).
-- **Top timing.** Run 35 misses setup by 92.4 ps at SS, on the broadcast
-  from `quad_ingress` to slice 0's command pins. The column buffers
-  (`BUFx8`) drive those pins across slice 1 on nets that the resizer may
-  not touch, and the pins see up to 200 ps and more of transition after
-  60 ps and more of wire delay. The launch registers' clock arrives 54 ps
-  after the mean. Hold is met at every corner.
-- **Slew at the slices' inputs.** Since run 35 the slice views bound every
-  data input's transition to 80 ps (`flow/lib/views.tcl`,
-  doc/integration.rst). Run 33 had 4,711 of the 7,376 slice data inputs
-  above 80 ps, up to 440 ps. Run 35 has 1,613, about 250 on each command
-  bus of slices 0, 2 and 4, and 298 other pins over 0.32 ns.
-- **Flat timing.** Flat timing of run 35 misses setup by 185.3 ps at SS
-  into slice 0's skid buffer (4,709 endpoints) and hold by 6.4 ps at FF
-  from the top into the slices (119 endpoints), and hold inside the slices
-  by 1.8 ps at FF (bank write data, as -1.4 ps in run 32); hold at SS and
-  the top's own paths are met. The setup gap to sign-off
-  (-92.4 ps) is the slice inputs above the views' 80 ps: the slice's
-  first cell there is an `HB4xp67`, which takes 132 ps at no transition
-  and took 336 ps in flat timing of run 32, where that pin saw about
-  300 ps. In run 32 the gap was larger, 119.5 ps, with
-  views that had no limit.
-- **Top clock.** Met in run 35: clock slew 51.8 ps at TT with the clock
-  gates in the leaves' place as `ICGx3`, port skew 18.6 ps.
-- **Top supply.** Met in run 35: 0.719% on the worse rail. The reorder box
-  starts 9 um above the upper slices, so the rows along their edges,
-  which carry the column buffers and repeaters, have rail twins again.
-- **Final revision.** The final top inherits every miss of the base top:
-  on run 35 (`so_top35_final`) setup -87.6 ps, hold met, frozen check
-  PASS, and the base's slew, LVS and routing misses. It was built by
-  `flow/final.mk`'s recipe run by hand in run 35's work folder (see
-  runs/top_route.rst, "Final top on run 35"). `make geometry` passes on
-  run 35 at both levels (1,021 and 2,052 pins, 8 slices). `make handoff`
-  built the views of both revisions and both levels from run 35's routed
-  tops, with the 80 ps input limit; they are not from signed-off tops. The
-  top model's clock tree arcs end at the slices' clock pins, so the chip
-  balances to the `.latency` figure (653.3 ps at SS; doc/integration.rst,
-  "Clocking").
-- **Verification.** The bench's new parts kill three real survivors. Of
-  the survivors left in the six draws, some are proved equivalent, among
-  them now survivors 90 and 99 of the seed draws (`bank1_read_always`,
-  `hazard_issue_pair0` to `3`). The proof of survivor 23 ended without a
-  verdict and is not counted. Five are argued only (the reject finish
-  term in three draws, survivor 23 and the synchronizer's clear), each
-  listed in `doc/verification.rst`. The
-  mutant draws ran on the RTL before the top's gate changes. The top
-  chains' `test_mode` gates are added by the stitcher, not the RTL (R22).
-  The reload lane check of R53 passes and runs in CI.
+- **Top timing (run 37).** Setup misses by 127.2 ps at SS on 208 endpoints,
+  on the broadcast from `quad_ingress` to the slices' command pins (run 35:
+  92.4 ps). The column buffers drive the lower slices' pins across the upper
+  slices on nets that the resizer may not touch, and those pins see up to
+  0.39 ns of transition, which also gives the 1,860 slew misses. Hold misses
+  by 8.0 ps at FF on 61 endpoints from `reload_data` into `reload_fanout`,
+  and removal by 5.6 ps at the reset synchronizer's second stage. Run 35 met
+  both with the same flow, so the difference lies in this run's placement
+  and route, which we have not traced.
+- **Top supply (run 37).** The static drop reads 1.014% on VDD and 0.989% on
+  VSS, at slices 7 and 6, against 0.8% (run 35: 0.719% with the same grid
+  and feeds). The cause has not been read.
+- **Top routing (run 37).** The global route ends with an overflow of 2.
+  Detailed routing, capped at 15 iterations, leaves 96 markers (run 35:
+  116). LVS reads 2 shorts (run 35: 5), and 11 of 14 routing rule items
+  fail, with 46 shorts on M2 to M6, most on M3 along the rows above the
+  upper slices and at slice 7's west edge.
+- **Trunk rule.** The plan asks for the trunk nets at twice the width and
+  spacing. Kept through detailed routing, the rule stopped the router from
+  converging (41,001, 17,853 and 16,418 violations in three passes, against
+  26,789, 8,298 and 7,414 without it), so the trunk is routed at the default
+  rule and `make top-clock-rule` fails. It is listed in `signoff/pending`
+  under `clock_rule`.
+- **Flat timing.** Flat timing misses setup by 190.5 ps at SS on 13,147
+  endpoints, top to slice 0's skid buffer, the same cause as the top's slew:
+  the slices' first input cell is an `HB4xp67`, which takes 132 ps at no
+  transition and far longer at the 0.3 to 0.4 ns that the lower slices'
+  command pins see. Hold misses by 5.1 ps at FF from `reload_fanout` into
+  slice 7 (35 endpoints), and by 1.8 ps inside the slices (bank write data),
+  which the slice's own sign-off does not see. The final revision's flat run
+  misses setup by 184.6 ps and hold by 4.8 ps inside the final slice, at its
+  new `configuration/upper_bound` registers (14 endpoints).
+- **Final revision.** The final top is the base's routed top with the final
+  slice's views and a flavour ECO (setup -136.1 ps, hold -8.4 ps after the
+  ECO), so it inherits every miss of the base top. Its sign-off
+  (`signoff_top_final`) reads setup -136.1 ps on 158 endpoints, and the same
+  hold, removal, slew, IR, LVS and routing misses.
+- **Reload from the open.** The bench times the merge at one word per slice
+  per cycle (256 cycles, the plan's reading of the requirement). Counted
+  from the edge that accepts the `TILE_OPEN`, the last word merges 260 edges
+  later, since the open takes four edges to reach the slices. That figure
+  comes from a simulation with added probes, not from a bench run.
+- **Own checks.** `make clock-rule-cases` takes the rule off one trunk net,
+  which on run 37's top, where no trunk net has it, shows nothing new. The
+  check's pass was seen on the slice's own tree nets (`CTS_NDR_0`, 8 nets),
+  and its failure on run 37's top. The scan chain tracer's test_mode gate
+  step has no bad-input case of its own.
+- **Release.** No clean-checkout `make signoff` has run, no top is signed
+  off, and `v1.0` is not tagged.
+- **Verification.** Some mutant survivors are argued, not proved: the reject
+  finish term in three draws, survivor 23 (its proof ended without a
+  verdict) and the synchronizer's clear, each listed in
+  `doc/verification.rst`. The top chains' `test_mode` gates are added by the
+  stitcher, not the RTL (R22).
 
 ## RTL freeze
 
-RTL freeze of the base revision is declared at RTL 3835372. Both levels
-have been routed to a GDS on it and have had a whole sign-off run with every
-miss listed. A later RTL change needs a reason from a report. Two have
-been made since: the `test_mode` gates on the scan ports (the top's RTL,
-after the limits moved the scan budget to the scan mode) and the skid
-buffer's port select and entry enables (the slice, after its sign-off run
-missed setup and slew there). Both are in the review table, rows R21 to R29.
-Later top changes for timing are rows R44 to R54, the last being a copy of
-`writeback_collect`'s `pop` select in each lane (top run 32).
-The outlines are fixed, and the limits hold them as goals:
+RTL freeze of the base revision is declared at RTL 3835372. A later RTL
+change needs a reason from a report. The changes since are in the review
+table: the `test_mode` gates on the scan ports and the skid buffer's port
+select and entry enables (rows R21 to R29), and the top's timing changes up
+to a copy of `writeback_collect`'s `pop` select in each lane (rows R44 to
+R54, RTL a0e8aae). The outlines are fixed, and the limits hold them as
+goals:
 
 | level | die (um) | area (um2) | notes |
 |---|---|---|---|
@@ -262,21 +184,22 @@ The outlines are fixed, and the limits hold them as goals:
 
 Tools the project needs, all on the machine: `signoff` (the project's
 sign-off command), OpenROAD-flow-scripts (`$FLOW_HOME`) with OpenROAD and
-Yosys, the ASAP7 kit, Verilator, Python 3 with pytest, and rumur for the
-protocol models.
+Yosys, the ASAP7 kit, Verilator, Icarus Verilog, Python 3 with pytest, and
+rumur for the protocol models.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (about 30 minutes from a clean checkout on 8 threads): model tests, bench, mutants and coverage, the slice through global placement with the floorplan checks, trial views of the placed slice, the top's synthesis and the early sign-off runs of both levels |
-| `make signoff` | both levels of both revisions to GDS, each one's sign-off run (only SIGNOFF PASS counts), the geometry compare between the revisions, and the scan shift, four-state reset and flat timing checks on the final databases |
+| `make ci` | the test command (about 25 minutes from a clean checkout on 8 threads): model tests, bench, mutants and coverage, the slice through global placement with the floorplan checks, trial views of the placed slice with their scan arcs, the top's synthesis and the early sign-off runs of both levels |
+| `make signoff` | both levels of both revisions to GDS, each one's sign-off run (only SIGNOFF PASS counts), the trunk rule check, the geometry compare between the revisions, and on each revision the scan shift, four-state reset and flat timing checks, then the SLVT share of every level |
 | `make slice-place` | the slice from synthesis to placement, with its timing report, checks and picture |
-| `make slice-final`, `make slice-views` | the slice to GDS, and its views for the top (LEF, Liberty per corner, netlist, SPEF, GDS) |
+| `make slice-final`, `make slice-views` | the slice to GDS, and its views for the top (LEF, Liberty per corner for both modes, netlist, SPEF, GDS) |
 | `make final-sources`, `make slice-final-eco`, `make top-final-eco` | the final revision's patched sources, its slice as an ECO on the base's routed slice, and its top as the base's routed top with the final slice's views and a flavour ECO |
 | `make geometry`, `make geometry-cases` | the compare of pins, outlines and slice placements between the revisions, and its bad-input case |
-| `make handoff` | the hand-off views of both revisions and levels (GDS, LEF, Liberty per corner, netlist, SPEF, SDC by mode, and the top's own abstract and timing models) |
+| `make handoff`, `make handoff-cases` | the hand-off views of both revisions and levels (GDS, LEF, Liberty per corner for both modes, netlist, SPEF, SDC by mode) with the scan arc check, and that check failing on a functional model alone |
 | `make top-place`, `make top-global-route`, `make top-route`, `make top-trim`, `make top-eco`, `make top-final` | the top to placement, global route, detailed route, the routed tree trim, the flavour ECO, and GDS |
-| `make top-clock-report`, `make top-vt-share`, `make top-power-sources` | the top's clock report, SLVT share, and sign-off's feed point table |
-| `make scan-shift`, `make xprop`, `make flat-timing` | the project's own checks |
+| `make top-clock-report`, `make top-clock-rule`, `make top-vt-share`, `make top-power-sources` | the top's clock report, the trunk's routed rule, SLVT share, and sign-off's feed point table |
+| `make scan-shift`, `make xprop`, `make flat-timing`, `make vt-share` | the project's own checks |
+| `make check-cases`, `make clock-rule-cases`, `make scan-shift-cases`, `make xprop-cases`, `make flat-timing-cases`, `make bench-cases` | each own check failing on its bad input |
 | `make mutant-proofs` | the formal proofs for the mutants that survive the bench |
 | `make model` | the Murphi models of the tile protocol and the slice pipeline (outside CI) |
 | `signoff run signoff/depth_slice.toml` | the slice's sign-off |
