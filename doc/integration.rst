@@ -211,8 +211,9 @@ The unit has full scan with 72 chains, each from ``scan_in[c]`` to
      - chain ``k`` of slice ``s`` (``s`` from 0 to 7, ``k`` from 0 to 7)
 
 Each chain holds at most 700 flops. In the base revision a slice chain holds
-608 or 609 flops (the routed slice) and a top chain 622 or 623 (top run 15).
-The final revision adds its new slice registers to the slice chains. With
+615 or 616 flops and a top chain 622 or 623 (top run 37). The final
+revision adds its new slice registers to the slice chains, the longest of
+which then holds 665. With
 ``test_mode`` at 1 the reset synchronizer is bypassed, so ``rst_n`` controls
 the reset directly from the tester. ``scan_en`` at 1 shifts the chains and
 also opens every clock gate. Shift and capture both run ``clk`` at up to
