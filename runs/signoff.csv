@@ -1,16 +1,19 @@
 name,figure,value
 depth_merge-base,bench_pass_latency_cycles,7
 depth_merge-base,bench_quads_per_cycle,2
-depth_merge-base,cell_area_um2,4994.89
+depth_merge-base,bench_reload_cycles,256
+depth_merge-base,cell_area_um2,5636.22
 depth_merge-base,core_area_um2,182949
 depth_merge-base,die_area_um2,183947
 depth_merge-base,excepted_endpoints,0
 depth_merge-base,exceptions,3
-depth_merge-base,hold_slack_ns,-0.162987
+depth_merge-base,hold_slack_ns,-0.007967
 depth_merge-base,period_ns,0.943
-depth_merge-base,power_mw,400.286
-depth_merge-base,setup_slack_ns,-0.969887
-depth_merge-base,synth_cells,19919
+depth_merge-base,power_mw,429.117
+depth_merge-base,setup_slack_ns,-0.127219
+depth_merge-base,synth_cells,20130
+depth_merge-base,timed_endpoints,41024
+depth_merge-base,wire_length_um,1.35608e+06
 depth_slice-base,bench_pass_latency_cycles,7
 depth_slice-base,bench_quads_per_cycle,2
 depth_slice-base,bench_reload_cycles,256

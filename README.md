@@ -25,7 +25,7 @@ of commit 64a850d (top run 37), unless its row names another run.
 |---|---|---|---|---|
 | `depth_slice` | base | `signoff_slice` | SIGNOFF PASS, 28 checks | |
 | `depth_slice` | final | `signoff_slice_final` | SIGNOFF PASS, 29 checks | |
-| `depth_merge` | base | `signoff_top` | not signed off; its DRC had not finished when this was written | setup, hold and removal; slew; IR; LVS; routing |
+| `depth_merge` | base | `signoff_top` | SIGNOFF FAIL, 24 checks pass, DRC among them: slack and IR failed, since the hold, removal and IR misses were listed in `signoff/pending` only after the run began | setup, hold and removal; slew; IR; LVS; routing |
 | `depth_merge` | final | `signoff_top_final` | not signed off; its DRC had not finished when this was written | the base top's, inherited |
 
 The project's own checks on the same build:
@@ -73,7 +73,7 @@ memories rest on their typical-only view and are estimates.
 | top static IR drop | 0.8% | 1.014% VDD and 0.989% VSS, at slices 7 and 6; missed (run 35: 0.719%) | `signoff_top`, run 37 |
 | top LVS | no shorts | 2 shorts, VDD to `column2_north_727_net` and two more nets, VSS to three nets; missed (run 35: 5) | `signoff_top`, run 37 |
 | top slew, routed (sign-off) | 0.32 ns; 80 ps at the slices' data inputs | 1,860 pins over at SS, worst 0.388 ns at `slice4/cmd_data1[345]` against the views' 80 ps; missed | `signoff_top`, run 37 |
-| top DRC | clean | not finished when this was written (run 35: every judged rule item passes on the 372 windows that the deck draws) | `signoff_top`, run 37 |
+| top DRC | clean | every judged rule item passes on the 372 of 1,856 windows that the deck draws (the 18 rules that stock blocks break too are not judged); met on the drawn windows | `signoff_top`, run 37 |
 | trunk rule | twice the width and spacing, root to taps (plan, Top clock tree) | the 99 trunk nets are routed at the default rule: with the rule, detailed routing went from 41,001 to 16,418 violations in three passes and was stopped; missed | run 37 (runs/top_route.rst, "Trunk rule in detailed routing"), `make top-clock-rule` |
 | flat timing, both levels | no negative slack | func SS setup -190.5 ps on 13,147 endpoints, top to slice 0's skid buffer, where the slices' command pins see up to 0.39 ns; hold met at SS, -5.1 ps at FF top to slice 7's reload buffer (35 endpoints) and -1.8 ps inside the slices (bank write data); the top's own paths -2.9 ps at SS (`writeback_ready`); scan SS passes; missed | `make flat-timing` on `signoff_top` and `signoff_slice` |
 | scan shift, every chain | every chain shifts | 8 slice chains (4,925 flops, longest 616) and 72 top chains (44,380 flops, longest 623) shift, met | `make scan-shift` on the finished databases, run 37 |
