@@ -14,6 +14,21 @@ depth_merge-base,setup_slack_ns,-0.127219
 depth_merge-base,synth_cells,20130
 depth_merge-base,timed_endpoints,41024
 depth_merge-base,wire_length_um,1.35608e+06
+depth_merge-final,bench_pass_latency_cycles,7
+depth_merge-final,bench_quads_per_cycle,2
+depth_merge-final,bench_reload_cycles,256
+depth_merge-final,cell_area_um2,5636.22
+depth_merge-final,core_area_um2,182949
+depth_merge-final,die_area_um2,183947
+depth_merge-final,excepted_endpoints,0
+depth_merge-final,exceptions,3
+depth_merge-final,hold_slack_ns,-0.007967
+depth_merge-final,period_ns,0.943
+depth_merge-final,power_mw,433.935
+depth_merge-final,setup_slack_ns,-0.136102
+depth_merge-final,synth_cells,20130
+depth_merge-final,timed_endpoints,41024
+depth_merge-final,wire_length_um,1.35608e+06
 depth_slice-base,bench_pass_latency_cycles,7
 depth_slice-base,bench_quads_per_cycle,2
 depth_slice-base,bench_reload_cycles,256

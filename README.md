@@ -26,7 +26,7 @@ of commit 64a850d (top run 37), unless its row names another run.
 | `depth_slice` | base | `signoff_slice` | SIGNOFF PASS, 28 checks | |
 | `depth_slice` | final | `signoff_slice_final` | SIGNOFF PASS, 29 checks | |
 | `depth_merge` | base | `signoff_top` | SIGNOFF FAIL, 24 checks pass, DRC among them: slack and IR failed, since the hold, removal and IR misses were listed in `signoff/pending` only after the run began | setup, hold and removal; slew; IR; LVS; routing |
-| `depth_merge` | final | `signoff_top_final` | not signed off; its DRC had not finished when this was written | the base top's, inherited |
+| `depth_merge` | final | `signoff_top_final` | SIGNOFF FAIL, 24 checks pass, DRC among them: IR failed (its row came after the run began), and frozen stopped, because the final top's database equals the base's (a `tool:` row; `make geometry` stands in and passes) | the base top's, inherited |
 
 The project's own checks on the same build:
 
@@ -102,7 +102,7 @@ memories rest on their typical-only view and are estimates.
 | utilization | near 56%, under 58% at placement | 62.22% of the routed database (base 58.70%) | `utilization.txt`, flow 470ec2a |
 | geometry against the base | no difference | slice `geometry PASS` (1,021 pins), top `geometry PASS` (2,052 pins, 8 slices) | `make geometry`, run 37 |
 | slice sign-off, final | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `signoff_slice_final`, flow 470ec2a |
-| top sign-off, final | SIGNOFF PASS | not signed off: setup -136.1 ps on 158 endpoints, hold -8.0 ps and removal -5.6 ps at FF, slew 1,865 pins, IR 1.026%, 2 LVS shorts, 11 of 14 routing items; DRC not finished when this was written | `signoff_top_final`, run 37 |
+| top sign-off, final | SIGNOFF PASS | not signed off: setup -136.1 ps on 158 endpoints, hold -8.0 ps and removal -5.6 ps at FF, slew 1,865 pins, IR 1.026%, 2 LVS shorts, 11 of 14 routing items; DRC passes on the drawn windows; frozen stops on a database equal to its start | `signoff_top_final`, run 37 |
 | flat timing, final | no negative slack | func SS setup -184.6 ps on 13,105 endpoints (the base top's cause); hold met at SS, -4.8 ps at FF inside the final slice from `issue_stage/held` to the new `configuration/upper_bound` registers (14 endpoints); scan SS passes; missed | `make flat-timing` on `signoff_top_final` and `signoff_slice_final` |
 | scan shift, every chain | every chain shifts | 8 slice chains (4,976 flops, longest 665) and 72 top chains (44,788 flops, longest 665) shift, met | `make scan-shift` on the final databases, run 37 |
 | four-state reset | no unknown control output after reset | the same on the final netlists, met | `make xprop` on the final databases, run 37 |
@@ -144,7 +144,11 @@ memories rest on their typical-only view and are estimates.
   new `configuration/upper_bound` registers (14 endpoints).
 - **Final revision.** The final top is the base's routed top with the final
   slice's views and a flavour ECO (setup -136.1 ps, hold -8.4 ps after the
-  ECO), so it inherits every miss of the base top. Its sign-off
+  ECO), so it inherits every miss of the base top. The ECO's flavour round
+  did not improve setup and was not kept, so the final top's database is
+  the base's byte for byte, and only its GDS differs, by the final slice's.
+  Sign-off's frozen check then stops ("frozen.start is the final layout
+  itself"), which is listed as a `tool:` row, and `make geometry` stands in. Its sign-off
   (`signoff_top_final`) reads setup -136.1 ps on 158 endpoints, and the same
   hold, removal, slew, IR, LVS and routing misses.
 - **Reload from the open.** The bench times the merge at one word per slice
