@@ -145,12 +145,12 @@ memories rest on their typical-only view and are estimates.
 - **Final revision.** The final top is the base's routed top with the final
   slice's views and a flavour ECO (setup -136.1 ps, hold -8.4 ps after the
   ECO), so it inherits every miss of the base top. The ECO's flavour round
-  did not improve setup and was not kept, so the final top's database is
-  the base's byte for byte, and only its GDS differs, by the final slice's.
+  did not improve setup and was not kept, so the final top's database is the
+  base's byte for byte, and only its GDS differs, by the final slice's.
   Sign-off's frozen check then stops ("frozen.start is the final layout
-  itself"), which is listed as a `tool:` row, and `make geometry` stands in. Its sign-off
-  (`signoff_top_final`) reads setup -136.1 ps on 158 endpoints, and the same
-  hold, removal, slew, IR, LVS and routing misses.
+  itself"), which is listed as a `tool:` row, and `make geometry` stands in.
+  Its sign-off (`signoff_top_final`) reads setup -136.1 ps on 158 endpoints,
+  and the same hold, removal, slew, IR, LVS and routing misses.
 - **Reload from the open.** The bench times the merge at one word per slice
   per cycle (256 cycles, the plan's reading of the requirement). Counted
   from the edge that accepts the `TILE_OPEN`, the last word merges 260 edges
