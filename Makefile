@@ -230,7 +230,7 @@ include flow/depth_merge/block.mk
 -include verify/proofs/proofs.mk
 
 # GEOMETRY AND HAND-OFF
-include flow/geometry.mk flow/handoff.mk
+include flow/geometry.mk flow/handoff.mk flow/spacing.mk
 
 # MODELS
 -include flow/model.mk $(wildcard murphi/*.mk)

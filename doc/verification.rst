@@ -327,6 +327,53 @@ the ports. The random idle data alone changed neither set of runs.
      - 3
      - 5
 
+Other lane counts
+~~~~~~~~~~~~~~~~~
+
+The requirements accept 4 to 8 compare lanes a slice, and the design builds
+8. With fewer lanes, ``depth_slice`` rotates its lane pairs over the four
+banks by compare group (the ``rotated_banks`` block), code that the eight
+lane build never elaborates. Sign-off's bench and its mutants see only the
+eight-lane build, since the top instantiates every slice without a
+parameter override and sign-off's bench may not override one.
+
+``make lanes-checks`` therefore builds the top's bench on a copy of the RTL
+whose ``depth_slice`` has ``LANES = 4``, and again with ``LANES = 6``
+(``tb/bench_runs.py --lanes``), and runs every run of ``design.json`` but
+``latency``. That run's expected latencies are those of eight lanes (5 + n
+issue cycles, with n counted in groups of eight samples), and fewer lanes
+take more issue cycles by design: at four lanes the first mask comes after
+9 cycles, at six after 8, against the 7 expected. Every other run compares
+every pass mask and writeback word with the model, which is independent of
+the lane count. CI runs it (step ``lane_counts``, about a minute):
+
+.. list-table::
+   :header-rows: 1
+
+   * - lanes
+     - runs
+     - workload cycles
+   * - 4
+     - 11 of 11 pass
+     - 1,727
+   * - 6
+     - 11 of 11 pass
+     - 1,726
+
+``make lanes-cases`` writes a copy with the rotation's group select
+inverted (``break_rtl.py rotated_group_inverted``), so that every lane pair
+reads and writes the banks of the groups not in compare, and builds it with
+four lanes. All 11 runs fail, each at its first wrong pass mask or
+writeback word, for example in ``random_a``:
+
+.. code-block:: text
+
+   ERROR cycle 50: pass0 mask 5 (quad accepted on cycle 40): expected 4190, seen c190
+
+The same copy at six lanes fails all 11 runs as well (run by hand, not in a
+target). At eight lanes it passes every run, since that code is not built.
+CI runs ``make lanes-cases`` beside ``make lanes-checks``.
+
 Runs
 ----
 
@@ -1236,6 +1283,11 @@ Not covered
 - The skid assertions and the reload lane check in sign-off's bench. They
   run through ``make skid-checks`` and ``make reload-checks``, which CI
   runs, and ``make bench-cases``, which it does not.
+- Latency at four and six lanes: ``make lanes-checks`` leaves out the
+  ``latency`` run, whose expected latencies are those of eight lanes. The
+  rate is judged only where the bench judges it at eight lanes, in the
+  windows of ``compare_functions`` (at least 1.80 quads a cycle, met at
+  both); the workload run prints 2.000 at both and judges nothing.
 - The cycles that a reload holds the transfers behind it beyond its 256
   words (the open's path to the slices, the summary store read and the
   drain), which the specification does not bound, and the merge rate in

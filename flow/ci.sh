@@ -30,6 +30,8 @@ step model_tests python3 -m pytest -q model
 step bench signoff run signoff/depth_merge.toml --only lock,design,bench,mutants --out build/ci/signoff_bench
 step coverage make coverage
 step bench_checks make skid-checks reload-checks
+# The slice at 4 and 6 lanes, and the bank rotation's fault that only they see.
+step lane_counts make lanes-checks lanes-cases
 
 # FINAL REVISION
 # The patched copy of the sources, its model tests and its bench.
@@ -40,6 +42,11 @@ step final_bench signoff run signoff/depth_slice_final.toml --only lock,design,b
 # SLICE THROUGH GLOBAL PLACEMENT
 step slice_flow make ci-flow
 step slice_early signoff run signoff/depth_slice.toml --early "$(make -s print-slice-gp-odb)" --out build/ci/early_slice
+
+# LAYOUT CHECKS WITHOUT A LAYOUT
+# The metal spacing check on drawn layouts: at its rules it passes, 1 nm
+# short of each it fails.
+step spacing_cases make metal-spacing-cases
 
 # TOP
 # The top's synthesis reads trial views of the globally placed slice.

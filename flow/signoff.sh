@@ -51,6 +51,11 @@ step final_slice_signoff signoff run signoff/depth_slice_final.toml --out build/
 step final_top make top-final-eco
 step final_top_signoff signoff run signoff/depth_merge_final.toml --out build/signoff_top_final
 step geometry make geometry
+# M1 to M3 gaps at every edge length over each whole layout, which
+# sign-off's deck and its windows leave out, and that check on a slice with
+# one gap added.
+step metal_spacing make metal-spacing
+step metal_spacing_case make metal-spacing-layout-case
 
 # OWN CHECKS
 # Scan shift, four-state reset and flat timing on each revision's databases,

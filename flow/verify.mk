@@ -115,7 +115,7 @@ BENCH_THREADS := 3
 BENCH_RUN = $(PYTHON) tb/bench_runs.py --models $(VERIFY_MODELS) --threads $(BENCH_THREADS)
 BENCH_BREAK = $(PYTHON) $(VERIFY_CASES)/break_rtl.py
 
-.PHONY: skid-checks reload-checks bench-cases
+.PHONY: skid-checks reload-checks lanes-checks lanes-cases bench-cases
 skid-checks: $(VERIFY_CELLS)
 	mkdir -p $(BENCH_WORK)
 	$(BENCH_RUN) --name skid --extra tb/skid_checks.sv --work $(BENCH_WORK)/skid | tee $(BENCH_WORK)/skid.txt
@@ -123,6 +123,30 @@ skid-checks: $(VERIFY_CELLS)
 reload-checks: $(VERIFY_CELLS)
 	mkdir -p $(BENCH_WORK)
 	$(BENCH_RUN) --name reload --extra tb/reload_lane_checks.sv --work $(BENCH_WORK)/reload | tee $(BENCH_WORK)/reload.txt
+
+# The slice at the other lane counts that the specification accepts (4 to 8;
+# the design builds 8). The RTL is copied with depth_slice's LANES default
+# changed, since the top instantiates every slice without an override. Every
+# run but latency: that run's expected latencies are those of eight lanes
+# (5 + n issue cycles, n counted in groups of eight samples), and fewer lanes
+# take more issue cycles by design.
+LANES_OTHER := 4 6
+
+lanes-checks: $(VERIFY_CELLS)
+	mkdir -p $(BENCH_WORK)
+	for lanes in $(LANES_OTHER); do \
+		$(BENCH_RUN) --name lanes$$lanes --lanes $$lanes --except latency --work $(BENCH_WORK)/lanes$$lanes || exit 1; \
+	done | tee $(BENCH_WORK)/lanes.txt
+
+# The bank rotation of fewer lanes with its group select inverted, so that
+# each lane pair reads and writes the banks of the groups not in compare. The
+# design's eight lanes never build that code, so only lanes-checks sees it.
+lanes-cases: $(VERIFY_CELLS)
+	mkdir -p $(BENCH_WORK)/cases
+	$(BENCH_BREAK) rotated_group_inverted $(BENCH_WORK)/cases/rotated_group_inverted/rtl
+	$(VERIFY_EXPECT) "random_a +seed=1: FAIL" "BENCH CHECKS FAIL rotated_group_inverted" -- \
+		$(BENCH_RUN) --name rotated_group_inverted --rtl $(BENCH_WORK)/cases/rotated_group_inverted/rtl --lanes 4 \
+		--except latency --work $(BENCH_WORK)/cases/rotated_group_inverted
 
 # Copies of the RTL with one fault each: the reload and writeback word counts
 # kept through a reset, which the reset runs must catch, a skid entry opened

@@ -2,6 +2,7 @@
 import argparse
 import json
 import re
+import shutil
 import subprocess
 import sys
 from concurrent.futures import ThreadPoolExecutor
@@ -20,6 +21,29 @@ def sources(design, rtl):
         if path not in files:
             files.append(path)
     return files
+
+
+# The slice's lane count, which the top's RTL leaves at its default.
+LANES_DEFAULT = "parameter int LANES = 8"
+
+
+def configure_lanes(design, args, work):
+    """A copy of the RTL (rtl/ or --rtl) whose depth_slice has LANES lanes."""
+    folder = work / f"rtl_lanes{args.lanes}"
+    if folder.exists():
+        shutil.rmtree(folder)
+    folder.mkdir(parents=True)
+    for path in design["files"]:
+        if path.startswith("rtl/"):
+            source = Path(args.rtl) / Path(path).name if args.rtl else ROOT / path
+            shutil.copy(source, folder / Path(path).name)
+    slice_file = folder / "depth_slice.sv"
+    text = slice_file.read_text()
+    if text.count(LANES_DEFAULT) != 1:
+        sys.exit(f"BENCH CHECKS FAIL {args.name}: '{LANES_DEFAULT}' occurs {text.count(LANES_DEFAULT)} times "
+                 f"in depth_slice.sv")
+    slice_file.write_text(text.replace(LANES_DEFAULT, f"parameter int LANES = {args.lanes}"))
+    return str(folder)
 
 
 def build(design, args, work):
@@ -81,6 +105,9 @@ def main():
     parser.add_argument("--models", nargs="+", required=True, help="cell and memory models")
     parser.add_argument("--extra", nargs="*", default=[], help="more bench files, such as bound checks")
     parser.add_argument("--runs", nargs="*", help="only the runs whose plusargs name one of these tests")
+    parser.add_argument("--except", dest="skip", nargs="*", default=[],
+                        help="leave out the runs whose plusargs name one of these tests")
+    parser.add_argument("--lanes", type=int, help="build every slice with this many compare lanes")
     parser.add_argument("--work", required=True)
     parser.add_argument("--threads", type=int, default=3)
     args = parser.parse_args()
@@ -88,13 +115,23 @@ def main():
     design = json.loads((ROOT / args.design).read_text())
     work = (ROOT / args.work).resolve()
     work.mkdir(parents=True, exist_ok=True)
+    if args.lanes is not None:
+        args.rtl = configure_lanes(design, args, work)
+        print(f"bench with LANES = {args.lanes} in every slice ({args.rtl})")
     binary = build(design, args, work)
+
+    def names(plusargs, tests):
+        return any(f"+test={test} " in plusargs + " " for test in tests)
 
     runs = design["bench"]["plusargs"]
     if args.runs:
-        runs = [plusargs for plusargs in runs if any(f"+test={test} " in plusargs + " " for test in args.runs)]
-        if not runs:
-            sys.exit(f"BENCH CHECKS FAIL {args.name}: no run matches {args.runs}")
+        runs = [plusargs for plusargs in runs if names(plusargs, args.runs)]
+    for test in args.skip:
+        if not any(names(plusargs, [test]) for plusargs in runs):
+            sys.exit(f"BENCH CHECKS FAIL {args.name}: no run to leave out matches {test}")
+    runs = [plusargs for plusargs in runs if not names(plusargs, args.skip)]
+    if not runs:
+        sys.exit(f"BENCH CHECKS FAIL {args.name}: no run left to run")
     period_ns = design["clocks"][0]["period_ns"]
 
     with ThreadPoolExecutor(args.threads) as pool:

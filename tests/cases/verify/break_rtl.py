@@ -51,6 +51,10 @@ FAULTS = {
                         "  assign word_valid = active && head_valid;",
                         "  logic took_last;\n\n  always_ff @(posedge clk) begin\n    took_last <= reset_n && word_valid;\n  end\n\n"
                         "  assign word_valid = active && head_valid && !took_last;"),
+    # With fewer than eight lanes, every lane pair serves the banks of the groups that are not in compare.
+    "rotated_group_inverted": ("depth_slice.sv",
+                               "if (compare_group == GROUP_BITS'(g) && g * PAIRS + p < 8) begin",
+                               "if (!(compare_group == GROUP_BITS'(g) && g * PAIRS + p < 8)) begin"),
 }
 
 

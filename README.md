@@ -193,7 +193,7 @@ rumur for the protocol models.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (about 25 minutes from a clean checkout on 8 threads): model tests, bench, mutants and coverage, the slice through global placement with the floorplan checks, trial views of the placed slice with their scan arcs, the top's synthesis and the early sign-off runs of both levels |
+| `make ci` | the test command (about 25 minutes from a clean checkout on 8 threads): model tests, bench, mutants and coverage, the bench at 4 and 6 lanes a slice with its fault case, the metal spacing check on drawn layouts, the slice through global placement with the floorplan checks, trial views of the placed slice with their scan arcs, the top's synthesis and the early sign-off runs of both levels |
 | `make signoff` | both levels of both revisions to GDS, each one's sign-off run (only SIGNOFF PASS counts), the trunk rule check, the geometry compare between the revisions, and on each revision the scan shift, four-state reset and flat timing checks, then the SLVT share of every level |
 | `make slice-place` | the slice from synthesis to placement, with its timing report, checks and picture |
 | `make slice-final`, `make slice-views` | the slice to GDS, and its views for the top (LEF, Liberty per corner for both modes, netlist, SPEF, GDS) |
@@ -203,6 +203,7 @@ rumur for the protocol models.
 | `make top-place`, `make top-global-route`, `make top-route`, `make top-trim`, `make top-eco`, `make top-final` | the top to placement, global route, detailed route, the routed tree trim, the flavour ECO, and GDS |
 | `make top-clock-report`, `make top-clock-rule`, `make top-vt-share`, `make top-power-sources` | the top's clock report, the trunk's routed rule, SLVT share, and sign-off's feed point table |
 | `make scan-shift`, `make xprop`, `make flat-timing`, `make vt-share` | the project's own checks |
+| `make lanes-checks`, `make lanes-cases` | the top's bench with every slice built at 4 and at 6 lanes (the requirements accept 4 to 8; every run but `latency`, whose expected latencies are eight lanes'), and a fault in the bank rotation that only those builds have, which all 11 runs at 4 lanes catch |
 | `make check-cases`, `make clock-rule-cases`, `make scan-shift-cases`, `make xprop-cases`, `make flat-timing-cases`, `make bench-cases` | each own check failing on its bad input |
 | `make mutant-proofs` | the formal proofs for the mutants that survive the bench |
 | `make model` | the Murphi models of the tile protocol and the slice pipeline (outside CI) |
