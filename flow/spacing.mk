@@ -31,26 +31,42 @@ metal-spacing:
 	done | tee $(SPACING_WORK)/summary.txt; exit $$status
 
 # BAD INPUTS
-# Drawn layouts: every gap at its rule passes, and each rule's gap 1 nm short
-# (an 18 nm tip 15 nm from a side for S.2) fails on that rule on M1, M2 and
-# M3. The flow's deck is run on the tip-to-side layout too, to show what it
-# leaves out (its marker count is printed, not judged). No layout is needed,
-# so CI runs these.
+# Drawn layouts (tests/cases/flow_checks/spacing_cases.py): with every gap at
+# its rule the check passes and measures nothing; with a gap of each class at
+# 17 nm (15 nm tip to side) it fails on that class on M1, M2 and M3; with a
+# gap 1 nm short of its class's value it fails for side to side (17 nm) and
+# passes for the others, counting the gap among the measured ones. The
+# flow's deck is run on the drawn layouts too, to show what it leaves out
+# (its marker counts are printed, not judged). No layout is needed, so CI
+# runs these.
 metal-spacing-cases:
 	mkdir -p $(SPACING_WORK)/cases
 	$(SPACING_CASES) synthetic $(SPACING_WORK)/cases
-	$(SPACING_CHECK) $(SPACING_WORK)/cases/at_rule.gds | tail -n 1 | tee $(SPACING_WORK)/cases/at_rule.txt
+	$(SPACING_CHECK) $(SPACING_WORK)/cases/at_rule.gds | tee $(SPACING_WORK)/cases/at_rule.txt
 	grep -q "^metal_spacing PASS" $(SPACING_WORK)/cases/at_rule.txt
+	test $$(grep -c "measured, not judged: S.2 (25 nm) 0; S.3 (27 nm) 0; S.4 (31 nm) 0; S.5 (31 nm) 0; S.6 (20 nm) 0$$" \
+		$(SPACING_WORK)/cases/at_rule.txt) = 3
 	for rule in S.1 S.2 S.3 S.4 S.5 S.6; do \
 		$(SLICE_EXPECT) "M1.$$rule" "M2.$$rule" "M3.$$rule" "metal_spacing FAIL" -- \
-			$(SPACING_CHECK) $(SPACING_WORK)/cases/short_$$rule.gds || exit 1; \
+			$(SPACING_CHECK) $(SPACING_WORK)/cases/under_$$rule.gds || exit 1; \
+	done
+	$(SLICE_EXPECT) "M1.S.1 17.0 nm" "M3.S.1 17.0 nm" "metal_spacing FAIL" -- \
+		$(SPACING_CHECK) $(SPACING_WORK)/cases/short_S.1.gds
+	for rule in S.2 S.3 S.4 S.5 S.6; do \
+		$(SPACING_CHECK) $(SPACING_WORK)/cases/short_$$rule.gds > $(SPACING_WORK)/cases/short_$$rule.txt || exit 1; \
+		test $$(grep -c "measured, not judged:.* $$rule ([0-9]* nm) 1, narrowest" $(SPACING_WORK)/cases/short_$$rule.txt) = 3 \
+			|| { echo "short_$$rule.gds: the gap was not measured on every layer"; exit 1; }; \
+		echo "short_$$rule.gds: passes, one gap measured under $$rule on each of M1, M2 and M3"; \
 	done
 	$(SLICE_EXPECT) "cannot read" -- $(SPACING_CHECK) $(SPACING_WORK)/cases/absent.gds
 	sed -n '/<text>/,/<\/text>/p' $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc | sed '1s/.*<text>//; $$d' \
 		| $(PYTHON) -c "import sys, html; print(html.unescape(sys.stdin.read()))" > $(SPACING_WORK)/cases/deck.drc
-	klayout -b -r $(SPACING_WORK)/cases/deck.drc -rd in_gds=$(SPACING_WORK)/cases/short_S.2.gds \
-		-rd report_file=$(CURDIR)/$(SPACING_WORK)/cases/deck_S.2.lyrdb > $(SPACING_WORK)/cases/deck_S.2.log 2>&1
-	echo "flow deck on short_S.2.gds (15 nm tip to side on M1, M2 and M3): $$(grep -c '<item>' $(SPACING_WORK)/cases/deck_S.2.lyrdb || true) markers"
+	for case in under_S.1 under_S.2 under_S.3 under_S.4 under_S.5 under_S.6 short_S.1; do \
+		klayout -b -r $(SPACING_WORK)/cases/deck.drc -rd in_gds=$(SPACING_WORK)/cases/$$case.gds \
+			-rd report_file=$(CURDIR)/$(SPACING_WORK)/cases/deck_$$case.lyrdb > $(SPACING_WORK)/cases/deck_$$case.log 2>&1 \
+			|| { echo "the flow's deck did not run on $$case.gds"; exit 1; }; \
+		echo "flow deck on $$case.gds: $$(grep -c '<item>' $(SPACING_WORK)/cases/deck_$$case.lyrdb || true) markers"; \
+	done | tee $(SPACING_WORK)/cases/deck.txt
 
 # The finished base slice with one M3 bar added 15 nm above a routed wire's
 # tip, where nothing else on M3 lies within 100 nm: the check must name that

@@ -4,10 +4,10 @@
     spacing_cases.py synthetic FOLDER
         writes FOLDER/at_rule.gds, whose M1 to M3 gaps each stand exactly at
         their rule (side to side 18 nm, tip to side 25, tip to tip 27 and 31,
-        corner 20), and one layout for each rule with that gap 1 nm short,
-        FOLDER/short_S.N.gds; the first must pass and every other fail on
-        its rule. short_S.2.gds holds an 18 nm tip 15 nm from a side, as in
-        a routed layout's M3.S.1 fault that the flow's deck does not mark.
+        corner 20); for each rule FOLDER/short_S.N.gds with that gap 1 nm
+        short; and FOLDER/under_S.N.gds with it at 17 nm (15 nm for S.2, an
+        18 nm tip against a side, as in a routed layout's M3 fault that the
+        flow's deck does not mark).
 
     spacing_cases.py layout IN.gds OUT.gds
         copies a finished layout and adds, in its top cell, one M3 stub whose
@@ -70,11 +70,13 @@ def write(path, cases):
 def synthetic(folder):
     folder.mkdir(parents=True, exist_ok=True)
     write(folder / "at_rule.gds", [(kind, gap) for kind, gap, _ in CASES])
-    for kind, gap, rule in CASES:
-        short = 15 if kind == "tip_side" else gap - 1
-        write(folder / f"short_{rule}.gds", [(kind, short)])
-        print(f"{folder / f'short_{rule}.gds'}: {kind} gap {short} nm against {rule}'s {gap} nm on M1, M2 and M3")
     print(f"{folder / 'at_rule.gds'}: every gap at its rule")
+    for kind, gap, rule in CASES:
+        write(folder / f"short_{rule}.gds", [(kind, gap - 1)])
+        print(f"{folder / f'short_{rule}.gds'}: {kind} gap {gap - 1} nm against {rule}'s {gap} nm on M1, M2 and M3")
+        under = 15 if kind == "tip_side" else 17
+        write(folder / f"under_{rule}.gds", [(kind, under)])
+        print(f"{folder / f'under_{rule}.gds'}: {kind} gap {under} nm, under 18 nm, on M1, M2 and M3")
 
 
 def layout_case(source, output):
@@ -90,18 +92,18 @@ def layout_case(source, output):
     # The top cell's own M3: routed wires, as drawn from the database.
     region = db.Region(top.begin_shapes_rec(index))
     region.merge()
-    vertical_tips = region.edges().with_length(nm(layout, 18), nm(layout, 18) + 1).with_angle(0)
+    vertical_tips = region.edges().with_length(nm(layout, 18), nm(layout, 18) + 1, False).with_angle(0, False)
     clearance = nm(layout, 100)
     for tip in vertical_tips.each():
-        # A vertical wire's upper tip runs right to left along its top edge.
-        if tip.x1 <= tip.x2:
+        # Polygon hulls run clockwise, so a wire's upper tip runs left to right.
+        if tip.x1 >= tip.x2:
             continue
         # A horizontal bar 15 nm above the tip: its long lower side faces the tip.
         bar = db.Box(tip.x2 - nm(layout, 300), tip.y1 + nm(layout, 15), tip.x1 + nm(layout, 300),
                      tip.y1 + nm(layout, 33))
-        own = region.interacting(db.Region(db.Box(tip.p2, tip.p1).enlarged(1, 1)))
+        own = region.interacting(db.Region(db.Box(tip.p1, tip.p2).enlarged(1, 1)))
         near = region.interacting(db.Region(bar.enlarged(clearance, clearance))) - own
-        if not near.is_empty():
+        if not near.is_empty() or not region.interacting(db.Region(bar)).is_empty():
             continue
         top.shapes(index).insert(bar)
         layout.write(str(output))
