@@ -261,6 +261,30 @@ the block team, because the top mesh would then need more of the drop.
 The slice's drop is 0.77% in its base sign-off. The top's share has not yet
 been met on a routed top.
 
+Layout rules
+------------
+
+Each level's GDS is judged by sign-off's drc, which runs the flow's KLayout
+deck, on a sample of windows where the die is large. That deck drops every
+M1 to M3 spacing marker that touches an edge of another length class, so it
+marks no narrow gap at a wire's tip, nor between two sides whose ends line
+up. ``make metal-spacing`` (``checks/metal_spacing.py``) measures every M1
+to M3 gap of each whole layout, classed by the lengths of its two edges as
+in the ASAP7 PDK Design Rule Manual, section 3.12 ("M1 - M3 Design Rules"),
+and fails on any gap under 18 nm. In run 38 both slices pass, and both tops
+have 7 M3 gaps under 18 nm (narrowest 6 nm), each a signal wire's tip
+against a supply wire's side, left by the route that was capped at 15
+iterations. Integration should expect them until the top is routed to the
+end.
+
+Gaps from 18 nm up to the manual's tip and corner values (25 nm tip to
+side, 27 and 31 nm tip to tip, 20 nm corner to corner) are present in every
+level by design, since the flow's technology LEF gives M2 and M3 an
+end-of-line spacing of 18 nm. The check counts them without judging (run 38,
+base top: M1 40,958 tip to side, 30,727 and 10,342 tip to tip, 30,292 corner
+to corner; M3 13,700 tip to side; none on M2). A chip deck that enforces the
+manual's tip values will mark them.
+
 Revisions
 ---------
 

@@ -28,7 +28,7 @@ metal-spacing:
 		fi; \
 		echo "$$name: $$(tail -n 1 $(SPACING_WORK)/$$name.txt)"; \
 		grep -v ": 0 gaps" $(SPACING_WORK)/$$name.txt | grep -v "^metal_spacing \(PASS\|FAIL\)" | sed 's/^/  /'; \
-	done | tee $(SPACING_WORK)/summary.txt; exit $$status
+	done > $(SPACING_WORK)/summary.txt; cat $(SPACING_WORK)/summary.txt; exit $$status
 
 # BAD INPUTS
 # Drawn layouts (tests/cases/flow_checks/spacing_cases.py): with every gap at

@@ -87,3 +87,4 @@ depth_slice,rebuilt with views for both modes,a0e8aae,final,+19.9,0,+3.3,0,0,112
 depth_slice,final revision rebuilt with views for both modes,final patch,final,+8.4,0,+2.2,0,0,11259,"flow 470ec2a, 4 threads, 99 min ECO; signoff_slice_final SIGNOFF PASS (29 checks, with --record); SLVT 14.4%; scan shift 8 chains, 4,976 flops, longest 665, PASS; xprop PASS; runs/final_slice.rst"
 depth_merge,run 37 with clock_trunk in detailed routing,a0e8aae,detailed route (stopped),-186.0 (flow SDC),-4016 (flow SDC),+14.0 (flow SDC),2,16418,150833,"flow bcd809d; 8 threads to global route (47 min stage, main route overflow 2, 352 hold buffers, 820 port delay cells); detailed route 11 threads: 41,001, 17,853, 16,418 violations in three passes (run 35: 26,622, 9,030); stopped after 80 min; runs/top_route.rst, Run 37"
 depth_merge,run 37 routed (capped at 15 iterations; trunk at the default rule),a0e8aae,sign-off,-127.2,-4845,-8.0,2,96,150833,"flow 493112a; detailed route 13 threads, 64 min; trim and ECO -153.6 to -127.2 ps, hold -15.7 to -8.4 ps; signoff_top: setup -127.2 ps (208 endpoints), hold -8.0 ps and removal -5.6 ps at FF, IR 1.014%, slew 1,860 pins, 2 LVS shorts, 11 of 14 routing items fail; clocks met; flat -190.5 ps SS, -5.1 ps FF; runs/top_route.rst, Run 37"
+depth_merge,run 38: run 37 rebuilt from a clean checkout (d2c3670) on a new machine,a0e8aae,final,-127.2 (ECO),-4896 (ECO),-8.4 (ECO),2,96,150833,"flow 493112a; detailed route 11 threads, 71 min; every stage repeated run 37 (GRT total 1 / 0 / 2, DRT 26,789 / 8,298 / 7,414 ... 96); sign-off not rerun; make metal-spacing: 7 M3 gaps under 18 nm (narrowest 6 nm) in both tops, the route's 7 M3 spacing markers, which the deck of drc does not mark; both slices pass; runs/top_route.rst, Run 38"

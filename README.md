@@ -39,6 +39,7 @@ The project's own checks on the same build:
 | trunk routed at its rule (`make top-clock-rule`) | FAIL: the 99 trunk nets are routed at the default rule (listed miss) | |
 | scan arcs in every hand-off view (`make handoff`) | PASS: 3 slice and 3 top views (17 and 146 scan ports); the functional model alone fails | PASS: 3 slice and 3 top views |
 | geometry against the base (`make geometry`) | | PASS: slice 1,021 pins, top 2,052 pins and 8 slices |
+| M1 to M3 spacing at every edge length over each whole layout (`make metal-spacing`, run 38) | slice PASS; top FAIL: 7 M3 gaps under 18 nm, narrowest 6 nm, each a signal wire's tip against a supply side (listed miss); tip and corner gaps from 18 nm up to the design rule manual's values counted, not judged | slice PASS; top FAIL, the base's 7 gaps |
 
 No clean-checkout `make signoff` has been run. The runs above are its
 steps, run one by one in that build.
@@ -74,6 +75,7 @@ memories rest on their typical-only view and are estimates.
 | top LVS | no shorts | 2 shorts, VDD to `column2_north_727_net` and two more nets, VSS to three nets; missed (run 35: 5) | `signoff_top`, run 37 |
 | top slew, routed (sign-off) | 0.32 ns; 80 ps at the slices' data inputs | 1,860 pins over at SS, worst 0.388 ns at `slice4/cmd_data1[345]` against the views' 80 ps; missed | `signoff_top`, run 37 |
 | top DRC | clean | every judged rule item passes on the 372 of 1,856 windows that the deck draws (the 18 rules that stock blocks break too are not judged); met on the drawn windows | `signoff_top`, run 37 |
+| top M1 to M3 spacing, whole layout | no gap under the rule (18 nm at the least) | 7 M3 gaps under 18 nm (6 nm at (439.437, 118.530) um, six of 14 nm, one at (508.725, 6.504) um), the 7 M3 spacing markers that the capped route leaves; the deck of sign-off's drc marks none of them; missed | `make metal-spacing`, run 38 (a rebuild of run 37, runs/top_route.rst) |
 | trunk rule | twice the width and spacing, root to taps (plan, Top clock tree) | the 99 trunk nets are routed at the default rule: with the rule, detailed routing went from 41,001 to 16,418 violations in three passes and was stopped; missed | run 37 (runs/top_route.rst, "Trunk rule in detailed routing"), `make top-clock-rule` |
 | flat timing, both levels | no negative slack | func SS setup -190.5 ps on 13,147 endpoints, top to slice 0's skid buffer, where the slices' command pins see up to 0.39 ns; hold met at SS, -5.1 ps at FF top to slice 7's reload buffer (35 endpoints) and -1.8 ps inside the slices (bank write data); the top's own paths -2.9 ps at SS (`writeback_ready`); scan SS passes; missed | `make flat-timing` on `signoff_top` and `signoff_slice` |
 | scan shift, every chain | every chain shifts | 8 slice chains (4,925 flops, longest 616) and 72 top chains (44,380 flops, longest 623) shift, met | `make scan-shift` on the finished databases, run 37 |
@@ -127,6 +129,21 @@ memories rest on their typical-only view and are estimates.
   116). LVS reads 2 shorts (run 35: 5), and 11 of 14 routing rule items
   fail, with 46 shorts on M2 to M6, most on M3 along the rows above the
   upper slices and at slice 7's west edge.
+- **Metal spacing (run 38).** Sign-off's drc runs the flow's KLayout deck,
+  which drops every M1 to M3 spacing marker that touches an edge of another
+  length class: on drawn layouts it marks no gap of 15 or 17 nm at a tip, or
+  between two sides whose ends line up. That is a fault of the deck, listed
+  as a `tool:` row (`metal_spacing`), and `make metal-spacing`
+  (`checks/metal_spacing.py`) stands in over each whole layout. Both slices
+  pass. Both tops fail: 7 M3 gaps under 18 nm (narrowest 6 nm), each a
+  signal wire's tip against a VSS or VDD side, which are the route's 7 M3
+  spacing markers left after 15 iterations. The check counts, without
+  judging, the gaps from 18 nm up to the design rule manual's tip and corner
+  values (25 nm tip to side, 27 and 31 nm tip to tip, 20 nm corner): the
+  flow's technology LEF gives an 18 nm end-of-line spacing, so every block
+  has them (base top: M1 40,958 tip to side, 30,727 and 10,342 tip to tip,
+  30,292 corner; M3 13,700 tip to side). CI builds no routed layout, so it
+  runs the check on drawn layouts only.
 - **Trunk rule.** The plan asks for the trunk nets at twice the width and
   spacing. Kept through detailed routing, the rule stopped the router from
   converging (41,001, 17,853 and 16,418 violations in three passes, against
@@ -149,6 +166,8 @@ memories rest on their typical-only view and are estimates.
   base's byte for byte, and only its GDS differs, by the final slice's.
   Sign-off's frozen check then stops ("frozen.start is the final layout
   itself"), which is listed as a `tool:` row, and `make geometry` stands in.
+  Tried again on run 38 with signoff 1.6d (`--only frozen`), it stops the
+  same way.
   Its sign-off (`signoff_top_final`) reads setup -136.1 ps on 158 endpoints,
   and the same hold, removal, slew, IR, LVS and routing misses.
 - **Reload from the open.** The bench times the merge at one word per slice
@@ -167,7 +186,9 @@ memories rest on their typical-only view and are estimates.
   finish term in three draws, survivor 23 (its proof ended without a
   verdict) and the synchronizer's clear, each listed in
   `doc/verification.rst`. The top chains' `test_mode` gates are added by the
-  stitcher, not the RTL (R22).
+  stitcher, not the RTL (R22). The bench at 4 and 6 lanes a slice
+  (`make lanes-checks`) leaves out the `latency` run, whose expected
+  latencies are those of eight lanes.
 
 ## RTL freeze
 
@@ -194,10 +215,11 @@ rumur for the protocol models.
 | command | what it does |
 |---|---|
 | `make ci` | the test command (about 25 minutes from a clean checkout on 8 threads): model tests, bench, mutants and coverage, the bench at 4 and 6 lanes a slice with its fault case, the metal spacing check on drawn layouts, the slice through global placement with the floorplan checks, trial views of the placed slice with their scan arcs, the top's synthesis and the early sign-off runs of both levels |
-| `make signoff` | both levels of both revisions to GDS, each one's sign-off run (only SIGNOFF PASS counts), the trunk rule check, the geometry compare between the revisions, and on each revision the scan shift, four-state reset and flat timing checks, then the SLVT share of every level |
+| `make signoff` | both levels of both revisions to GDS, each one's sign-off run (only SIGNOFF PASS counts), the trunk rule check, the geometry compare between the revisions, the metal spacing check on all four layouts with its slice case, and on each revision the scan shift, four-state reset and flat timing checks, then the SLVT share of every level |
 | `make slice-place` | the slice from synthesis to placement, with its timing report, checks and picture |
 | `make slice-final`, `make slice-views` | the slice to GDS, and its views for the top (LEF, Liberty per corner for both modes, netlist, SPEF, GDS) |
 | `make final-sources`, `make slice-final-eco`, `make top-final-eco` | the final revision's patched sources, its slice as an ECO on the base's routed slice, and its top as the base's routed top with the final slice's views and a flavour ECO |
+| `make metal-spacing`, `make metal-spacing-cases`, `make metal-spacing-layout-case` | every M1 to M3 gap of the four finished layouts, classed by its edges' lengths (fails under 18 nm; tip and corner gaps up to the design rule manual's values counted), which sign-off's deck leaves out; the check on drawn layouts (CI); and on the finished slice with one 15 nm tip-to-side gap added |
 | `make geometry`, `make geometry-cases` | the compare of pins, outlines and slice placements between the revisions, and its bad-input case |
 | `make handoff`, `make handoff-cases` | the hand-off views of both revisions and levels (GDS, LEF, Liberty per corner for both modes, netlist, SPEF, SDC by mode) with the scan arc check, and that check failing on a functional model alone |
 | `make top-place`, `make top-global-route`, `make top-route`, `make top-trim`, `make top-eco`, `make top-final` | the top to placement, global route, detailed route, the routed tree trim, the flavour ECO, and GDS |
