@@ -27,7 +27,7 @@ metal-spacing:
 			echo "metal_spacing FAIL: no layout $$gds" > $(SPACING_WORK)/$$name.txt; status=1; \
 		fi; \
 		echo "$$name: $$(tail -n 1 $(SPACING_WORK)/$$name.txt)"; \
-		grep -v ": 0 gaps" $(SPACING_WORK)/$$name.txt | grep -v "^metal_spacing \(PASS\|FAIL\)" | sed 's/^/  /'; \
+		grep -v ": 0 gaps" $(SPACING_WORK)/$$name.txt | grep -v "^metal_spacing \(PASS\|FAIL\)" | sed 's/^/  /' || true; \
 	done > $(SPACING_WORK)/summary.txt; cat $(SPACING_WORK)/summary.txt; exit $$status
 
 # BAD INPUTS
