@@ -74,7 +74,7 @@ memories rest on their typical-only view and are estimates.
 | top static IR drop | 0.8% | 1.014% VDD and 0.989% VSS, at slices 7 and 6; missed (run 35: 0.719%) | `signoff_top`, run 37 |
 | top LVS | no shorts | 2 shorts, VDD to `column2_north_727_net` and two more nets, VSS to three nets; missed (run 35: 5) | `signoff_top`, run 37 |
 | top slew, routed (sign-off) | 0.32 ns; 80 ps at the slices' data inputs | 1,860 pins over at SS, worst 0.388 ns at `slice4/cmd_data1[345]` against the views' 80 ps; missed | `signoff_top`, run 37 |
-| top DRC | clean | every judged rule item passes on the 372 of 1,856 windows that the deck draws (the 18 rules that stock blocks break too are not judged); met on the drawn windows | `signoff_top`, run 37 |
+| top DRC | clean | every judged rule item passes on the 372 of 1,856 windows that the deck draws by default (the 18 rules that stock blocks break too are not judged); another draw (`--only drc --seed 1`, `so_drc_seed1`, run 38) fails `rule/M4.AUX.3` twice at (5.08, 101.28) um, an M4 bend on `clock_slice0_0_net`, one of the capped route's rect-only markers; missed | `signoff_top`, run 37; `so_drc_seed1`, run 38 |
 | top M1 to M3 spacing, whole layout | no gap under the rule (18 nm at the least) | 7 M3 gaps under 18 nm (6 nm at (439.437, 118.530) um, six of 14 nm, one at (508.725, 6.504) um), the 7 M3 spacing markers that the capped route leaves; the deck of sign-off's drc marks none of them; missed | `make metal-spacing`, run 38 (a rebuild of run 37, runs/top_route.rst) |
 | trunk rule | twice the width and spacing, root to taps (plan, Top clock tree) | the 99 trunk nets are routed at the default rule: with the rule, detailed routing went from 41,001 to 16,418 violations in three passes and was stopped; missed | run 37 (runs/top_route.rst, "Trunk rule in detailed routing"), `make top-clock-rule` |
 | flat timing, both levels | no negative slack | func SS setup -190.5 ps on 13,147 endpoints, top to slice 0's skid buffer, where the slices' command pins see up to 0.39 ns; hold met at SS, -5.1 ps at FF top to slice 7's reload buffer (35 endpoints) and -1.8 ps inside the slices (bank write data); the top's own paths -2.9 ps at SS (`writeback_ready`); scan SS passes; missed | `make flat-timing` on `signoff_top` and `signoff_slice` |
@@ -137,7 +137,11 @@ memories rest on their typical-only view and are estimates.
   (`checks/metal_spacing.py`) stands in over each whole layout. Both slices
   pass. Both tops fail: 7 M3 gaps under 18 nm (narrowest 6 nm), each a
   signal wire's tip against a VSS or VDD side, which are the route's 7 M3
-  spacing markers left after 15 iterations. The check counts, without
+  spacing markers left after 15 iterations. Sign-off's drc with
+  `--seed 1`, whose windows cover (508.725, 6.504) um, marks no M3 spacing
+  anywhere; it does fail `rule/M4.AUX.3` twice at (5.08, 101.28) um, an M4
+  bend that the route left on a slice clock pin net and the default windows
+  miss (listed under routing). The check counts, without
   judging, the gaps from 18 nm up to the design rule manual's tip and corner
   values (25 nm tip to side, 27 and 31 nm tip to tip, 20 nm corner): the
   flow's technology LEF gives an 18 nm end-of-line spacing, so every block
